@@ -1,0 +1,49 @@
+// Shiel-RSE package
+
+package rse_pkg;
+
+  // sizing
+  localparam int REGIONS = 16;
+  localparam int RW = $clog2(REGIONS);
+
+  // slices and scan
+  localparam int SLICES = 4;
+  localparam int SLICE_CHAINS = 8;
+  localparam int TOP_CHAINS = 3;
+  localparam int SCAN_CHAINS = SLICE_CHAINS + TOP_CHAINS + 1;
+
+  // records
+  localparam int LINE_W = 40;
+  localparam int STREAM_W = 8;
+  localparam int TAG_W = 8;
+  localparam int TAGS = 256;
+  localparam int REC_W = 48;
+  localparam int ACK_W = 16;
+
+  // bitmap
+  localparam int BANKS = 4;
+  localparam int ROWS = 256;
+  localparam int IDX_W = 16;
+
+  // credits
+  localparam int ISSUE_CREDITS = 8;
+  localparam int REISSUE_SLOTS = 2;
+
+  // ring
+  localparam int RING_W = 48;
+  localparam int RING_ADDR_W = 14;
+  localparam logic [2:0] RING_WINDOW = 3'b010;
+  localparam logic [1:0] OP_READ = 2'b00;
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_RESP_OK = 2'b10;
+  localparam logic [1:0] OP_RESP_ERR = 2'b11;
+
+  // slice configuration bus
+  localparam int CFG_ADDR_W = 8;
+  localparam int CFG_DATA_W = 32;
+
+  // acknowledgment policy
+  localparam int RETRY_W = 2;
+  localparam int QUARANTINE_CYCLES = 2048;
+
+endpackage
