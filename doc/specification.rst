@@ -67,3 +67,215 @@ and a credit returns when the command of that candidate leaves on the
 flush port. The top's request queue for the slice has eight entries, so
 it never overflows. The top holds two re-issue credits for each slice,
 takes one with ``rei_valid``, and gets it back with ``rei_free``.
+
+Slice
+-----
+
+Write pipeline
+~~~~~~~~~~~~~~
+
+A slice takes one write record per cycle and applies it in six stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - W0
+     - Port register and a two-entry skid buffer. ``l2_wr_ready`` is a
+       flop, so the skid buffer catches the record that arrives in the
+       cycle after a stall.
+   * - W1
+     - Region match of every entry (enable, stream, ``base <= line <=
+       limit``). The hit vector is registered.
+   * - W2
+     - The lowest hit wins. The bitmap index of the winner is
+       ``line - base + bitmap_base*64``. A record with no hit is dropped
+       and counted.
+   * - W3
+     - Bank ``idx[7:6]``, row ``idx[15:8]``, bit ``idx[5:0]``. Merge,
+       forward, stall or read, as below.
+   * - W4
+     - Read word (zero when the summary bit was clear, or the word being
+       written in W5 when forwarded) OR pending bits OR the record's bit,
+       into the write register beside the bank.
+   * - W5
+     - Write back and set the row's summary bit.
+
+Each bank has at most one row in flight between W3 and W5. In W3 a
+record whose row is the bank's open row merges into it. If that row is
+in W4 the record's bit joins W4's pending bits. If it is in W5 the
+record moves on to W4 with the word being written as its read data, and
+no SRAM read is made. A record for another row of a bank that has a row
+in W4 or W5 stalls in W3. A record for a row that the walker has read
+and not yet written back as zero also stalls. Otherwise the record
+reads its row in W3 if the row's summary bit is set, and takes zero if
+it is clear.
+
+The summary bit, not the SRAM, says whether a row holds anything. The
+banks need no clearing after reset, a row's first set needs no read,
+and stale bank contents from before a reset are never read.
+
+A dense stream fills 64 lines of one row and then moves to the next
+bank, so it writes each row every second cycle and never stalls. Two
+streams whose current rows fall in one bank each wait for the other's
+row to leave W5, which gives one record in three cycles between them.
+
+Walker
+~~~~~~
+
+A walk start for region ``r`` sets a pending bit for ``r``. The walker
+takes the lowest pending region when it is idle, once every record that
+was in the slice at the start has left W5. It scans the summary bits of
+the region's window sixteen words per cycle, reads each dirty word in a
+free bank cycle, clears the row's summary bit at the read, and writes
+the row back as zero in the next bank cycle, ahead of any W3 read. The
+set pipeline otherwise has priority on a bank. The walker reads a row
+only when no record for that row is in W3 to W5.
+
+The set bits of a word become candidates, one per cycle in ascending
+order, while the next dirty word is fetched. Each candidate takes an
+issue credit and goes to the top on ``iss_*``. The walk is done when the
+window has been scanned and every candidate has been granted.
+
+Command buffer
+~~~~~~~~~~~~~~
+
+Candidates wait in an eight-entry in-order buffer. A grant from the top
+gives the oldest ungranted entry its tag, and granted entries leave on
+``l2_fl_data`` in order. Two further slots hold re-issues, which leave
+ahead of new commands. A credit returns when its command leaves, so a
+stalled flush port stops grants to its slice after eight candidates.
+
+Top
+---
+
+Issue arbiter and tags
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps an eight-entry request queue for each slice. In each cycle
+it makes at most one grant or re-issue: re-issues first, then round
+robin over the slices whose queue is not empty. Each takes a token of
+the rate limit (one every ``RATE+1`` cycles). A grant needs a free tag,
+no refused tag waiting, the grant enable set and the quarantine ended.
+It takes the tag, writes the tracker entry ``{line, region, slice}``,
+sets the tag busy with a retry count of zero, raises the region's
+outstanding count and sends ``gnt_*`` to the slice.
+
+The 256 tags have a busy bit and a two-bit retry count each, in flops.
+A free tag is searched ahead of time so that grants can leave in
+consecutive cycles. The tracker is two 128x64 1R1W macros, selected by
+``tag[7]``. It is written only at grant and read by the acknowledgment
+pipe and by re-issue.
+
+Acknowledgment pipe
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - A1
+     - Port register (``fab_ack_ready`` high outside reset).
+   * - A2
+     - Tracker read at the tag.
+   * - A3
+     - Region decode of the entry.
+   * - A4
+     - Busy check and clear, retry update, and the region's count
+       updated in place from its live value, minus one for a freed tag
+       and plus one for a same-cycle grant, with zero detect on the new
+       value.
+   * - A5
+     - ``fence_done`` output register.
+
+No count is read in one stage and written in a later one. A refused tag
+is marked in a 256-bit vector. While any mark is set, the re-issue unit
+reads the line of a marked tag from the tracker in a cycle when the
+acknowledgment pipe does not need the read port, and sends it to the
+owning slice if that slice has a free re-issue slot. The search moves on
+from the last tag tried, so one stalled slice cannot hold back the
+others. New grants wait while any mark is set.
+
+Fence control
+~~~~~~~~~~~~~
+
+Each region has a pending bit, four walk-done bits and an outstanding
+count. A fence request starts the walks of its region in all slices.
+The region is released once all four walks are done and the count is
+zero, which is checked both when the last walk ends and when the count
+reaches zero in A4.
+
+Register ring station
+~~~~~~~~~~~~~~~~~~~~~
+
+The station runs on ``ring_clk``. It has a two-word input buffer and an
+output register. A request in its window is passed to the core by a
+four-phase request and acknowledge handshake through ``rse_sync_bit``
+flops. Address, op and write data are held in ring flops while the
+request is high, and read data is held in core flops while the
+acknowledge is high, so both cross as qualified data. The core's reset
+state crosses to the ring through a synchronizer. After a core reset
+the core acts on a request only once it has seen the request low, so an
+old request is never served twice. After a ring reset the station waits
+for the acknowledge to fall before it raises a new request.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the centre of the top's north edge. Its trunk is an
+H-tree on M6 and M7 in the top strip, with equal branches to the four
+slices' clock pins at the centres of their north edges and leaf trees
+for the top's registers and tracker macros. In each slice the trunk runs
+on M5 and M6 from the pin to the slice centre and on to the banks and
+register groups. ``ring_clk`` has a small tree at the west end of the
+strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Budget
+   * - Insertion, ``clk`` pin to any flop or SRAM, SS with derates
+     - 600 ps
+     - top trunk 250 ps, slice 350 ps
+   * - Skew over all flops and SRAMs of both levels
+     - 100 ps
+     - 50 ps per level
+   * - Clock slew
+     - 60 ps
+     - BUFx12f-class trunk buffers, short leaf nets
+
+Clock gates sit at leaf level, each driving a local register group, with
+their test enable tied to ``scan_en``.
+
+Each reset pin is asserted asynchronously into an ``rse_reset_sync`` of
+its domain and released on the second clock edge. Two ordinary flops
+follow, and the second resets the domain's synchronous logic, so that
+reset assertion is timed like release. The slices take the core reset
+through two more flops in the top and one in the slice, so a slice
+leaves reset seven ``clk`` cycles after ``rst_n`` rises. The minimum
+lengths in :doc:`interface` cover the synchronizers, these flops, and
+the crossing of the core's reset state into the ring domain.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+   * - Write records, one stream per slice
+     - one per cycle per slice (at least 950 in 1000 cycles)
+   * - Write records, two streams in one bank
+     - one in three cycles between them while their rows share the bank
+   * - Flush commands, dense walk in one slice
+     - one per cycle across the block (at least 900 in 1000 cycles)
+   * - Issue credit loop
+     - eight credits per slice cover the loop from ``iss_valid`` to the
+       command leaving the flush port

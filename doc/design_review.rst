@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work
+began, by working concrete cases through it. A second set of cases
+(DR-15 to DR-20) came from a later reading of the plan. Each row gives
+the failing case, its severity, the fix now in the specification and
+the test or run that covers it. The status column says whether that
+cover has run and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - DR-1
+     - Two acknowledgments for one region back to back both read the
+       count in A3 and write it in A4, so one decrement is lost and the
+       fence never releases. A grant in the A3 cycle loses its increment
+       and the fence releases early.
+     - serious
+     - The count is updated in place in A4 from its live value, minus
+       one for the acknowledgment and plus one for a same-cycle grant,
+       with zero detect on the new value.
+     - Murphi model of the acknowledgment pipe; bench run ``acks``
+       (back-to-back acknowledgments on one region, a grant in each
+       cycle of the pipe).
+     - open
+   * - DR-2
+     - A set to a row reads in W3, the walker reads the same row in the
+       free W4 cycle, the set writes the merged word in W5, and the
+       walker's zero write then erases the new line.
+     - serious
+     - The walker reads a row only with no set for it in W3 to W5,
+       clears the summary bit at its read, and zero-writes ahead of any
+       W3 read. A later set waits for the zero write.
+     - Murphi model of the bitmap pipeline; bench run ``walk_race``
+       (a set to the row under walk at every offset).
+     - open
+   * - DR-3
+     - Credits returned at grant let the top keep granting while a flush
+       port stalls, beyond any buffer.
+     - serious
+     - A credit covers the top's queue entry and the slice's command
+       slot, and returns when the command leaves. Eight per slice.
+     - Murphi stash protocol model; bench run ``fences`` (a flush port
+       held low for 200 cycles in a dense walk).
+     - open
+   * - DR-4
+     - After a core reset an acknowledgment for an old tag frees the
+       same tag granted again and releases a fence early.
+     - serious
+     - A core reset starts a quarantine. Acknowledgments are dropped and
+       counted, and nothing is granted until a ring write or a 2048-cycle
+       timer ends it.
+     - Murphi stash protocol model with a reset; bench run
+       ``reset_core``.
+     - open
+   * - DR-5
+     - The banks are not cleared by reset, so the first set to a row ORs
+       in random bits and the walker flushes lines never written.
+     - serious
+     - The summary bit defines a row's content. A row with a clear
+       summary bit is never read.
+     - Bench reset runs; gate-level runs from random start states.
+     - open
+   * - DR-6
+     - Re-issues bypass the rate limit, so up to four commands leave in
+       a cycle.
+     - minor
+     - Re-issues pass the issue arbiter and take a token.
+     - Bench run ``refusals`` at a low rate limit.
+     - open
+   * - DR-7
+     - The scan swap would turn the reset synchronizers' flops into scan
+       flops without asynchronous clear.
+     - minor
+     - Those flops stay out of scan, and both resets are held inactive
+       in shift.
+     - Floorplan and scan check; scan shift simulation.
+     - open
+   * - DR-8
+     - A refusal that rewrites the retry count in the tracker competes
+       with the grant's write.
+     - minor
+     - Retry counts live in flops beside the busy vector. The tracker is
+       written only at grant.
+     - Bench run ``refusals`` during a dense walk.
+     - open
+   * - DR-9
+     - Two streams whose rows fall in one bank stall each other to one
+       record in three cycles.
+     - minor
+     - The specification states the rate per stream.
+     - Bench run ``conflicts`` against the reference model.
+     - open
+   * - DR-10
+     - A registered ``l2_fl_ready`` halves the flush rate or sends a
+       command twice. The same holds for ``fence_done_ready``.
+     - serious
+     - These ready inputs drive the load enable of their output
+       registers directly.
+     - Flush figure of the workload; bench checks that no command or
+       release is sent twice.
+     - open
+   * - DR-11
+     - Gated branches and a top balanced to an early abstract give more
+       than 100 ps of skew.
+     - serious (estimate)
+     - Leaf-level gates, gated and free taps balanced before repair, the
+       top balanced to the routed slices' Liberty, 50 ps per level.
+     - Flat insertion and skew script on the routed design.
+     - open
+   * - DR-12
+     - Tracker macros in a 20 um strip.
+     - serious
+     - Superseded by DR-17: the macros stand upright in a deeper strip.
+     - First top placement and global route.
+     - open
+   * - DR-13
+     - The top's mesh drop exceeds its share of the 2.5% limit.
+     - serious (estimate)
+     - 0.5% in a slice and 2.0% in the top, with the chip's feed points
+       at most 40 um apart per rail.
+     - ``signoff`` ir at both levels.
+     - open
+   * - DR-14
+     - The utilization measure and the halos were unstated.
+     - minor
+     - Defined in the specification (floorplan).
+     - Floorplan check in CI.
+     - open
+   * - DR-15
+     - With all tags in flight and a flush port stalled, a queue of
+       refused lines fills, and a full queue either drops a refusal or
+       holds ``fab_ack_ready`` low, which can deadlock with the L2.
+     - serious
+     - No queue of lines. Refused tags are marked in a 256-bit vector
+       and their lines are read again from the tracker in free read
+       cycles. New grants wait while any refused tag waits.
+       ``fab_ack_ready`` never depends on re-issue.
+     - Murphi stash protocol model; bench run ``refusals`` with a
+       stalled flush port and all tags in flight.
+     - open
+   * - DR-16
+     - A fence request can be accepted while the kernel's last write
+       records still wait on an L2 write port, so the fence releases
+       without them.
+     - serious
+     - The specification requires that ``fence_req_valid`` rises only
+       after every record of the kernel has been accepted on all four
+       write ports.
+     - Integration notes; bench assertion on its own drivers.
+     - open
+   * - DR-17
+     - Tracker macros turned by 90 degrees put their gates across the
+       fins, which the process cannot print.
+     - serious
+     - The trackers stand upright. The strip depth, the die and the
+       slice row are derived from that. The floorplan check rejects any
+       turned macro.
+     - Floorplan check in CI; first top placement.
+     - open
+   * - DR-18
+     - An asynchronous reset assertion reaches synchronous logic untimed,
+       so a ring request can cross with its address already cleared.
+     - serious
+     - Each reset synchronizer is followed by two ordinary flops of its
+       domain, and only the second resets the logic.
+     - Bench reset runs in each cycle of a ring transfer; timing of the
+       reset flops in sign-off.
+     - open
+   * - DR-19
+     - The ring had no flow control, so a second request or a forwarded
+       word arriving while the station is busy is lost.
+     - serious
+     - ``ring_in_ready`` and ``ring_out_ready`` added. The station stalls
+       its input while it serves a request, and holds ready low in
+       reset.
+     - Bench run ``ring`` with back-to-back words and a stalled output.
+     - open
+   * - DR-20
+     - A second fence request for a pending region merges with the first,
+       so one release answers two requests.
+     - serious
+     - The second request waits in the port register until the first
+       release is taken. One release per accepted request.
+     - Murphi stash protocol model; bench run ``fences``.
+     - open
