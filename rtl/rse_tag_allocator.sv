@@ -1,0 +1,182 @@
+// Tag allocator
+
+module rse_tag_allocator
+  import rse_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // free tag for the next grant
+  output logic               free_valid,
+  output logic [TAG_W-1:0]   free_tag,
+  input  logic               free_take,
+
+  // grant record, one cycle after the grant
+  input  logic               record_valid,
+  input  logic [TAG_W-1:0]   record_tag,
+
+  // acknowledgment pipe, stage A4
+  input  logic [TAG_W-1:0]   check_tag,
+  output logic               check_busy,
+  output logic [RETRY_W-1:0] check_retry,
+  input  logic               release_valid,
+  input  logic               refuse_valid,
+
+  output logic [TAG_W:0]     busy_count
+);
+
+  localparam int GROUP_W = TAG_W / 2;
+  localparam int GROUPS = 2 ** GROUP_W;
+  localparam int GROUP_SIZE = TAGS / GROUPS;
+
+  logic [TAGS-1:0]               busy;
+  logic [TAGS-1:0]               reserved;
+  logic [TAGS-1:0][RETRY_W-1:0]  retry;
+  logic [TAGS-1:0]               available;
+  logic [TAGS-1:0]               record_mask;
+  logic [TAGS-1:0]               check_mask;
+  logic [TAGS-1:0]               pick_mask;
+
+  logic [GROUPS-1:0]             group_free;
+  logic [GROUP_W-1:0]            last_group;
+  logic                          last_valid;
+  logic [GROUPS-1:0]             search_groups;
+  logic [GROUP_W-1:0]            pick_group;
+  logic                          group_found;
+  logic [GROUP_SIZE-1:0]         group_bits;
+  logic [GROUP_W-1:0]            pick_index;
+  logic                          index_found;
+  logic                          pick;
+  logic [TAG_W-1:0]              pick_tag;
+
+  logic [TAG_W-1:0]              slot [2];
+  logic [1:0]                    slot_count;
+  logic [1:0]                    count_after_take;
+
+  // decode the tags that change
+  always_comb begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      record_mask[tag] = record_valid & (record_tag == TAG_W'(tag));
+      check_mask[tag] = check_tag == TAG_W'(tag);
+      pick_mask[tag] = pick & (pick_tag == TAG_W'(tag));
+    end
+  end
+
+  // A tag is reserved from the search until its grant record sets it busy,
+  // so it is never offered twice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      reserved <= '0;
+    end else begin
+      busy <= record_mask | (busy & ~(check_mask & {TAGS{release_valid}}));
+      reserved <= pick_mask | (reserved & ~record_mask);
+    end
+  end
+
+  // retry counts, cleared at grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry <= '0;
+    end else begin
+      for (int tag = 0; tag < TAGS; tag++) begin
+        if (record_mask[tag]) begin
+          retry[tag] <= '0;
+        end else if (refuse_valid & check_mask[tag]) begin
+          retry[tag] <= retry[tag] + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign check_busy = busy[check_tag];
+  assign check_retry = retry[check_tag];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_count <= '0;
+    end else begin
+      busy_count <= busy_count + {{TAG_W{1'b0}}, record_valid} - {{TAG_W{1'b0}}, release_valid};
+    end
+  end
+
+  // search, first stage: which groups hold a free tag
+  assign available = ~busy & ~reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_free <= '0;
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_free[group] <= |available[group * GROUP_SIZE +: GROUP_SIZE];
+      end
+    end
+  end
+
+  // Second stage. The group picked in the last cycle is skipped, because its
+  // flag may still count the tag that was just reserved.
+  always_comb begin
+    search_groups = group_free;
+    if (last_valid) begin
+      search_groups[last_group] = 1'b0;
+    end
+    pick_group = '0;
+    group_found = 1'b0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (search_groups[group]) begin
+        pick_group = GROUP_W'(group);
+        group_found = 1'b1;
+      end
+    end
+  end
+
+  assign group_bits = available[pick_group * GROUP_SIZE +: GROUP_SIZE];
+
+  always_comb begin
+    pick_index = '0;
+    index_found = 1'b0;
+    for (int index = GROUP_SIZE - 1; index >= 0; index--) begin
+      if (group_bits[index]) begin
+        pick_index = GROUP_W'(index);
+        index_found = 1'b1;
+      end
+    end
+  end
+
+  assign pick = group_found & index_found & (slot_count != 2'd2);
+  assign pick_tag = {pick_group, pick_index};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_group <= '0;
+      last_valid <= 1'b0;
+    end else begin
+      last_group <= pick_group;
+      last_valid <= pick;
+    end
+  end
+
+  // two found tags wait for grants
+  assign count_after_take = slot_count - {1'b0, free_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+    end else begin
+      slot_count <= count_after_take + {1'b0, pick};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_take) begin
+      slot[0] <= slot[1];
+    end
+    if (pick) begin
+      slot[count_after_take[0]] <= pick_tag;
+    end
+  end
+
+  assign free_valid = slot_count != 2'd0;
+  assign free_tag = slot[0];
+
+endmodule
