@@ -279,3 +279,132 @@ Throughput
    * - Issue credit loop
      - eight credits per slice cover the loop from ``iss_valid`` to the
        command leaving the flush port
+
+Model checking
+--------------
+
+The stash protocol and the two pipelines that read protocol state and
+write it later are checked in Murphi before their RTL is written. The
+models are in ``formal/``. ``make model`` turns each one into a C
+verifier with Rumur, compiles it with ``-O2 -mcx16``, runs it on four
+threads, and writes the verifiers, logs and counterexample traces to
+``build/model/``. The target fails if a model finds an error, if a
+variant does not reproduce its review failure, or if any run takes
+longer than five minutes.
+
+Each model is built at the smallest size at which requests collide.
+Fields of an idle record are left undefined, so that the models read no
+stale value and the state count stays small.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Model
+     - Covers
+     - Size
+   * - ``formal/stash_protocol.m``
+     - Credits, grants, tags, tracker, flush commands, acknowledgments
+       in any order, refusal and re-issue, fences, walks, core reset
+       and quarantine, as messages
+     - 2 slices, 2 regions, 3 tags, 2 issue credits and 2 re-issue
+       credits per slice
+   * - ``formal/bitmap_pipe.m``
+     - W3 to W5, the summary bits, the walker's read, zero write and
+       candidates, cycle by cycle
+     - 1 slice, 2 banks of 2 rows of 2 bits
+   * - ``formal/ack_pipe.m``
+     - A1 to A5 against grants, busy vector, retry counts, region
+       counts and the release register, cycle by cycle
+     - 3 tags, 2 regions, 1 re-issue before abandon
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Result
+     - States
+     - Run time
+   * - ``ack_pipe``
+     - no error
+     - 171,231
+     - 9 s
+   * - ``ack_pipe``, DR-1 variant
+     - count invariant fails after 6 cycles
+     - 727
+     - under 1 s
+   * - ``bitmap_pipe``
+     - not run yet
+     -
+     -
+   * - ``stash_protocol``
+     - not run yet
+     -
+     -
+
+The figures come from ``make model`` on four threads.
+
+Rules settled by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface left the following open. The models check the design
+with these rules, and the RTL must follow them.
+
+Bitmap pipeline:
+
+#. A bank is busy while W4 or W5 holds a record for it. A record in W3
+   for another row of a busy bank stalls.
+#. A record in W3 whose row is in W4 joins W4's pending bits and leaves
+   W3 in the same cycle. A record whose row is in W5, with no record of
+   its bank in W4, moves on to W4 with W5's word as its read data. No
+   SRAM read is made in either case.
+#. The walker reads a row in a cycle only when the row's summary bit is
+   set, no record for the row is in W3, W4 or W5, W3 makes no read of
+   the bank in that cycle, W5 holds no record of the bank, and no zero
+   write of the walker is outstanding. The summary bit is cleared at
+   the edge that ends the read cycle.
+#. The zero write takes the first cycle after the read in which W5
+   holds no record of the bank. Until it is made, W3 stalls a record
+   for the read row and a record that would read the bank. A record of
+   the bank that needs no read (its summary bit is clear, or it joins
+   or forwards) goes on.
+#. If the walker has waited 16 cycles to read one row, W3 stalls every
+   record of that bank until the read is made, so that a dense stream
+   cannot starve a walk.
+
+Acknowledgment pipe:
+
+#. The stages are registers: the acknowledgment is captured in A1 at
+   edge N, the tracker entry is in A2 at N+1, the decoded region in A3
+   at N+2, and A4 writes the busy bit, retry count and region count at
+   edge N+4. The release register loads at N+5 at the latest.
+#. A tag freed in A4 is not granted in the same cycle. The free-tag
+   search sees it free from the next cycle.
+#. The release condition (fence pending, four walks done, count zero,
+   not already in the release register) is evaluated every cycle from
+   the registered count. The lowest such region loads the release
+   register when it is empty or when ``fence_done_ready`` takes it in
+   that cycle. The region's pending bit clears when the release is
+   taken, and a waiting request for the region is then accepted.
+
+Stash protocol:
+
+#. An injection is sent at most four times: once at grant and after
+   each of up to three refusals. The retry count is cleared at grant and
+   raised by each refusal that leads to a re-issue. A refusal that finds
+   the count at three abandons the injection.
+#. A refused tag waits from the A4 cycle of its refusal until its
+   re-issue is sent on ``rei_*``. New grants stop while any tag waits.
+   The waiting set can hold every tag, so an acknowledgment is never
+   held back. The order in which waiting tags are re-issued is free.
+#. A slice runs one walk at a time, lowest pending region first, and
+   starts the next walk only after ``walk_done`` of the current one.
+#. A core reset cancels every pending fence without a ``fence_done``.
+   The requester must send the request again after the reset.
+#. Every flush command sent before a core reset must be answered
+   before the quarantine ends. Software may write ``CTRL[1]`` only once
+   it knows this, and the 2048-cycle timer covers it by the fabric's
+   latency limit.
