@@ -378,14 +378,17 @@ Bitmap pipeline:
 Acknowledgment pipe:
 
 #. The stages are registers: the acknowledgment is captured in A1 at
-   edge N, the tracker entry is in A2 at N+1, the decoded region in A3
-   at N+2, and A4 writes the busy bit, retry count and region count at
-   edge N+4. The release register loads at N+5 at the latest.
+   edge N, the tracker macro's output register holds the entry (A2)
+   from edge N+1, the decoded region is in A3 at N+2, and A4 writes the
+   busy bit, retry count and region count at edge N+3. The release
+   register (A5) loads at N+4 at the latest, so ``fence_done_valid`` is
+   high in the fifth cycle after ``fab_ack_valid`` was at the pin.
 #. A tag freed in A4 is not granted in the same cycle. The free-tag
    search sees it free from the next cycle.
 #. The release condition (fence pending, four walks done, count zero,
-   not already in the release register) is evaluated every cycle from
-   the registered count. The lowest such region loads the release
+   not already in the release register) is evaluated every cycle on the
+   count's new value, the one that A4 writes in that cycle, so that a
+   release follows its last acknowledgment without a further cycle. The lowest such region loads the release
    register when it is empty or when ``fence_done_ready`` takes it in
    that cycle. The region's pending bit clears when the release is
    taken, and a waiting request for the region is then accepted.
