@@ -1,0 +1,56 @@
+# Kit views
+
+set_thread_count 4
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+
+# physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
+# timing views at one corner
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+  }
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+}
+foreach macro $::env(MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+
+# design: a netlist or an earlier stage's database
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_verilog $::env(STAGE_INPUT)
+  link_design $::env(DESIGN_TOP)
+}
+
+# constraints; a name that matches nothing stops the stage
+sta::redirect_string_begin
+read_sdc $::env(SDC_FILE)
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found} $sdc_messages unmatched]} {
+  error "constraint matches nothing: $unmatched"
+}
+
+# cells kept out of repair
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}]

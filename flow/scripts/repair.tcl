@@ -1,0 +1,52 @@
+# Placement repair and timing report
+
+source flow/scripts/load.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -resistance 0.0156 -capacitance 0.174
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# supplies of the cells that stitching and repair add
+global_connect
+
+# Remove the buffers that timing-driven placement kept, which chain the
+# scan enable through about 40 stages. Gain-based buffering then builds
+# it as a tree. The flag is reported as deprecated but still acts here.
+remove_buffers
+
+# slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10 -buffer_gain 4.0
+global_connect
+
+# legal rows
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing at SS with derates and uncertainty
+estimate_parasitics -placement
+report_tns > $reports/tns.txt
+report_wns > $reports/wns.txt
+report_worst_slack -max > $reports/worst_slack.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_design_area > $reports/area.txt
+
+# stop on an unconstrained endpoint or a supply pin off the grid
+sta::redirect_string_begin
+check_setup -verbose
+set unconstrained [sta::redirect_string_end]
+set fh [open $reports/check_setup.txt w]
+puts -nonewline $fh $unconstrained
+close $fh
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "check_setup is not clean, see $reports/check_setup.txt"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_DIR)/3_place.odb

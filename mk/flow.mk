@@ -1,0 +1,45 @@
+# Physical flow: synthesis, floorplan and placement of each level
+
+include flow/rse_slice.mk
+include flow/rse_top.mk
+
+OPENROAD := openroad -no_init -threads 4 -exit
+OPENROAD_PY := openroad -python -exit
+STAGE := python3 flow/scripts/stage.py
+LOAD := flow/scripts/load.tcl
+
+SLICE_BUILD := $(BUILD)/rse_slice
+TOP_BUILD := $(BUILD)/rse_top
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
+.PHONY: top-synth top-floorplan top-place top-flow
+.PHONY: flow-ci check-floorplan check-floorplan-bad flow-early
+
+# slice
+slice-synth:
+	@$(STAGE) --stage $(SLICE_BUILD)/1_synth --settings "$(SLICE_SYNTH)" --design $(SLICE_DESIGN) \
+	  --input flow/synth/synth.tcl flow/cells/rse_clock_gate.v \
+	  --output $(SLICE_BUILD)/1_synth.v \
+	  --run 'yosys -c flow/synth/synth.tcl' \
+	  --run 'python3 flow/scripts/cell_count.py $(SLICE_BUILD)/synth_stat.json'
+
+slice-floorplan: slice-synth
+	@$(STAGE) --stage $(SLICE_BUILD)/2_floorplan --settings "$(SLICE_FLOORPLAN)" \
+	  --input $(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(LOAD) flow/scripts/floorplan.tcl \
+	    flow/scripts/slice_floorplan.py flow/scripts/scan_swap.py flow/scripts/power.tcl flow/scripts/pdn_slice.tcl \
+	  --output $(SLICE_BUILD)/2_floorplan.odb \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/1_synth.v $(OPENROAD) flow/scripts/floorplan.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/slice_floorplan.py $(SLICE_BUILD)/2_1_outline.odb $(SLICE_BUILD)/2_2_macros.odb' \
+	  --run '$(OPENROAD_PY) flow/scripts/scan_swap.py $(SLICE_BUILD)/2_2_macros.odb $(SLICE_BUILD)/2_3_scan.odb' \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/2_3_scan.odb $(OPENROAD) flow/scripts/power.tcl'
+
+slice-place: slice-floorplan
+	@$(STAGE) --stage $(SLICE_BUILD)/3_place --settings "$(SLICE_PLACE)" \
+	  --input $(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC) $(LOAD) flow/scripts/global_place.tcl \
+	    flow/scripts/scan_stitch.py flow/scripts/repair.tcl \
+	  --output $(SLICE_BUILD)/3_place.odb \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/2_floorplan.odb $(OPENROAD) flow/scripts/global_place.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(SLICE_BUILD)/3_1_global.odb $(SLICE_BUILD)/3_2_scan.odb' \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
+
+slice-flow: slice-place
