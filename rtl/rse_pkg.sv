@@ -46,4 +46,18 @@ package rse_pkg;
   localparam int RETRY_W = 2;
   localparam int QUARANTINE_CYCLES = 2048;
 
+  // slice bitmap
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_W = $clog2(ROWS);
+  localparam int BIT_W = IDX_W - BANK_W - ROW_W;
+  localparam int WORD_W = 2 ** BIT_W;
+  localparam int WORD_INDEX_W = BANK_W + ROW_W;
+  localparam int SCAN_WORDS = 16;
+  localparam int SCAN_GROUP_W = WORD_INDEX_W - $clog2(SCAN_WORDS);
+
+  // slice register addresses
+  localparam int CFG_WORD_W = 3;
+  localparam int CFG_ENTRY_W = CFG_ADDR_W - CFG_WORD_W;
+  localparam int STATUS_ENTRY = 31;
+
 endpackage
