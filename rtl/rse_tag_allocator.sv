@@ -15,10 +15,13 @@ module rse_tag_allocator
   input  logic               record_valid,
   input  logic [TAG_W-1:0]   record_tag,
 
+  // acknowledgment pipe: state of the A2 tag as it will be in A4
+  input  logic [TAG_W-1:0]   lookup_tag,
+  output logic               lookup_busy,
+  output logic [RETRY_W-1:0] lookup_retry,
+
   // acknowledgment pipe, stage A4
   input  logic [TAG_W-1:0]   check_tag,
-  output logic               check_busy,
-  output logic [RETRY_W-1:0] check_retry,
   input  logic               release_valid,
   input  logic               refuse_valid,
 
@@ -36,10 +39,15 @@ module rse_tag_allocator
   logic [TAGS-1:0]               record_mask;
   logic [TAGS-1:0]               check_mask;
   logic [TAGS-1:0]               pick_mask;
+  logic                          lookup_record;
+  logic                          lookup_check;
 
   logic [GROUPS-1:0]             group_free;
-  logic [GROUP_W-1:0]            last_group;
-  logic                          last_valid;
+  logic [GROUP_W-1:0]            chosen_group;
+  logic                          chosen_valid;
+  logic [GROUP_W-1:0]            picked_group;
+  logic                          picked_valid;
+  logic                          launch;
   logic [GROUPS-1:0]             search_groups;
   logic [GROUP_W-1:0]            pick_group;
   logic                          group_found;
@@ -49,7 +57,7 @@ module rse_tag_allocator
   logic                          pick;
   logic [TAG_W-1:0]              pick_tag;
 
-  logic [TAG_W-1:0]              slot [2];
+  logic [TAG_W-1:0]              slot [3];
   logic [1:0]                    slot_count;
   logic [1:0]                    count_after_take;
 
@@ -89,8 +97,21 @@ module rse_tag_allocator
     end
   end
 
-  assign check_busy = busy[check_tag];
-  assign check_retry = retry[check_tag];
+  // Read the tag a cycle ahead and forward the release, refusal and grant
+  // that land at the same edge, so A4 needs no 256-way read.
+  assign lookup_record = record_valid & (record_tag == lookup_tag);
+  assign lookup_check = check_tag == lookup_tag;
+  assign lookup_busy = lookup_record | (busy[lookup_tag] & ~(release_valid & lookup_check));
+
+  always_comb begin
+    if (lookup_record) begin
+      lookup_retry = '0;
+    end else if (refuse_valid & lookup_check) begin
+      lookup_retry = retry[lookup_tag] + 1'b1;
+    end else begin
+      lookup_retry = retry[lookup_tag];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,12 +134,15 @@ module rse_tag_allocator
     end
   end
 
-  // Second stage. The group picked in the last cycle is skipped, because its
-  // flag may still count the tag that was just reserved.
+  // Second stage: choose a group. The flags are two picks behind, so the
+  // groups of those two picks are skipped.
   always_comb begin
     search_groups = group_free;
-    if (last_valid) begin
-      search_groups[last_group] = 1'b0;
+    if (chosen_valid) begin
+      search_groups[chosen_group] = 1'b0;
+    end
+    if (picked_valid) begin
+      search_groups[picked_group] = 1'b0;
     end
     pick_group = '0;
     group_found = 1'b0;
@@ -130,7 +154,10 @@ module rse_tag_allocator
     end
   end
 
-  assign group_bits = available[pick_group * GROUP_SIZE +: GROUP_SIZE];
+  assign launch = group_found & ({1'b0, slot_count} + {2'b0, chosen_valid} <= 3'd2);
+
+  // third stage: the lowest free tag of the chosen group
+  assign group_bits = available[chosen_group * GROUP_SIZE +: GROUP_SIZE];
 
   always_comb begin
     pick_index = '0;
@@ -143,20 +170,25 @@ module rse_tag_allocator
     end
   end
 
-  assign pick = group_found & index_found & (slot_count != 2'd2);
-  assign pick_tag = {pick_group, pick_index};
+  assign pick = chosen_valid & index_found;
+  assign pick_tag = {chosen_group, pick_index};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_group <= '0;
-      last_valid <= 1'b0;
+      chosen_valid <= 1'b0;
+      picked_valid <= 1'b0;
     end else begin
-      last_group <= pick_group;
-      last_valid <= pick;
+      chosen_valid <= launch;
+      picked_valid <= pick;
     end
   end
 
-  // two found tags wait for grants
+  always_ff @(posedge clk) begin
+    chosen_group <= pick_group;
+    picked_group <= chosen_group;
+  end
+
+  // found tags wait for grants; three cover a pick in flight at full rate
   assign count_after_take = slot_count - {1'b0, free_take};
 
   always_ff @(posedge clk) begin
@@ -170,9 +202,10 @@ module rse_tag_allocator
   always_ff @(posedge clk) begin
     if (free_take) begin
       slot[0] <= slot[1];
+      slot[1] <= slot[2];
     end
     if (pick) begin
-      slot[count_after_take[0]] <= pick_tag;
+      slot[count_after_take] <= pick_tag;
     end
   end
 
