@@ -37,9 +37,9 @@ module rse_fence_control
   logic [RW-1:0]                   request_raw_region;
   logic                            request_ready_seen;
   logic                            request_take;
-  logic [RW-1:0]                   hold_region [2];
-  logic [1:0]                      hold_count;
-  logic [1:0]                      hold_count_next;
+  logic                            hold_valid;
+  logic                            hold_valid_next;
+  logic [RW-1:0]                   hold_region;
   logic                            start;
 
   logic [REGIONS-1:0]              pending;
@@ -85,27 +85,25 @@ module rse_fence_control
 
   assign request_take = request_raw_valid & request_ready_seen;
 
-  // Two held requests cover one taken at this edge and one at the next,
-  // since the ready flop sees neither. A held request keeps ready low.
-  assign start = (hold_count != 2'd0) & ~pending[hold_region[0]];
-  assign hold_count_next = hold_count + {1'b0, request_take} - {1'b0, start};
+  // The ready flop cannot see a request taken at this edge, so it stays
+  // low for a cycle after every cycle in which it was high. A held request
+  // keeps it low until the request starts.
+  assign start = hold_valid & ~pending[hold_region];
+  assign hold_valid_next = request_take | (hold_valid & ~start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_count <= '0;
+      hold_valid <= 1'b0;
       fence_req_ready <= 1'b0;
     end else begin
-      hold_count <= hold_count_next;
-      fence_req_ready <= hold_count_next == 2'd0;
+      hold_valid <= hold_valid_next;
+      fence_req_ready <= ~fence_req_ready & ~hold_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      hold_region[0] <= hold_region[1];
-    end
     if (request_take) begin
-      hold_region[(hold_count - {1'b0, start}) == 2'd0 ? 0 : 1] <= request_raw_region;
+      hold_region <= request_raw_region;
     end
   end
 
@@ -120,7 +118,7 @@ module rse_fence_control
 
   always_ff @(posedge clk) begin
     if (start) begin
-      walk_start_region <= hold_region[0];
+      walk_start_region <= hold_region;
     end
   end
 
@@ -255,9 +253,9 @@ module rse_fence_control
         pending[done_region_seen] <= 1'b0;
       end
       if (start) begin
-        pending[hold_region[0]] <= 1'b1;
-        walks_done[hold_region[0]] <= '0;
-        released[hold_region[0]] <= 1'b0;
+        pending[hold_region] <= 1'b1;
+        walks_done[hold_region] <= '0;
+        released[hold_region] <= 1'b0;
       end
     end
   end
