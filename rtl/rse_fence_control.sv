@@ -165,13 +165,12 @@ module rse_fence_control
   end
 
   // release once every walk is done and the count is zero
-  always_comb begin
-    for (int region = 0; region < REGIONS; region++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        walks_done_now[region][slice] = walks_done[region][slice] | (done_valid[slice] & (done_region[slice] == RW'(region)));
-      end
-      release_set[region] = pending[region] & ~released[region] & ~release_ready[region] & (&walks_done_now[region]) & count_zero_next[region];
+  for (genvar region = 0; region < REGIONS; region++) begin : gen_release
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_walk
+      assign walks_done_now[region][slice] = walks_done[region][slice] | (done_valid[slice] & (done_region[slice] == RW'(region)));
     end
+
+    assign release_set[region] = pending[region] & ~released[region] & ~release_ready[region] & (&walks_done_now[region]) & count_zero_next[region];
   end
 
   // A5: the region loaded at the last edge is masked until its flags clear
@@ -262,13 +261,14 @@ module rse_fence_control
 
   assign fence_pending = pending;
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      slices_walking[slice] = 1'b0;
-      for (int region = 0; region < REGIONS; region++) begin
-        slices_walking[slice] = slices_walking[slice] | (pending[region] & ~walks_done[region][slice]);
-      end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_walking
+    logic [REGIONS-1:0] walking;
+
+    for (genvar region = 0; region < REGIONS; region++) begin : gen_region
+      assign walking[region] = pending[region] & ~walks_done[region][slice];
     end
+
+    assign slices_walking[slice] = |walking;
   end
 
 endmodule

@@ -48,8 +48,10 @@ module rse_ring_station
 
   logic [1:0]          slot_valid;
   logic [1:0]          slot_request;
-  logic [RING_W-1:0]   slot_word [2];
-  logic [1:0]          slot_clk;
+  logic                slot0_clk;
+  logic                slot1_clk;
+  logic [RING_W-1:0]   slot0_word;
+  logic [RING_W-1:0]   slot1_word;
   logic                read_slot;
   logic                write_slot;
 
@@ -101,29 +103,35 @@ module rse_ring_station
   assign input_is_request = ~input_word[OP_MSB] & (input_word[WINDOW_LSB +: 3] == RING_WINDOW);
 
   // two-word buffer
-  assign head_word = slot_word[read_slot];
-  assign next_word = slot_word[~read_slot];
   assign head_valid = slot_valid[read_slot];
   assign head_request = slot_request[read_slot];
   assign next_valid = slot_valid[~read_slot];
   assign next_request = slot_request[~read_slot];
 
-  for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
-    rse_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (input_take & (write_slot == slot)),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk[slot])
-    );
+  rse_clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (input_take & ~write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
 
-    logic [RING_W-1:0] word;
+  rse_clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (input_take & write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
 
-    always_ff @(posedge slot_clk[slot]) begin
-      word <= input_word;
-    end
-
-    assign slot_word[slot] = word;
+  always_ff @(posedge slot0_clk) begin
+    slot0_word <= input_word;
   end
+
+  always_ff @(posedge slot1_clk) begin
+    slot1_word <= input_word;
+  end
+
+  assign head_word = read_slot ? slot1_word : slot0_word;
+  assign next_word = read_slot ? slot0_word : slot1_word;
 
   // the word in the output register left the buffer at the last edge
   assign consumed = output_sequence ^ output_seen;
