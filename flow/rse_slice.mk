@@ -25,8 +25,9 @@ SLICE_SYNTH := $(SLICE_COMMON) \
 # floorplan
 # The outline is resized from the first placement to 52% utilization
 # (see the specification's floorplan section).
+SLICE_SIZE := 92 112
 SLICE_FLOORPLAN := $(SLICE_COMMON) \
-  DIE_SIZE='92 112' \
+  DIE_SIZE='$(SLICE_SIZE)' \
   CORE_MARGIN=1.08 \
   MACRO_HALO=2 \
   PIN_EDGE_HALO=5 \
@@ -38,4 +39,5 @@ SLICE_PLACE := $(SLICE_COMMON) \
   PLACE_DENSITY=0.62 \
   CELL_PAD=0 \
   SCAN_CHAINS=clk:0,1,2,3,4,5,6,7 \
-  SCAN_PORT_EDGE=north
+  SCAN_PORT_EDGE=north \
+  ASYNC_PORTS=

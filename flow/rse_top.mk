@@ -2,3 +2,46 @@
 
 TOP_DESIGN ?= design.json
 TOP_SDC := flow/constraints/rse_top_func.sdc
+
+# design, kit views and the slice's views
+TOP_COMMON := \
+  DESIGN_TOP=rse_top \
+  MACROS=fakeregfile_128x64 \
+  BLOCK_LEFS=$(SLICE_BUILD)/views/rse_slice.lef \
+  BLOCK_LIBS=$(SLICE_BUILD)/views/rse_slice_CORNER.lib \
+  SDC_FILE=$(TOP_SDC) \
+  TOP_ROUTING_LAYER=M7
+
+# synthesis, with the slice as a black box
+TOP_SYNTH := $(TOP_COMMON) \
+  DESIGN_JSON=$(TOP_DESIGN) \
+  SYNTH_MACROS=fakeregfile_128x64 \
+  SYNTH_BLACKBOXES=rse_slice \
+  SYNTH_VT='LVT RVT SLVT' \
+  SYNTH_SEQ_VT=LVT \
+  SYNTH_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*' \
+  SYNTH_CLOCK_PS=800
+
+# floorplan
+# Slices in a row on a 4 um margin with 10 um channels, and a strip of
+# 38 um along the north edge for the upright tracker macros (33.6 um and
+# two 2 um halos). The die follows from the slice outline.
+TOP_FLOORPLAN := $(TOP_COMMON) \
+  CORE_MARGIN=1.08 \
+  SLICE_MARGIN=4 \
+  SIDE_MARGIN=4 \
+  CHANNEL=10 \
+  STRIP_DEPTH=38 \
+  TRACKER_GAP=24 \
+  MACRO_HALO=2 \
+  PIN_EDGE_HALO=0 \
+  PIN_PITCH=0.24 \
+  PDN_SCRIPT=flow/scripts/pdn_top.tcl
+
+# placement and scan
+TOP_PLACE := $(TOP_COMMON) \
+  PLACE_DENSITY=0.55 \
+  CELL_PAD=0 \
+  SCAN_CHAINS='clk:8,9,10 ring_clk:11' \
+  SCAN_PORT_EDGE=west \
+  ASYNC_PORTS='rst_n ring_rst_n'

@@ -1,5 +1,8 @@
 # Physical flow: synthesis, floorplan and placement of each level
 
+SLICE_BUILD := $(BUILD)/rse_slice
+TOP_BUILD := $(BUILD)/rse_top
+
 include flow/rse_slice.mk
 include flow/rse_top.mk
 
@@ -7,9 +10,6 @@ OPENROAD := openroad -no_init -threads 4 -exit
 OPENROAD_PY := openroad -python -exit
 STAGE := python3 flow/scripts/stage.py
 LOAD := flow/scripts/load.tcl
-
-SLICE_BUILD := $(BUILD)/rse_slice
-TOP_BUILD := $(BUILD)/rse_top
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
 .PHONY: top-synth top-floorplan top-place top-flow
@@ -42,4 +42,42 @@ slice-place: slice-floorplan
 	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(SLICE_BUILD)/3_1_global.odb $(SLICE_BUILD)/3_2_scan.odb' \
 	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
 
-slice-flow: slice-place
+# timing views and abstract of the placed slice, one corner a session
+slice-views: slice-place
+	@$(STAGE) --stage $(SLICE_BUILD)/4_views --settings "$(SLICE_PLACE)" \
+	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(LOAD) flow/scripts/views.tcl \
+	  --output $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
+	  --run 'FLOW_CORNER=SS STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
+	  --run 'FLOW_CORNER=FF STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl'
+
+slice-flow: slice-views
+
+# top
+top-synth:
+	@$(STAGE) --stage $(TOP_BUILD)/1_synth --settings "$(TOP_SYNTH)" --design $(TOP_DESIGN) \
+	  --input flow/synth/synth.tcl flow/cells/rse_clock_gate.v \
+	  --output $(TOP_BUILD)/1_synth.v \
+	  --run 'yosys -c flow/synth/synth.tcl' \
+	  --run 'python3 flow/scripts/cell_count.py $(TOP_BUILD)/synth_stat.json'
+
+top-floorplan: top-synth slice-views
+	@$(STAGE) --stage $(TOP_BUILD)/2_floorplan --settings "$(TOP_FLOORPLAN)" \
+	  --input $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(LOAD) flow/scripts/floorplan.tcl \
+	    flow/scripts/top_floorplan.py flow/scripts/scan_swap.py flow/scripts/power.tcl flow/scripts/pdn_top.tcl \
+	    $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
+	  --output $(TOP_BUILD)/2_floorplan.odb \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/1_synth.v $(OPENROAD) flow/scripts/floorplan.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/top_floorplan.py $(TOP_BUILD)/2_1_outline.odb $(TOP_BUILD)/2_2_macros.odb' \
+	  --run '$(OPENROAD_PY) flow/scripts/scan_swap.py $(TOP_BUILD)/2_2_macros.odb $(TOP_BUILD)/2_3_scan.odb' \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/2_3_scan.odb $(OPENROAD) flow/scripts/power.tcl'
+
+top-place: top-floorplan
+	@$(STAGE) --stage $(TOP_BUILD)/3_place --settings "$(TOP_PLACE)" \
+	  --input $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(LOAD) flow/scripts/global_place.tcl \
+	    flow/scripts/scan_stitch.py flow/scripts/repair.tcl $(SLICE_BUILD)/views/rse_slice_SS.lib \
+	  --output $(TOP_BUILD)/3_place.odb \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/2_floorplan.odb $(OPENROAD) flow/scripts/global_place.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(TOP_BUILD)/3_1_global.odb $(TOP_BUILD)/3_2_scan.odb' \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
+
+top-flow: top-place

@@ -314,7 +314,7 @@ for clock_name, numbers in target["chains"].items():
             net = last.findITerm("QN").getNet()
         if clocks - {clock_name}:
             fail(f"scan: chain {number} mixes clocks {sorted(map(str, clocks))}")
-        if last is not None and ".stage1" in last.getName():
+        if last is not None and "_sync.stage1" in last.getName():
             fail(f"scan: chain {number} ends on a synchronizer's first stage {last.getName()}")
         if length:
             passed(f"scan: chain {number} on {clock_name} holds {length} flops")

@@ -9,10 +9,13 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_max_transition -clock_path 60 [get_clocks clk]
 
-# Hold scan_en low only at sign-off. The flow leaves it free so that the
-# scan paths also get hold repair in this mode.
-if {[info exists ::SIGNOFF_MODE]} {
+# Hold scan_en low at sign-off. The flow leaves it free so that the scan
+# paths also get hold repair in this mode. It is static while the clocks
+# run functionally, and the shift mode times its setup.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # derates: 5% OCV and 6% aging late, 5% OCV early

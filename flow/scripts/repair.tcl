@@ -35,16 +35,26 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
 
-# stop on an unconstrained endpoint or a supply pin off the grid
+# Stop on an unconstrained endpoint or a supply pin off the grid. Only
+# the asynchronous reset pins may lack an input delay, since they are
+# bound by set_max_delay instead.
 sta::redirect_string_begin
 check_setup -verbose
 set unconstrained [sta::redirect_string_end]
 set fh [open $reports/check_setup.txt w]
 puts -nonewline $fh $unconstrained
 close $fh
-if {[string trim $unconstrained] ne ""} {
+set findings {}
+foreach line [split $unconstrained "\n"] {
+  set word [string trim $line]
+  if {$word eq "" || [regexp {input ports missing set_input_delay} $word] || $word in $::env(ASYNC_PORTS)} {
+    continue
+  }
+  lappend findings $word
+}
+if {[llength $findings]} {
   puts $unconstrained
-  error "check_setup is not clean, see $reports/check_setup.txt"
+  error "check_setup is not clean: [lrange $findings 0 5]"
 }
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -47,14 +47,34 @@ print("scan flops by clock:", {clock: len(group) for clock, group in by_clock.it
 if None in by_clock:
     sys.exit("scan flops without a clock port: " + ", ".join(f.getName() for f in by_clock[None][:5]))
 
-# A synchronizer's first stage travels with its second stage, so that no
-# chain ends on a first stage.
-names = {flop.getName(): flop for flop in flops}
+# A synchronizer's first stage travels with the flop that it feeds, its
+# second stage, so that no chain ends on a first stage.
+def fed_flops(net, depth=3):
+    """Flops whose D the net reaches through at most a few gates."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("SDFH"):
+            if iterm.getMTerm().getName() == "D":
+                found.append(inst)
+        elif depth and not inst.getMaster().isSequential():
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet():
+                    found.extend(fed_flops(output.getNet(), depth - 1))
+    return found
+
+
 follower = {}
-for name, flop in names.items():
-    if ".stage1" in name and name.replace(".stage1", ".stage2") in names:
-        follower[flop] = names[name.replace(".stage1", ".stage2")]
+for flop in flops:
+    if "_sync.stage1" in flop.getName():
+        second = fed_flops(flop.findITerm("QN").getNet())
+        if len(second) != 1:
+            sys.exit(f"{flop.getName()} feeds {len(second)} flops, not one second stage")
+        follower[flop] = second[0]
 second_stages = set(follower.values())
+print(f"synchronizers kept in pairs: {len(follower)}")
 
 # Each clock's flops are cut into stripes at right angles to the edge
 # that holds the scan ports. A chain runs away from the edge along one

@@ -35,7 +35,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="shell command, run in order")
     args = parser.parse_args()
 
-    name = os.path.basename(args.stage)
+    name = os.path.join(os.path.basename(os.path.dirname(args.stage)), os.path.basename(args.stage))
     folder = os.path.dirname(args.stage)
     os.makedirs(folder, exist_ok=True)
     record = args.stage + ".inputs"

@@ -1,0 +1,66 @@
+# Top power grid
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find a slice's lowest M6 supply strap, so that every top M8
+# strap runs right over the slice's at the same pitch and net order.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rse_slice"} {
+    set slice $inst
+    break
+  }
+}
+set lowest ""
+foreach net {VDD VSS} {
+  foreach pin [[[$slice getMaster] findMTerm $net] getMPins] {
+    foreach box [$pin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6" && ($lowest eq "" || [$box yMin] < $lowest)} {
+        set lowest [$box yMin]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set first [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+      }
+    }
+  }
+}
+set strap_pitch 5.4
+set strap_centre [expr {([lindex [$slice getLocation] 1] + $centre) / double($dbu)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set offset [expr {fmod($strap_centre - $core_bottom, $strap_pitch)}]
+puts "flow: slice strap at $strap_centre um starts with $first, top strap offset $offset um"
+
+# rails and M5 straps in the strip and channels, an M8 and M9 mesh over
+# the whole die, supply pins on M9
+# The strip's M5 straps join the mesh by stacked vias. M6 straps there
+# stop pdngen, which cannot repair the M6 channels between the slices
+# (PDN-0179).
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $offset -starts_with $first
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# V6 to V8 cuts need a wider pitch than pdngen's default to keep the
+# deck's via spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices: the mesh lands on their M6 pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rse_slice
+add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078}
+
+# trackers: M5 straps over each, joined to its M4 supply pins and the mesh
+define_pdn_grid -name trackers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_stripe -grid trackers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid trackers -layers {M4 M5}
+add_pdn_connect -grid trackers -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
