@@ -61,7 +61,7 @@ module rse_ack_pipe
   logic               live;
   logic               last_retry;
 
-  // A1: port register, captured every cycle
+  // A1: port register
   always_ff @(posedge clk) begin
     a1_raw_valid <= fab_ack_valid;
     {a1_code, a1_tag} <= fab_ack_data;
@@ -121,7 +121,7 @@ module rse_ack_pipe
   assign check_tag = a3_tag;
   assign check_region = a3_region;
 
-  // A4: busy check; the tags, marks and counts change at the end of this cycle
+  // A4: busy check and outcome
   assign live = a3_valid & a3_busy & ~quarantine;
   assign last_retry = &a3_retry;
   assign release_valid = live & (a3_stashed | last_retry);

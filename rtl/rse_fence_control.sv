@@ -22,7 +22,7 @@ module rse_fence_control
   input  logic [SLICES-1:0]         walk_done_valid,
   input  logic [SLICES-1:0][RW-1:0] walk_done_region,
 
-  // count changes: a grant record, and a tag freed in A4
+  // count changes from grants and from A4
   input  logic                      grant_valid,
   input  logic [RW-1:0]             grant_region,
   input  logic                      release_valid,

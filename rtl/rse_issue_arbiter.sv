@@ -71,7 +71,7 @@ module rse_issue_arbiter
     candidate_region <= iss_region;
   end
 
-  // one queue per slice; eight credits keep each from overflowing
+  // request queues, one per slice
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_queue
     rse_issue_queue u_queue (
       .clk         (clk),
@@ -99,7 +99,7 @@ module rse_issue_arbiter
     end
   end
 
-  // rate limit: one grant or re-issue every rate + 1 cycles
+  // rate limit
   assign token = rate_wait == '0;
 
   always_ff @(posedge clk) begin

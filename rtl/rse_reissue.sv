@@ -166,9 +166,7 @@ module rse_reissue
       end
       case (state)
         FIND_GROUP: begin
-          if (last_group_above) begin
-            state <= FIND_TAG;
-          end else if (group_found) begin
+          if (last_group_above | group_found) begin
             state <= FIND_TAG;
           end
         end

@@ -188,7 +188,7 @@ module rse_tag_allocator
     picked_group <= chosen_group;
   end
 
-  // found tags wait for grants; three cover a pick in flight at full rate
+  // Three found tags cover a pick in flight while grants leave every cycle.
   assign count_after_take = slot_count - {1'b0, free_take};
 
   always_ff @(posedge clk) begin
