@@ -32,6 +32,7 @@ module rse_ack_pipe
   // A4 outcome
   output logic               release_valid,
   output logic               mark_valid,
+  output logic [RETRY_W-1:0] mark_retry,
 
   // counter events, one cycle after A4
   output logic               stale_event,
@@ -126,6 +127,7 @@ module rse_ack_pipe
   assign last_retry = &a3_retry;
   assign release_valid = live & (a3_stashed | last_retry);
   assign mark_valid = live & ~a3_stashed & ~last_retry;
+  assign mark_retry = a3_retry + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -24,6 +24,7 @@ module rse_tag_allocator
   input  logic [TAG_W-1:0]   check_tag,
   input  logic               release_valid,
   input  logic               refuse_valid,
+  input  logic [RETRY_W-1:0] refuse_retry,
 
   output logic [TAG_W:0]     busy_count
 );
@@ -82,7 +83,7 @@ module rse_tag_allocator
     end
   end
 
-  // retry counts, cleared at grant
+  // retry counts, cleared at grant and written with A4's new count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry <= '0;
@@ -91,7 +92,7 @@ module rse_tag_allocator
         if (record_mask[tag]) begin
           retry[tag] <= '0;
         end else if (refuse_valid & check_mask[tag]) begin
-          retry[tag] <= retry[tag] + 1'b1;
+          retry[tag] <= refuse_retry;
         end
       end
     end
@@ -107,7 +108,7 @@ module rse_tag_allocator
     if (lookup_record) begin
       lookup_retry = '0;
     end else if (refuse_valid & lookup_check) begin
-      lookup_retry = retry[lookup_tag] + 1'b1;
+      lookup_retry = refuse_retry;
     end else begin
       lookup_retry = retry[lookup_tag];
     end

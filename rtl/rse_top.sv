@@ -125,6 +125,7 @@ module rse_top
   logic [RETRY_W-1:0]                lookup_retry;
   logic                              release_valid;
   logic                              mark_valid;
+  logic [RETRY_W-1:0]                mark_retry;
 
   logic                              refused_wait;
   logic                              reissue_request;
@@ -240,6 +241,7 @@ module rse_top
     .check_tag     (check_tag),
     .release_valid (release_valid),
     .refuse_valid  (mark_valid),
+    .refuse_retry  (mark_retry),
     .busy_count    (busy_count)
   );
 
@@ -280,6 +282,7 @@ module rse_top
     .quarantine    (quarantine),
     .release_valid (release_valid),
     .mark_valid    (mark_valid),
+    .mark_retry    (mark_retry),
     .stale_event   (stale_event),
     .refuse_event  (refuse_event),
     .abandon_event (abandon_event),
