@@ -25,7 +25,7 @@ SLICE_SYNTH := $(SLICE_COMMON) \
 # floorplan
 # The outline is resized from the first placement to 52% utilization
 # (see the specification's floorplan section).
-SLICE_SIZE := 92 112
+SLICE_SIZE := 106 124
 SLICE_FLOORPLAN := $(SLICE_COMMON) \
   DIE_SIZE='$(SLICE_SIZE)' \
   CORE_MARGIN=1.08 \

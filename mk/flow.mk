@@ -18,7 +18,7 @@ LOAD := flow/scripts/load.tcl
 # slice
 slice-synth:
 	@$(STAGE) --stage $(SLICE_BUILD)/1_synth --settings "$(SLICE_SYNTH)" --design $(SLICE_DESIGN) \
-	  --input flow/synth/synth.tcl flow/cells/rse_clock_gate.v \
+	  --input flow/synth/synth.tcl flow/synth/abc_speed.script flow/cells/rse_clock_gate.v \
 	  --output $(SLICE_BUILD)/1_synth.v \
 	  --run 'yosys -c flow/synth/synth.tcl' \
 	  --run 'python3 flow/scripts/cell_count.py $(SLICE_BUILD)/synth_stat.json'
@@ -55,7 +55,7 @@ slice-flow: slice-views
 # top
 top-synth:
 	@$(STAGE) --stage $(TOP_BUILD)/1_synth --settings "$(TOP_SYNTH)" --design $(TOP_DESIGN) \
-	  --input flow/synth/synth.tcl flow/cells/rse_clock_gate.v \
+	  --input flow/synth/synth.tcl flow/synth/abc_speed.script flow/cells/rse_clock_gate.v \
 	  --output $(TOP_BUILD)/1_synth.v \
 	  --run 'yosys -c flow/synth/synth.tcl' \
 	  --run 'python3 flow/scripts/cell_count.py $(TOP_BUILD)/synth_stat.json'

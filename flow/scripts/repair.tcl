@@ -21,6 +21,13 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10 -buffer_gain 4.0
 global_connect
 
+# setup repair on the placed netlist
+estimate_parasitics -placement
+report_wns > $reports/wns_before_repair_timing.txt
+report_tns > $reports/tns_before_repair_timing.txt
+repair_timing -setup -setup_margin 0 -max_utilization 80
+global_connect
+
 # legal rows
 detailed_placement
 optimize_mirroring
@@ -34,6 +41,25 @@ report_worst_slack -max > $reports/worst_slack.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
+
+# Vt mix; SLVT may take at most 35% of the cells
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set fh [open $reports/vt.txt w]
+dict for {vt count} $counts {
+  puts $fh [format "%-3s %6d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $fh
+set slvt [expr {100.0 * [dict get $counts SL] / $total}]
+puts [format "flow: SLVT %.1f%% of %d cells" $slvt $total]
+if {$slvt > 35.0} {
+  error "SLVT exceeds 35% of the cells"
+}
 
 # Stop on an unconstrained endpoint or a supply pin off the grid. Only
 # the asynchronous reset pins may lack an input delay, since they are

@@ -49,8 +49,8 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis, flat within the level
-synth -flatten -top $top -noabc
+# generic synthesis, flat within the level, with parallel-prefix adders
+synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # keep register names for equivalence
@@ -71,7 +71,7 @@ set lib_args {}
 foreach lib $vt_libs {
   lappend lib_args -liberty $lib
 }
-abc -D $::env(SYNTH_CLOCK_PS) {*}$lib_args {*}$dont_use
+abc -D $::env(SYNTH_CLOCK_PS) -script flow/synth/abc_speed.script {*}$lib_args {*}$dont_use
 splitnets
 opt_clean -purge
 
