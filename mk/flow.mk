@@ -46,8 +46,10 @@ slice-place: slice-floorplan
 slice-views: slice-place
 	@$(STAGE) --stage $(SLICE_BUILD)/4_views --settings "$(SLICE_PLACE)" \
 	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(LOAD) flow/scripts/views.tcl \
-	  --output $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
+	  --output $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
+	    $(SLICE_BUILD)/views/rse_slice_TT.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
 	  --run 'FLOW_CORNER=SS STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
+	  --run 'FLOW_CORNER=TT STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
 	  --run 'FLOW_CORNER=FF STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl'
 
 slice-flow: slice-views
