@@ -99,16 +99,17 @@ module rse_issue_arbiter
     end
   end
 
-  // rate limit
-  assign token = rate_wait == '0;
-
+  // rate limit, with the token kept in its own flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_wait <= '0;
+      token <= 1'b1;
     end else if (reissue_fire | grant_fire) begin
       rate_wait <= rate;
+      token <= rate == '0;
     end else if (!token) begin
       rate_wait <= rate_wait - 1'b1;
+      token <= rate_wait == 8'd1;
     end
   end
 

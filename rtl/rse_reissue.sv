@@ -61,7 +61,14 @@ module rse_reissue
   logic [GROUPS-1:0]                rotated_groups;
   logic [GROUP_W-1:0]               rotated_pick;
   logic                             group_found;
+  logic                             next_found;
+  logic [GROUP_W-1:0]               next_group;
+  logic                             next_above;
   logic [GROUP_W-1:0]               search_group;
+  logic [GROUPS-1:0]                search_onehot;
+  logic [GROUP_SIZE-1:0]            group_bits;
+  logic [GROUP_SIZE-1:0]            lower_bits;
+  logic [GROUP_SIZE-1:0]            index_onehot;
   logic                             search_above;
   logic [GROUP_SIZE-1:0]            search_bits;
   logic [GROUP_W-1:0]               pick_index;
@@ -133,16 +140,29 @@ module rse_reissue
     end
   end
 
-  assign search_bits = refused[search_group * GROUP_SIZE +: GROUP_SIZE] & (search_above ? above_last : '1);
+  // the chosen group is one-hot, and each bit's lower reduction is its own
+  always_comb begin
+    group_bits = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_bits = group_bits | (refused[group * GROUP_SIZE +: GROUP_SIZE] & {GROUP_SIZE{search_onehot[group]}});
+    end
+  end
+
+  assign search_bits = group_bits & (search_above ? above_last : '1);
+
+  always_comb begin
+    for (int index = 0; index < GROUP_SIZE; index++) begin
+      lower_bits[index] = |(search_bits & ((GROUP_SIZE'(1) << index) - 1'b1));
+    end
+  end
+
+  assign index_onehot = search_bits & ~lower_bits;
+  assign index_found = |search_bits;
 
   always_comb begin
     pick_index = '0;
-    index_found = 1'b0;
-    for (int index = GROUP_SIZE - 1; index >= 0; index--) begin
-      if (search_bits[index]) begin
-        pick_index = GROUP_W'(index);
-        index_found = 1'b1;
-      end
+    for (int index = 0; index < GROUP_SIZE; index++) begin
+      pick_index = pick_index | (GROUP_W'(index) & {GROUP_W{index_onehot[index]}});
     end
   end
 
@@ -166,7 +186,7 @@ module rse_reissue
       end
       case (state)
         FIND_GROUP: begin
-          if (last_group_above | group_found) begin
+          if (next_found) begin
             state <= FIND_TAG;
           end
         end
@@ -199,10 +219,26 @@ module rse_reissue
     end
   end
 
+  // The next group is found every cycle and used a cycle later. A mark
+  // cleared meanwhile only sends the search round once more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_found <= 1'b0;
+    end else begin
+      next_found <= last_group_above | group_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_group <= last_group_above ? last_group : last_group + rotated_pick + 1'b1;
+    next_above <= last_group_above;
+  end
+
   always_ff @(posedge clk) begin
     if (state == FIND_GROUP) begin
-      search_group <= last_group_above ? last_group : last_group + rotated_pick + 1'b1;
-      search_above <= last_group_above;
+      search_group <= next_group;
+      search_onehot <= GROUPS'(1) << next_group;
+      search_above <= next_above;
     end
   end
 

@@ -54,7 +54,10 @@ module rse_tag_allocator
   logic                          group_found;
   logic [GROUP_SIZE-1:0]         group_bits;
   logic [GROUP_W-1:0]            pick_index;
-  logic                          index_found;
+  logic [GROUPS-1:0]             pick_onehot;
+  logic [GROUPS-1:0]             chosen_onehot;
+  logic [GROUP_SIZE-1:0]         lower_free;
+  logic [GROUP_SIZE-1:0]         index_onehot;
   logic                          pick;
   logic [TAG_W-1:0]              pick_tag;
 
@@ -67,7 +70,6 @@ module rse_tag_allocator
     for (int tag = 0; tag < TAGS; tag++) begin
       record_mask[tag] = record_valid & (record_tag == TAG_W'(tag));
       check_mask[tag] = check_tag == TAG_W'(tag);
-      pick_mask[tag] = pick & (pick_tag == TAG_W'(tag));
     end
   end
 
@@ -146,10 +148,12 @@ module rse_tag_allocator
       search_groups[picked_group] = 1'b0;
     end
     pick_group = '0;
+    pick_onehot = '0;
     group_found = 1'b0;
     for (int group = GROUPS - 1; group >= 0; group--) begin
       if (search_groups[group]) begin
         pick_group = GROUP_W'(group);
+        pick_onehot = GROUPS'(1) << group;
         group_found = 1'b1;
       end
     end
@@ -157,22 +161,40 @@ module rse_tag_allocator
 
   assign launch = group_found & ({1'b0, slot_count} + {2'b0, chosen_valid} <= 3'd2);
 
-  // third stage: the lowest free tag of the chosen group
-  assign group_bits = available[chosen_group * GROUP_SIZE +: GROUP_SIZE];
-
+  // Third stage: the lowest free tag of the chosen group. The group and the
+  // index stay one-hot up to the reserved bits, which avoids an encode and
+  // decode in series.
   always_comb begin
-    pick_index = '0;
-    index_found = 1'b0;
-    for (int index = GROUP_SIZE - 1; index >= 0; index--) begin
-      if (group_bits[index]) begin
-        pick_index = GROUP_W'(index);
-        index_found = 1'b1;
-      end
+    group_bits = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_bits = group_bits | (available[group * GROUP_SIZE +: GROUP_SIZE] & {GROUP_SIZE{chosen_onehot[group]}});
     end
   end
 
-  assign pick = chosen_valid & index_found;
+  // each bit's own reduction, so the search does not ripple
+  always_comb begin
+    for (int index = 0; index < GROUP_SIZE; index++) begin
+      lower_free[index] = |(group_bits & ((GROUP_SIZE'(1) << index) - 1'b1));
+    end
+  end
+
+  assign index_onehot = group_bits & ~lower_free;
+  assign pick = chosen_valid & (|group_bits);
+
+  always_comb begin
+    pick_index = '0;
+    for (int index = 0; index < GROUP_SIZE; index++) begin
+      pick_index = pick_index | (GROUP_W'(index) & {GROUP_W{index_onehot[index]}});
+    end
+  end
+
   assign pick_tag = {chosen_group, pick_index};
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      pick_mask[group * GROUP_SIZE +: GROUP_SIZE] = index_onehot & {GROUP_SIZE{pick & chosen_onehot[group]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,6 +208,7 @@ module rse_tag_allocator
 
   always_ff @(posedge clk) begin
     chosen_group <= pick_group;
+    chosen_onehot <= pick_onehot;
     picked_group <= chosen_group;
   end
 
