@@ -54,6 +54,9 @@ package rse_pkg;
   localparam int WORD_INDEX_W = BANK_W + ROW_W;
   localparam int SCAN_WORDS = 16;
   localparam int SCAN_GROUP_W = WORD_INDEX_W - $clog2(SCAN_WORDS);
+  localparam int ROW_GROUP = 16;
+  localparam int ROW_GROUP_W = $clog2(ROW_GROUP);
+  localparam int ROW_GROUPS = ROWS / ROW_GROUP;
 
   // slice register addresses
   localparam int CFG_WORD_W = 3;

@@ -62,7 +62,7 @@ module rse_slice import rse_pkg::*; (
   logic                                 drained;
 
   // W3 to W5
-  logic                                 stall;
+  logic                                 busy;
   logic                                 w3_valid;
   logic                                 w3_advance;
   logic [2:0]                           records_held;
@@ -78,7 +78,7 @@ module rse_slice import rse_pkg::*; (
   logic [CFG_ENTRY_W-1:0]               table_entry;
   logic [CFG_WORD_W-1:0]                table_word;
   logic [CFG_DATA_W-1:0]                table_data;
-  logic                                 table_capture;
+  logic                                 table_select;
   logic [CFG_ENTRY_W-1:0]               read_entry;
   logic                                 read_enable;
   logic [STREAM_W-1:0]                  read_stream;
@@ -109,8 +109,8 @@ module rse_slice import rse_pkg::*; (
   // the flow stitches the chains
   assign scan_out = '0;
 
-  // W3 stalls, or an urgent walker read keeps new records out of W3
-  assign hold = stall || fetch_urgent;
+  // W3 is busy, or an urgent walker read keeps new records out of W3
+  assign hold = busy || fetch_urgent;
   assign drained = w0_occupancy == 2'd0 && !w1_valid && !w2_valid;
   assign records_held = {1'b0, w0_occupancy} + {2'b0, w1_valid} + {2'b0, w2_valid} + {2'b0, w3_valid};
   assign records_leaving = {1'b0, w3_advance} + {1'b0, drop};
@@ -154,8 +154,8 @@ module rse_slice import rse_pkg::*; (
     .scan_en     (scan_en),
     .in_valid    (w2_out_valid),
     .in_index    (w2_out_index),
-    .in_block    (fetch_urgent),
-    .stall       (stall),
+    .in_block    (hold),
+    .busy        (busy),
     .w3_valid    (w3_valid),
     .w3_advance  (w3_advance),
     .fetch_valid (fetch_valid),
@@ -167,8 +167,8 @@ module rse_slice import rse_pkg::*; (
     .scan_dirty  (scan_dirty)
   );
 
-  // the walker's entry capture has the table read port first
-  assign read_entry = table_capture ? CFG_ENTRY_W'(walk_region) : table_entry;
+  // the walker's entry select has the table read port first
+  assign read_entry = table_select ? CFG_ENTRY_W'(walk_region) : table_entry;
 
   rse_slice_regions u_regions (
     .clk               (clk),
@@ -209,7 +209,7 @@ module rse_slice import rse_pkg::*; (
     .table_entry      (table_entry),
     .table_word       (table_word),
     .table_data       (table_data),
-    .table_busy       (table_capture),
+    .table_busy       (table_select),
     .read_enable      (read_enable),
     .read_stream      (read_stream),
     .read_base        (read_base),
@@ -229,7 +229,7 @@ module rse_slice import rse_pkg::*; (
     .walk_done_region  (walk_done_region),
     .walking           (walking),
     .walk_region       (walk_region),
-    .table_capture     (table_capture),
+    .table_select     (table_select),
     .entry_enable      (read_enable),
     .entry_base        (read_base),
     .entry_limit       (read_limit),

@@ -9,7 +9,7 @@ module rse_slice_bitmap import rse_pkg::*; (
   input  logic                    in_valid,
   input  logic [IDX_W-1:0]        in_index,
   input  logic                    in_block,
-  output logic                    stall,
+  output logic                    busy,
   output logic                    w3_valid,
   output logic                    w3_advance,
 
@@ -29,6 +29,8 @@ module rse_slice_bitmap import rse_pkg::*; (
   logic [BANK_W-1:0]  w3_bank;
   logic [ROW_W-1:0]   w3_row;
   logic [BIT_W-1:0]   w3_bit;
+  logic [ROW_GROUPS-1:0] w3_group_select;
+  logic [ROW_GROUP-1:0]  w3_row_select;
   logic               w3_load;
   logic               w3_clk;
 
@@ -52,6 +54,7 @@ module rse_slice_bitmap import rse_pkg::*; (
   logic [BANK_W-1:0]  data_bank;
 
   // W3 decisions
+  logic               stall;
   logic               row_dirty;
   logic               merge;
   logic               forward;
@@ -62,6 +65,7 @@ module rse_slice_bitmap import rse_pkg::*; (
   logic [WORD_W-1:0]  new_bits;
 
   // bank access in this cycle
+  logic [BANKS-1:0]   set_claim;
   logic [BANKS-1:0]   set_read;
   logic [BANKS-1:0]   set_write;
   logic [BANKS-1:0]   zero_write;
@@ -78,10 +82,13 @@ module rse_slice_bitmap import rse_pkg::*; (
     .gated_clk   (w3_clk)
   );
 
+  // the row is also kept decoded for the summary lookup
   always_ff @(posedge w3_clk) begin
     w3_bank <= in_index[BIT_W +: BANK_W];
     w3_row <= in_index[IDX_W-1 -: ROW_W];
     w3_bit <= in_index[BIT_W-1:0];
+    w3_group_select <= ROW_GROUPS'(1) << in_index[IDX_W-1 -: (ROW_W - ROW_GROUP_W)];
+    w3_row_select <= ROW_GROUP'(1) << in_index[IDX_W - ROW_W +: ROW_GROUP_W];
   end
 
   // find the bank's open row
@@ -94,6 +101,11 @@ module rse_slice_bitmap import rse_pkg::*; (
   // stall on another open row, a locked row, or a pending zero write
   assign stall = w3_valid && ((bank_busy && !merge && !forward) || locked || (need_read && lock_valid[w3_bank]));
   assign w3_advance = w3_valid && !stall;
+
+  // W0 to W2 hold on the same terms, but for any row of a bank with a
+  // pending zero write. This keeps the summary lookup off the hold path.
+  // A clean row then goes on from W3 and leaves a bubble behind it.
+  assign busy = w3_valid && ((bank_busy && !merge && !forward) || locked || (!merge && !forward && lock_valid[w3_bank]));
 
   // W4 and W5 bookkeeping
   assign w4_load = w3_advance && !merge;
@@ -138,11 +150,7 @@ module rse_slice_bitmap import rse_pkg::*; (
   assign row_hazard = (w3_valid && w3_bank == fetch_bank && w3_row == fetch_row)
                    || (w4_valid && w4_bank == fetch_bank && w4_row == fetch_row)
                    || (w5_valid && w5_bank == fetch_bank && w5_row == fetch_row);
-  assign fetch_taken = fetch_valid
-                    && !set_read[fetch_bank]
-                    && !set_write[fetch_bank]
-                    && lock_valid == '0
-                    && !row_hazard;
+  assign fetch_taken = walk_read != '0;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic              ram_enable;
@@ -159,23 +167,30 @@ module rse_slice_bitmap import rse_pkg::*; (
     // W5 write first, then the walker's zero write, then reads
     assign set_write[bank] = w5_valid && w5_bank == BANK_W'(bank);
     assign zero_write[bank] = lock_valid[bank] && !set_write[bank];
-    assign set_read[bank] = w3_advance && need_read && w3_bank == BANK_W'(bank);
-    assign walk_read[bank] = fetch_taken && fetch_bank == BANK_W'(bank);
+    // W3 claims the bank whenever it would read a dirty row, so that the
+    // address select and the walker need not wait for the summary lookup
+    assign set_claim[bank] = w3_valid
+                          && w3_bank == BANK_W'(bank)
+                          && !merge
+                          && !forward
+                          && !bank_busy
+                          && !locked
+                          && !lock_valid[bank];
+    assign set_read[bank] = set_claim[bank] && row_dirty;
+    assign walk_read[bank] = fetch_valid
+                          && fetch_bank == BANK_W'(bank)
+                          && !set_claim[bank]
+                          && !set_write[bank]
+                          && lock_valid == '0
+                          && !row_hazard;
 
     assign ram_enable = set_write[bank] || zero_write[bank] || set_read[bank] || walk_read[bank];
     assign ram_write = set_write[bank] || zero_write[bank];
 
-    always_comb begin
-      if (set_write[bank]) begin
-        ram_address = w5_row;
-      end else if (zero_write[bank]) begin
-        ram_address = lock_row[bank];
-      end else if (set_read[bank]) begin
-        ram_address = w3_row;
-      end else begin
-        ram_address = fetch_row;
-      end
-    end
+    assign ram_address = set_write[bank] ? w5_row
+                       : zero_write[bank] ? lock_row[bank]
+                       : set_claim[bank] ? w3_row
+                       : fetch_row;
 
     // the zero write drives all-zero data
     assign ram_write_data = write_word & {WORD_W{set_write[bank]}};
@@ -256,7 +271,8 @@ module rse_slice_bitmap import rse_pkg::*; (
     .clear_bank   (fetch_bank),
     .clear_row    (fetch_row),
     .lookup_bank  (w3_bank),
-    .lookup_row   (w3_row),
+    .lookup_group (w3_group_select),
+    .lookup_row   (w3_row_select),
     .lookup_dirty (row_dirty),
     .scan_group   (scan_group),
     .scan_dirty   (scan_dirty)

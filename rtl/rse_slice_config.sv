@@ -53,7 +53,9 @@ module rse_slice_config import rse_pkg::*; (
   logic                   is_nohit;
   logic                   is_status;
   logic                   respond;
+  logic                   read_selected;
   logic [CFG_DATA_W-1:0]  read_data;
+  logic [CFG_DATA_W-1:0]  entry_words [5];
   logic                   response_clk;
 
   logic [COUNT_W-1:0]     nohit_count;
@@ -98,16 +100,23 @@ module rse_slice_config import rse_pkg::*; (
   assign table_word = request_word;
   assign table_data = request_data;
 
-  // a table read waits for a cycle in which the walker does not use the read port
+  // a table read selects its entry in a cycle in which the walker does not, and answers in the next
   always_comb begin
     if (is_entry && request_write) begin
       respond = active && drained;
     end else if (is_entry) begin
-      respond = active && !table_busy;
+      respond = active && read_selected;
     end else begin
       respond = active;
     end
   end
+
+  // entry words as software sees them
+  assign entry_words[0] = read_base[CFG_DATA_W-1:0];
+  assign entry_words[1] = CFG_DATA_W'(read_base[LINE_W-1 -: HIGH_W]);
+  assign entry_words[2] = read_limit[CFG_DATA_W-1:0];
+  assign entry_words[3] = CFG_DATA_W'(read_limit[LINE_W-1 -: HIGH_W]);
+  assign entry_words[4] = {read_enable, 7'd0, read_stream, 6'd0, read_bitmap_base};
 
   // select the read word
   always_comb begin
@@ -115,13 +124,7 @@ module rse_slice_config import rse_pkg::*; (
     if (request_write) begin
       read_data = request_data;
     end else if (is_entry) begin
-      case (request_word)
-        3'd0: read_data = read_base[CFG_DATA_W-1:0];
-        3'd1: read_data = CFG_DATA_W'(read_base[LINE_W-1 -: HIGH_W]);
-        3'd2: read_data = read_limit[CFG_DATA_W-1:0];
-        3'd3: read_data = CFG_DATA_W'(read_limit[LINE_W-1 -: HIGH_W]);
-        default: read_data = {read_enable, 7'd0, read_stream, 6'd0, read_bitmap_base};
-      endcase
+      read_data = entry_words[request_word];
     end else if (is_nohit) begin
       read_data = CFG_DATA_W'(nohit_count);
     end else if (is_status) begin
@@ -145,9 +148,11 @@ module rse_slice_config import rse_pkg::*; (
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
+      read_selected <= 1'b0;
       cfg_rsp_valid <= 1'b0;
     end else begin
       pending <= active && !respond;
+      read_selected <= active && is_entry && !request_write && !table_busy && !read_selected;
       cfg_rsp_valid <= respond;
     end
   end

@@ -36,7 +36,10 @@ module rse_slice_match import rse_pkg::*; (
   logic [IDX_W-1:0]        w2_line;
   logic                    w2_load;
   logic                    w2_clk;
+  logic [REGIONS-1:0]      lower_hit;
   logic [REGIONS-1:0]      first_hit;
+  logic [IDX_W-1:0]        hit_base [REGIONS];
+  logic [WORD_INDEX_W-1:0] hit_bitmap_base [REGIONS];
   logic [IDX_W-1:0]        pick_base;
   logic [WORD_INDEX_W-1:0] pick_bitmap_base;
 
@@ -77,14 +80,26 @@ module rse_slice_match import rse_pkg::*; (
   end
 
   // pick the lowest hit
-  assign first_hit = w2_hit & (~w2_hit + REGIONS'(1));
+  always_comb begin
+    lower_hit = w2_hit << 1;
+    for (int level = 0; level < $clog2(REGIONS); level++) begin
+      lower_hit = lower_hit | (lower_hit << (1 << level));
+    end
+  end
+
+  assign first_hit = w2_hit & ~lower_hit;
+
+  for (genvar entry = 0; entry < REGIONS; entry++) begin : g_pick
+    assign hit_base[entry] = entry_base[entry][IDX_W-1:0] & {IDX_W{first_hit[entry]}};
+    assign hit_bitmap_base[entry] = entry_bitmap_base[entry] & {WORD_INDEX_W{first_hit[entry]}};
+  end
 
   always_comb begin
     pick_base = '0;
     pick_bitmap_base = '0;
     for (int entry = 0; entry < REGIONS; entry++) begin
-      pick_base = pick_base | (entry_base[entry][IDX_W-1:0] & {IDX_W{first_hit[entry]}});
-      pick_bitmap_base = pick_bitmap_base | (entry_bitmap_base[entry] & {WORD_INDEX_W{first_hit[entry]}});
+      pick_base = pick_base | hit_base[entry];
+      pick_bitmap_base = pick_bitmap_base | hit_bitmap_base[entry];
     end
   end
 

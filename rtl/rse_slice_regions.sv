@@ -18,7 +18,7 @@ module rse_slice_regions import rse_pkg::*; (
   output logic [REGIONS-1:0][LINE_W-1:0]       entry_limit,
   output logic [REGIONS-1:0][WORD_INDEX_W-1:0] entry_bitmap_base,
 
-  // one entry, for configuration reads and walk starts
+  // one entry, for configuration reads and walk starts, a cycle after its select
   input  logic [CFG_ENTRY_W-1:0]               read_entry,
   output logic                                 read_enable,
   output logic [STREAM_W-1:0]                  read_stream,
@@ -28,6 +28,12 @@ module rse_slice_regions import rse_pkg::*; (
 );
 
   localparam int HIGH_W = LINE_W - CFG_DATA_W;
+  localparam int ENTRY_W = 1 + STREAM_W + 2 * LINE_W + WORD_INDEX_W;
+
+  logic [CFG_ENTRY_W-1:0] read_selected;
+  logic [REGIONS-1:0] read_hit;
+  logic [ENTRY_W-1:0] read_masked [REGIONS];
+  logic [ENTRY_W-1:0] read_fields;
 
   for (genvar entry = 0; entry < REGIONS; entry++) begin : g_entry
     logic                    selected;
@@ -92,22 +98,25 @@ module rse_slice_regions import rse_pkg::*; (
     assign entry_bitmap_base[entry] = bitmap_base;
   end
 
+  // register the select, so that the wide AND-OR select has a cycle of its own
+  always_ff @(posedge clk) begin
+    read_selected <= read_entry;
+  end
+
   // read one entry; entries past the table read as disabled
+  for (genvar entry = 0; entry < REGIONS; entry++) begin : g_read
+    assign read_hit[entry] = read_selected == CFG_ENTRY_W'(entry);
+    assign read_masked[entry] = {entry_enable[entry], entry_stream[entry], entry_base[entry], entry_limit[entry], entry_bitmap_base[entry]}
+                              & {ENTRY_W{read_hit[entry]}};
+  end
+
   always_comb begin
-    read_enable = 1'b0;
-    read_stream = '0;
-    read_base = '0;
-    read_limit = '0;
-    read_bitmap_base = '0;
+    read_fields = '0;
     for (int entry = 0; entry < REGIONS; entry++) begin
-      if (read_entry == CFG_ENTRY_W'(entry)) begin
-        read_enable = entry_enable[entry];
-        read_stream = entry_stream[entry];
-        read_base = entry_base[entry];
-        read_limit = entry_limit[entry];
-        read_bitmap_base = entry_bitmap_base[entry];
-      end
+      read_fields = read_fields | read_masked[entry];
     end
   end
+
+  assign {read_enable, read_stream, read_base, read_limit, read_bitmap_base} = read_fields;
 
 endmodule

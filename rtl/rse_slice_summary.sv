@@ -13,9 +13,10 @@ module rse_slice_summary import rse_pkg::*; (
   input  logic [BANK_W-1:0]       clear_bank,
   input  logic [ROW_W-1:0]        clear_row,
 
-  // W3 lookup
+  // W3 lookup, with the row decoded in two one-hot halves
   input  logic [BANK_W-1:0]       lookup_bank,
-  input  logic [ROW_W-1:0]        lookup_row,
+  input  logic [ROW_GROUPS-1:0]   lookup_group,
+  input  logic [ROW_GROUP-1:0]    lookup_row,
   output logic                    lookup_dirty,
 
   // walker scan, one group of words per cycle
@@ -23,25 +24,24 @@ module rse_slice_summary import rse_pkg::*; (
   output logic [SCAN_WORDS-1:0]   scan_dirty
 );
 
-  localparam int GATE_ROWS = 16;
-  localparam int GATE_W = $clog2(GATE_ROWS);
-  localparam int GATES = ROWS / GATE_ROWS;
+  localparam int GATE_ROWS = ROW_GROUP;
+  localparam int GATE_W = ROW_GROUP_W;
+  localparam int GATES = ROW_GROUPS;
   localparam int GROUP_ROWS = SCAN_WORDS / BANKS;
   localparam int GROUP_ROW_W = $clog2(GROUP_ROWS);
 
-  logic [BANKS-1:0][ROWS-1:0] dirty;
-  logic [GATE_ROWS-1:0]       set_low;
-  logic [GATE_ROWS-1:0]       clear_low;
+  logic [BANKS*ROWS-1:0] dirty;
+  logic [GATE_ROWS-1:0]  set_low;
+  logic [GATE_ROWS-1:0]  clear_low;
+  logic [BANKS-1:0]      bank_dirty;
 
   // decode the row within a gate group
-  always_comb begin
-    set_low = '0;
-    clear_low = '0;
-    set_low[set_row[GATE_W-1:0]] = 1'b1;
-    clear_low[clear_row[GATE_W-1:0]] = 1'b1;
-  end
+  assign set_low = GATE_ROWS'(1) << set_row[GATE_W-1:0];
+  assign clear_low = GATE_ROWS'(1) << clear_row[GATE_W-1:0];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [GATES-1:0] group_dirty;
+
     for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
       logic                 set_here;
       logic                 clear_here;
@@ -69,18 +69,22 @@ module rse_slice_summary import rse_pkg::*; (
         end
       end
 
-      assign dirty[bank][gate*GATE_ROWS +: GATE_ROWS] = rows;
+      assign dirty[bank*ROWS + gate*GATE_ROWS +: GATE_ROWS] = rows;
+      assign group_dirty[gate] = (rows & lookup_row) != '0;
     end
+
+    assign bank_dirty[bank] = (group_dirty & lookup_group) != '0;
   end
 
-  assign lookup_dirty = dirty[lookup_bank][lookup_row];
+  // AND-OR lookup keeps the select fanout low
+  assign lookup_dirty = bank_dirty[lookup_bank];
 
   // word w of a group is row {group, w[3:2]} of bank w[1:0]
   for (genvar word = 0; word < SCAN_WORDS; word++) begin : g_scan
     localparam int BANK = word % BANKS;
     localparam int ROW_LOW = word / BANKS;
 
-    assign scan_dirty[word] = dirty[BANK][{scan_group, GROUP_ROW_W'(ROW_LOW)}];
+    assign scan_dirty[word] = dirty[{BANK_W'(BANK), scan_group, GROUP_ROW_W'(ROW_LOW)}];
   end
 
 endmodule

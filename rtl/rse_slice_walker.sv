@@ -13,8 +13,8 @@ module rse_slice_walker import rse_pkg::*; (
   output logic                    walking,
   output logic [RW-1:0]           walk_region,
 
-  // region table read port
-  output logic                    table_capture,
+  // region table read port, data one cycle after the select
+  output logic                    table_select,
   input  logic                    entry_enable,
   input  logic [LINE_W-1:0]       entry_base,
   input  logic [LINE_W-1:0]       entry_limit,
@@ -47,10 +47,12 @@ module rse_slice_walker import rse_pkg::*; (
   localparam int WAIT_W = 5;
   localparam int WAIT_LIMIT = 16;
   localparam int SCAN_POS_W = $clog2(SCAN_WORDS);
+  localparam int LEVELS = $clog2(WORD_W);
   localparam logic [WORD_INDEX_W-1:0] LAST_WORD = '1;
 
   typedef enum logic [2:0] {
     IDLE,
+    SELECT,
     CAPTURE,
     SPAN,
     WINDOW,
@@ -68,11 +70,14 @@ module rse_slice_walker import rse_pkg::*; (
   logic [STARTS-1:0]       pending_set;
   logic [STARTS-1:0]       pending_clear;
   logic                    pick_valid;
+  logic [STARTS-1:0]       pick_lower;
+  logic [STARTS-1:0]       pick_first;
   logic [RW-1:0]           pick_region;
 
   // records to finish before the scan
   logic [2:0]              drain_left;
-  logic [1:0]              drain_history;
+  logic [1:0]              leaving_before;
+  logic                    drained;
 
   // window
   logic                    capture_clk;
@@ -91,18 +96,21 @@ module rse_slice_walker import rse_pkg::*; (
   logic [WORD_INDEX_W-1:0] window_last;
   logic                    window_empty;
 
-  // scan
-  logic [WORD_INDEX_W-1:0] cursor;
-  logic                    cursor_load;
-  logic                    cursor_clk;
-  logic [WORD_INDEX_W-1:0] cursor_next;
-  logic [SCAN_WORDS-1:0]   scan_after;
-  logic [SCAN_WORDS-1:0]   scan_before;
-  logic [SCAN_WORDS-1:0]   scan_found;
+  // scan: read one group of summary bits, then pick its words one by one
+  logic                    group_reading;
+  logic [SCAN_GROUP_W-1:0] group_pointer;
+  logic [SCAN_WORDS-1:0]   first_mask;
+  logic [SCAN_WORDS-1:0]   last_mask;
+  logic                    group_valid;
+  logic [SCAN_GROUP_W-1:0] group_index;
+  logic [SCAN_WORDS-1:0]   group_bits;
+  logic [SCAN_WORDS-1:0]   group_lower;
+  logic [SCAN_WORDS-1:0]   group_first;
+  logic [SCAN_WORDS-1:0]   group_left;
   logic [SCAN_POS_W-1:0]   found_position;
-  logic [WORD_INDEX_W-1:0] found_word;
-  logic                    last_group;
-  logic                    scan_step;
+  logic                    found_take;
+  logic                    group_load;
+  logic                    group_clk;
   logic                    scan_end;
 
   // fetch and read
@@ -120,13 +128,18 @@ module rse_slice_walker import rse_pkg::*; (
   logic                    current_valid;
   logic [WORD_W-1:0]       current_word;
   logic [LINE_W-1:0]       current_line;
+  logic [LINE_W-BIT_W-1:0] current_upper_next;
   logic                    current_load;
   logic                    current_clk;
   logic                    current_line_clk;
-  logic                    current_live;
+  logic [WORD_W-1:0]       lower_bits;
   logic [WORD_W-1:0]       lowest_bit;
   logic [WORD_W-1:0]       remaining;
+  logic [WORD_W-1:0]       tree_any;
+  logic [WORD_W-1:0]       tree_several;
+  logic                    current_single;
   logic [BIT_W-1:0]        bit_index;
+  logic [BIT_W:0]          line_low;
   logic                    move;
   logic                    issue_clk;
   logic                    walk_idle;
@@ -147,44 +160,50 @@ module rse_slice_walker import rse_pkg::*; (
   end
 
   always_comb begin
-    pick_valid = 1'b0;
+    pick_lower = pending << 1;
+    for (int level = 0; level < $clog2(STARTS); level++) begin
+      pick_lower = pick_lower | (pick_lower << (1 << level));
+    end
+  end
+
+  assign pick_first = pending & ~pick_lower;
+  assign pick_valid = pending != '0;
+
+  always_comb begin
     pick_region = '0;
-    for (int region = STARTS - 1; region >= 0; region--) begin
-      if (pending[region]) begin
-        pick_valid = 1'b1;
-        pick_region = RW'(region);
+    for (int region = 0; region < STARTS; region++) begin
+      pick_region = pick_region | (RW'(region) & {RW{pick_first[region]}});
+    end
+  end
+
+  assign pending_clear = (state == IDLE) ? pick_first : '0;
+
+  // Count down the records that were in W0 to W3 when the walk was taken.
+  // They leave in order, and each has left W5 two cycles after leaving W3.
+  // The leaving count is registered first, to keep the W3 stall off this path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leaving_before <= 2'd0;
+      drain_left <= 3'd0;
+      drained <= 1'b0;
+    end else begin
+      leaving_before <= records_leaving;
+      if (state == IDLE) begin
+        drain_left <= records_held;
+        drained <= 1'b0;
+      end else begin
+        drain_left <= (drain_left > {1'b0, leaving_before}) ? drain_left - {1'b0, leaving_before} : 3'd0;
+        drained <= drain_left == 3'd0;
       end
     end
   end
 
-  always_comb begin
-    pending_clear = '0;
-    if (state == IDLE && pick_valid) begin
-      pending_clear[pick_region] = 1'b1;
-    end
-  end
-
-  // Count down the records that were in W0 to W3 when the walk was taken.
-  // They leave in order, and each has left W5 two cycles after leaving W3.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drain_left <= 3'd0;
-      drain_history <= 2'd0;
-    end else if (state == IDLE) begin
-      drain_left <= records_held - {1'b0, records_leaving};
-      drain_history <= 2'd0;
-    end else begin
-      drain_left <= (drain_left > {1'b0, records_leaving}) ? drain_left - {1'b0, records_leaving} : 3'd0;
-      drain_history <= {drain_history[0], drain_left == 3'd0};
-    end
-  end
-
-  // window registers of the captured entry
-  assign table_capture = state == CAPTURE;
+  // select the entry, then capture it in the next cycle
+  assign table_select = state == SELECT;
 
   rse_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (table_capture),
+    .enable      (state == CAPTURE),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -228,64 +247,62 @@ module rse_slice_walker import rse_pkg::*; (
     window_empty <= !window_enable || span_negative;
   end
 
-  // scan sixteen words per cycle from the cursor up to the last word
-  assign scan_group = cursor[WORD_INDEX_W-1:SCAN_POS_W];
-  assign last_group = scan_group == window_last[WORD_INDEX_W-1:SCAN_POS_W];
+  // mask the words outside the window in the first and last groups
+  assign scan_group = group_pointer;
+  assign first_mask = (group_pointer == window_first[WORD_INDEX_W-1:SCAN_POS_W]) ? {SCAN_WORDS{1'b1}} << window_first[SCAN_POS_W-1:0] : {SCAN_WORDS{1'b1}};
+  assign last_mask = (group_pointer == window_last[WORD_INDEX_W-1:SCAN_POS_W]) ? {SCAN_WORDS{1'b1}} >> ~window_last[SCAN_POS_W-1:0] : {SCAN_WORDS{1'b1}};
 
-  assign scan_after = {SCAN_WORDS{1'b1}} << cursor[SCAN_POS_W-1:0];
-  assign scan_before = last_group ? {SCAN_WORDS{1'b1}} >> ~window_last[SCAN_POS_W-1:0] : {SCAN_WORDS{1'b1}};
+  // lowest dirty word of the held group
+  always_comb begin
+    group_lower = group_bits << 1;
+    for (int level = 0; level < $clog2(SCAN_WORDS); level++) begin
+      group_lower = group_lower | (group_lower << (1 << level));
+    end
+  end
 
-  assign scan_found = scan_dirty & scan_after & scan_before;
+  assign group_first = group_bits & ~group_lower;
 
   always_comb begin
     found_position = '0;
-    for (int position = SCAN_WORDS - 1; position >= 0; position--) begin
-      if (scan_found[position]) begin
-        found_position = SCAN_POS_W'(position);
-      end
+    for (int position = 0; position < SCAN_WORDS; position++) begin
+      found_position = found_position | (SCAN_POS_W'(position) & {SCAN_POS_W{group_first[position]}});
     end
   end
 
-  assign found_word = {scan_group, found_position};
-  assign scan_step = state == SCAN && !fetch_held;
-  assign scan_end = scan_step && (scan_found != '0 ? found_word == window_last : last_group);
+  // a found word moves to the fetch slot when it is free
+  assign found_take = state == SCAN && group_valid && group_bits != '0 && !fetch_held;
+  assign group_left = found_take ? (group_bits & group_lower) : group_bits;
 
-  always_comb begin
-    if (scan_found != '0) begin
-      cursor_next = found_word + WORD_INDEX_W'(1);
-    end else begin
-      cursor_next = {scan_group + SCAN_GROUP_W'(1), SCAN_POS_W'(0)};
-    end
-  end
+  // read the next group once the held one has no word left
+  assign group_load = (state == SCAN && group_reading && (!group_valid || group_left == '0)) || found_take;
+  assign scan_end = state == SCAN && !group_reading && (!group_valid || group_left == '0);
 
-  // start the cursor at the window's first word
-  assign cursor_load = state == WINDOW || scan_step;
-
-  rse_clock_gate u_cursor_gate (
+  rse_clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (cursor_load),
+    .enable      (group_load),
     .test_enable (scan_en),
-    .gated_clk   (cursor_clk)
+    .gated_clk   (group_clk)
   );
 
-  always_ff @(posedge cursor_clk) begin
-    if (state == WINDOW) begin
-      cursor <= window_first;
+  always_ff @(posedge group_clk) begin
+    if (group_reading && (!group_valid || group_left == '0)) begin
+      group_bits <= scan_dirty & first_mask & last_mask;
+      group_index <= group_pointer;
     end else begin
-      cursor <= cursor_next;
+      group_bits <= group_left;
     end
   end
 
   // one dirty word waits for its read
   rse_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (scan_step),
+    .enable      (found_take),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetch_word <= found_word;
+    fetch_word <= {group_index, found_position};
   end
 
   // read only into an empty buffer
@@ -311,23 +328,44 @@ module rse_slice_walker import rse_pkg::*; (
     next_line <= line_offset + {{(LINE_W - IDX_W){1'b0}}, fetch_word, BIT_W'(0)};
   end
 
-  // lowest set bit of the current word
-  assign current_live = current_valid && current_word != '0;
-  assign lowest_bit = current_word & (~current_word + WORD_W'(1));
-  assign remaining = current_word & ~lowest_bit;
+  // lowest set bit of the current word and its number
+  always_comb begin
+    lower_bits = current_word << 1;
+    for (int level = 0; level < $clog2(WORD_W); level++) begin
+      lower_bits = lower_bits | (lower_bits << (1 << level));
+    end
+  end
+
+  assign lowest_bit = current_word & ~lower_bits;
+  assign remaining = current_word & lower_bits;
 
   always_comb begin
     bit_index = '0;
     for (int position = 0; position < WORD_W; position++) begin
-      if (lowest_bit[position]) begin
-        bit_index = BIT_W'(position);
+      bit_index = bit_index | (BIT_W'(position) & {BIT_W{lowest_bit[position]}});
+    end
+  end
+
+  // Find a word with at most one bit by a tree of (any, several) pairs,
+  // which is shallower than testing the remaining bits for zero.
+  always_comb begin
+    tree_any = current_word;
+    tree_several = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < WORD_W / 2; node++) begin
+        if (node < (WORD_W >> (level + 1))) begin
+          tree_several[node] = tree_several[2*node] || tree_several[2*node+1] || (tree_any[2*node] && tree_any[2*node+1]);
+          tree_any[node] = tree_any[2*node] || tree_any[2*node+1];
+        end
       end
     end
   end
 
+  assign current_single = !tree_several[0];
+
   // one candidate per cycle while a credit is free
-  assign take = current_live && credit_ok;
-  assign move = next_valid && (!current_live || (take && remaining == '0));
+  assign take = current_valid && credit_ok;
+  assign move = next_valid && (!current_valid || (take && current_single));
   assign current_load = move || take;
 
   rse_clock_gate u_current_gate (
@@ -352,9 +390,13 @@ module rse_slice_walker import rse_pkg::*; (
     .gated_clk   (current_line_clk)
   );
 
+  // keep the word's upper line bits plus one, so that a candidate needs only a 6-bit add
   always_ff @(posedge current_line_clk) begin
     current_line <= next_line;
+    current_upper_next <= next_line[LINE_W-1:BIT_W] + (LINE_W - BIT_W)'(1);
   end
+
+  assign line_low = {1'b0, current_line[BIT_W-1:0]} + {1'b0, bit_index};
 
   // candidate output register
   rse_clock_gate u_issue_gate (
@@ -365,18 +407,21 @@ module rse_slice_walker import rse_pkg::*; (
   );
 
   always_ff @(posedge issue_clk) begin
-    iss_line <= current_line + {{(LINE_W - BIT_W){1'b0}}, bit_index};
+    iss_line <= {line_low[BIT_W] ? current_upper_next : current_line[LINE_W-1:BIT_W], line_low[BIT_W-1:0]};
     iss_region <= walk_region;
   end
 
   // the walk is done once every candidate has been granted
-  assign walk_idle = !fetch_held && !read_pending && !next_valid && !current_live;
+  assign walk_idle = !fetch_held && !read_pending && !next_valid && !current_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
       pending <= '0;
       walk_region <= '0;
+      group_pointer <= '0;
+      group_reading <= 1'b0;
+      group_valid <= 1'b0;
       fetch_held <= 1'b0;
       read_pending <= 1'b0;
       wait_count <= '0;
@@ -395,8 +440,11 @@ module rse_slice_walker import rse_pkg::*; (
         IDLE: begin
           if (pick_valid) begin
             walk_region <= pick_region;
-            state <= CAPTURE;
+            state <= SELECT;
           end
+        end
+        SELECT: begin
+          state <= CAPTURE;
         end
         CAPTURE: begin
           state <= SPAN;
@@ -405,15 +453,26 @@ module rse_slice_walker import rse_pkg::*; (
           state <= WINDOW;
         end
         WINDOW: begin
+          group_pointer <= window_first[WORD_INDEX_W-1:SCAN_POS_W];
+          group_reading <= 1'b1;
+          group_valid <= 1'b0;
           state <= DRAIN;
         end
         DRAIN: begin
-          if (drain_history == 2'b11 && drain_left == 3'd0) begin
-            state <= window_empty ? FINISH : SCAN;
+          if (drained && window_empty) begin
+            state <= FINISH;
+          end else if (drained) begin
+            state <= SCAN;
           end
         end
         SCAN: begin
+          if (group_reading && (!group_valid || group_left == '0)) begin
+            group_valid <= 1'b1;
+            group_pointer <= group_pointer + SCAN_GROUP_W'(1);
+            group_reading <= group_pointer != window_last[WORD_INDEX_W-1:SCAN_POS_W];
+          end
           if (scan_end) begin
+            group_valid <= 1'b0;
             state <= FINISH;
           end
         end
@@ -427,7 +486,7 @@ module rse_slice_walker import rse_pkg::*; (
       endcase
 
       // fetch slot
-      if (scan_step && scan_found != '0) begin
+      if (found_take) begin
         fetch_held <= 1'b1;
       end else if (fetch_taken) begin
         fetch_held <= 1'b0;
@@ -440,16 +499,17 @@ module rse_slice_walker import rse_pkg::*; (
         wait_count <= wait_count + WAIT_W'(1);
       end
 
-      // word buffers
+      // Word buffers. A dirty row never reads as zero, since every W5
+      // write carries a bit; a zero word is dropped all the same.
       if (read_pending) begin
-        next_valid <= 1'b1;
+        next_valid <= fetch_data != '0;
       end else if (move) begin
         next_valid <= 1'b0;
       end
 
       if (move) begin
         current_valid <= 1'b1;
-      end else if (take && remaining == '0) begin
+      end else if (take && current_single) begin
         current_valid <= 1'b0;
       end
     end
