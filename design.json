@@ -86,7 +86,8 @@
   "model": "model/rse_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rse_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -510,7 +510,10 @@ def region_table():
     for slice_index in range(SLICES):
         row = []
         for number in range(16):
-            base = (0x3A << 32) | (slice_index << 28) | (number << 20) | ((number * 0x15) & 0x3F)
+            # Vary the line bits between 12 and 19 so that every tracker bit carries both values.
+            pattern = ((number * 37 + slice_index * 91) & 0x7F) | (0x80 if (number + slice_index) % 2 else 0)
+            base = ((0x3A << 32) | (slice_index << 28) | (number << 20) | (pattern << 12)
+                    | ((number * 0x15) & 0x3F))
             if number == 7:
                 base = row[6].base + 128
             size = sizes[number]

@@ -254,6 +254,7 @@ module rse_tb;
   logic [39:0] tag_line [TAGS];
   int tag_region [TAGS];
   int tag_attempt [TAGS];
+  longint tag_refused_cycle [TAGS];
 
   typedef struct packed {
     longint due;
@@ -285,6 +286,7 @@ module rse_tb;
 
   // activity counters
   longint records_accepted [SLICES];
+  longint stall_cycles [SLICES];
   longint commands_seen [SLICES];
   longint reissues_seen = 0;
   longint acks_sent = 0;
@@ -638,6 +640,7 @@ module rse_tb;
     end
     expect_refuse++;
     expect_last_code = code;
+    tag_refused_cycle[tag] = cycle;
     refusal_cycles[tag_slice[tag]].push_back(cycle);
     if (tag_attempt[tag] == MAX_REISSUES) begin
       expect_abandon++;
@@ -718,6 +721,8 @@ module rse_tb;
 
       // records
       for (int s = 0; s < slice_count; s++) begin
+        if (rst_n && l2_wr_valid[s] && !l2_wr_ready[s])
+          stall_cycles[s]++;
         write_taken[s] = l2_wr_valid[s] && l2_wr_ready[s];
         if (write_taken[s]) begin
           if (write_queue[s].size() == 0)
@@ -1082,7 +1087,7 @@ module rse_tb;
 
   task automatic ring_wait(int id);
     longint limit;
-    limit = cycle + 20000;
+    limit = cycle + 20000 + 200 * (ring_send_queue.size() + ring_expect.size());
     while (!ring_answered(id) && cycle < limit)
       @(posedge clk);
   endtask
@@ -1665,6 +1670,23 @@ module rse_tb;
     end
     fence(11);
     wait_fences();
+
+    // a dense stream through every bank must not starve a walk of the same slice
+    note("walk of region 11 in slice 0 while a dense stream fills entry 14 of slice 0");
+    program_entries(14, 14, 4'b0001);
+    write_lines(0, 11, 0, 128);
+    write_lines(0, 11, 256, 64);
+    wait_writes();
+    write_lines(0, 14, 0, 2000);
+    while (records_accepted[0] < 200)
+      @(posedge clk);
+    fence(11);
+    wait_fences();
+    note($sformatf("walk done with %0d records of the stream still waiting", write_queue[0].size()));
+    if (write_queue[0].size() < 200)
+      fail("walk of region 11 finished only as the stream into its banks ran out");
+    wait_writes();
+    fence(14);
     fence(10);
     fence(11);
     wait_quiet();
@@ -1979,6 +2001,15 @@ module rse_tb;
     release_held();
     cycles(300);
     stall_end = cycle;
+
+    // Re-issues share the tracker's read port with the acknowledgment pipe, so judge them once the burst has passed.
+    while (fabric_queue.size() > 0 || ack_presented)
+      @(posedge clk);
+    cycles(150);
+    for (int t = 0; t < tag_count; t++)
+      if (tag_state[t] == TAG_REFUSED && tag_slice[t] != 3 && tag_refused_cycle[t] + 150 < cycle)
+        fail($sformatf("refused tag %0d of slice %0d waited %0d cycles for its re-issue behind stalled slice 3",
+                       t, tag_slice[t], cycle - tag_refused_cycle[t]));
     flush_ready_mode[3] = 0;
     log_commands = 1'b0;
     if (refusal_cycles[3].size() < REISSUE_SLOTS + 1)
@@ -2077,6 +2108,38 @@ module rse_tb;
       fabric_hold = 1'b0;
       release_held();
     end
+    reg_write(A_RATE, 32'd0);
+    wait_quiet();
+
+    // pairs of acknowledgments at each offset from a grant
+    note("two acknowledgments back to back at offsets 0 to 3 after each command, RATE 3");
+    reg_write(A_RATE, 32'd3);
+    write_lines(0, 11, 300, 40);
+    write_lines(1, 11, 300, 40);
+    wait_writes();
+    fabric_hold = 1'b1;
+    fence(11);
+    fork
+      begin
+        longint seen;
+        int round;
+        round = 0;
+        while (fences_pending()) begin
+          seen = commands_seen[0] + commands_seen[1];
+          while (commands_seen[0] + commands_seen[1] == seen && fences_pending())
+            @(posedge clk);
+          cycles(round % 4);
+          release_acks(2);
+          round++;
+        end
+      end
+    join_none
+    while (fences_pending() && fabric_held.size() < 60 && tags_out < 80)
+      @(posedge clk);
+    cycles(400);
+    fabric_hold = 1'b0;
+    release_held();
+    wait_fences();
     reg_write(A_RATE, 32'd0);
     wait_quiet();
 
@@ -2186,24 +2249,59 @@ module rse_tb;
     for (int i = 0; i < steps; i++) begin
       row = registers_file[i];
       kind = int'(row[115:112]);
+      if (kind == 0) begin
+        steps = i;
+        break;
+      end
+      address = row[109:96];
+      pattern = {address[7:0], ~address[7:0], address[7:0] ^ 8'h5a, 8'hc3} ^ 32'(i * 32'h01010101);
+      if (address >= 14'h1400 && address[2:0] == 3'd4 && address[7:3] != 5'd31)
+        pattern[31] = 1'b0;
+      if (kind == 1 || kind == 3)
+        id = push_write(address, pattern);
+    end
+    ring_sync(id);
+    note("read back every register after all were written");
+    for (int i = 0; i < steps; i++) begin
+      row = registers_file[i];
+      kind = int'(row[115:112]);
       if (kind == 0)
         break;
       address = row[109:96];
       pattern = {address[7:0], ~address[7:0], address[7:0] ^ 8'h5a, 8'hc3} ^ 32'(i * 32'h01010101);
       if (address >= 14'h1400 && address[2:0] == 3'd4 && address[7:3] != 5'd31)
         pattern[31] = 1'b0;
-      case (kind)
-        1: begin
-          reg_write(address, pattern);
-          reg_expect(address, 32'hffff_ffff, pattern & row[95:64]);
-        end
-        3: begin
-          reg_write(address, pattern);
-          reg_expect(address, 32'hffff_ffff, 32'h0);
-        end
-        default: ;
-      endcase
+      if (kind == 1)
+        id = push_expect(address, 32'hffff_ffff, pattern & row[95:64]);
+      else if (kind == 3)
+        id = push_expect(address, 32'hffff_ffff, 32'h0);
     end
+    ring_sync(id);
+
+    // A write that also loads another word of its entry shows only when the words are written in another order.
+    note("write every read-write register again in reverse order, then read back");
+    for (int i = steps - 1; i >= 0; i--) begin
+      row = registers_file[i];
+      address = row[109:96];
+      if (row[115:112] == 4'd1) begin
+        pattern = ~({address[7:0], ~address[7:0], address[7:0] ^ 8'h5a, 8'hc3} ^ 32'(i * 32'h01010101));
+        if (address >= 14'h1400 && address[2:0] == 3'd4)
+          pattern[31] = 1'b0;
+        id = push_write(address, pattern);
+      end
+    end
+    ring_sync(id);
+    for (int i = 0; i < steps; i++) begin
+      row = registers_file[i];
+      address = row[109:96];
+      if (row[115:112] == 4'd1) begin
+        pattern = ~({address[7:0], ~address[7:0], address[7:0] ^ 8'h5a, 8'hc3} ^ 32'(i * 32'h01010101));
+        if (address >= 14'h1400 && address[2:0] == 3'd4)
+          pattern[31] = 1'b0;
+        id = push_expect(address, 32'hffff_ffff, pattern & row[95:64]);
+      end
+    end
+    ring_sync(id);
     reg_write(A_CTRL, 32'hffff_fffc);
     reg_expect(A_CTRL, 32'hffff_ffff, 32'h0);
     reg_write(A_CTRL, 32'hffff_ffff);
@@ -2248,8 +2346,29 @@ module rse_tb;
     reg_write(A_RATE, 32'h0);
 
     // configuration during traffic
-    note("configuration writes while records stream in and a walk runs");
+    note("l2_wr_ready around configuration writes to slice 1 during a dense stream");
     program_entries(0, 0, 4'b1111);
+    write_lines(1, 0, 1000, 900);
+    while (records_accepted[1] < 100)
+      @(posedge clk);
+    for (int s = 0; s < slice_count; s++)
+      stall_cycles[s] = 0;
+    reg_write(entry_address(1, 8, 0), 32'h5555_0001);
+    reg_write(entry_address(1, 8, 2), 32'h5555_0002);
+    reg_expect(entry_address(1, 8, 0), 32'hffff_ffff, 32'h5555_0001);
+    reg_write(entry_address(1, 8, 1), 32'h0000_0033);
+    reg_write(entry_address(1, 8, 4), 32'h0021_0100);
+    cycles(20);
+    note($sformatf("slice 1 held l2_wr_ready low for %0d cycles around 4 configuration writes", stall_cycles[1]));
+    if (write_queue[1].size() == 0)
+      fail("dense stream ended before the configuration writes");
+    if (stall_cycles[1] > 8)
+      fail($sformatf("l2_wr_ready of slice 1 low for %0d cycles around 4 configuration writes, at most 8", stall_cycles[1]));
+    wait_writes();
+    fence(0);
+    wait_quiet();
+
+    note("configuration writes while records stream in and a walk runs");
     fabric_latency_low = 4;
     fabric_latency_high = 40;
     for (int s = 0; s < slice_count; s++)
@@ -2433,6 +2552,7 @@ module rse_tb;
 
   task automatic test_reset_ring();
     int steps;
+    int s;
     int id;
     int ids [$];
     logic [47:0] response;
@@ -2486,16 +2606,22 @@ module rse_tb;
     steps = 45;
     for (int k = 0; k < steps; k++) begin
       offset = 2.5 * real'(k);
+      if (k % 3 == 1)
+        void'(ring_push(OP_READ, 14'h0400 + 14'(k), 32'(k), 2'b01, 1'b0, 0, 0));
       id = ring_push(OP_WRITE, entry_address(0, 8, 0), 32'h1000 + 32'(k), 2'b11, 1'b1, 32'hffff_ffff,
                 32'h1000 + 32'(k));
+      if (k % 3 == 1)
+        void'(ring_push(OP_WRITE, 14'h3c00 + 14'(k), 32'(k), 2'b01, 1'b0, 0, 0));
+      ring_out_mode = k % 3 == 2 ? 2 : 0;
       while (ring_send_queue.size() > 0)
         @(posedge ring_clk);
       #(offset);
       ring_reset(40.0);
+      ring_out_mode = 0;
       wait_ring_ready();
       ring_wait(id);
-    response = ring_take(id);
-    lost = last_lost;
+      response = ring_take(id);
+      lost = last_lost;
       reg_read(entry_address(0, 8, 0), value);
       if (value != expected && value != 32'h1000 + 32'(k))
         fail($sformatf("slice register reads %h after a ring reset during its write of %h (was %h)",
@@ -2508,26 +2634,42 @@ module rse_tb;
     end
 
     // core reset in each step of a ring-to-core transfer
-    note("core reset at 30 offsets across a write to RATE");
-    steps = 30;
+    note("core reset at 30 offsets across a write to RATE and 30 across a read of a slice counter");
+    steps = 60;
     for (int k = 0; k < steps; k++) begin
-      offset = 3.3 * real'(k);
-      id = ring_push(OP_WRITE, A_RATE, 32'h40 + 32'(k), 2'b11, 1'b0, 0, 0);
+      offset = 3.3 * real'(k / 2);
+      s = (k / 2) % slice_count;
+      if (k % 2 == 0)
+        id = ring_push(OP_WRITE, A_RATE, 32'h40 + 32'(k), 2'b11, 1'b0, 0, 0);
+      else begin
+        // Give the slice's no-hit counter a value that the reset clears, then read it.
+        push_record(s, 8'h77, 40'h12_3456_0000 + 40'(k), 1'b1, 0);
+        push_record(s, 8'h77, 40'h12_3456_0100 + 40'(k), 1'b1, 0);
+        push_record(s, 8'h77, 40'h12_3456_0200 + 40'(k), 1'b1, 0);
+        wait_writes();
+        id = ring_push(OP_READ, entry_address(s, 31, 0), 32'h0, 2'b11, 1'b0, 0, 0);
+      end
       while (ring_send_queue.size() > 0)
         @(posedge ring_clk);
       #(offset);
       core_reset(50.0);
       ring_wait(id);
-    response = ring_take(id);
-    lost = last_lost;
-      if (lost)
-        fail($sformatf("write to RATE during a core reset at offset %0.1f ns got no response", offset));
+      response = ring_take(id);
+      if (last_lost)
+        fail($sformatf("access during a core reset at offset %0.1f ns got no response", offset));
       wait_core_ready();
-      reg_read(A_RATE, value);
-      if (value != 32'h0 && value != 32'h40 + 32'(k))
-        fail($sformatf("RATE reads %h after a core reset during its write of %h", value, 32'h40 + k));
-      if (response[47:46] == OP_RESP_ERR && value != 32'h0)
-        fail("write answered with an error but took effect");
+      if (k % 2 == 0) begin
+        reg_read(A_RATE, value);
+        if (value != 32'h0 && value != 32'h40 + 32'(k))
+          fail($sformatf("RATE reads %h after a core reset during its write of %h", value, 32'h40 + k));
+        if (response[47:46] == OP_RESP_ERR && value != 32'h0)
+          fail("write answered with an error but took effect");
+      end else begin
+        if (response[47:46] == OP_RESP_OK && response[31:0] != 32'h3 && response[31:0] != 32'h0)
+          fail($sformatf("NOHIT_COUNT of slice %0d read %h around a core reset, expected 3 or 0", s, response[31:0]));
+        reg_expect(entry_address(s, 31, 0), 32'hffff_ffff, 32'h0);
+        reg_expect(entry_address((s + 1) % slice_count, 31, 0), 32'hffff_ffff, 32'h0);
+      end
     end
     reg_write(A_RATE, 32'h0);
 
@@ -2689,6 +2831,7 @@ module rse_tb;
     tag_count = TAGS;
     for (int s = 0; s < slice_count; s++) begin
       records_accepted[s] = 0;
+      stall_cycles[s] = 0;
       commands_seen[s] = 0;
       expect_nohit[s] = 0;
       flush_ready_mode[s] = 0;

@@ -1,0 +1,316 @@
+Verification
+============
+
+The top-level testbench (``tb/rse_tb.sv``, module ``rse_tb``) drives
+every port of ``rse_top`` by the rules of the Interface document and
+checks every output against a scoreboard built from the same rules. It
+never looks inside the design, so it runs unchanged on the RTL and on
+netlists. The slices are tested where they stand, as ``dut.u_slice_0``
+to ``dut.u_slice_3``. The reference model (``model/rse_model.py``)
+computes the figures that depend on cycle timing or on the order of
+lines, and writes them to ``tests/cases/``, where the bench reads them
+with ``$readmemh``.
+
+Running the bench
+-----------------
+
+Regenerate the expected figures whenever you change the model or its
+region table, and commit them with it:
+
+.. code-block:: sh
+
+   python3 model/rse_model.py --cases tests/cases
+
+Sign-off builds the bench with Verilator and runs each entry of the
+design description's plusargs, so this is the run that counts:
+
+.. code-block:: sh
+
+   signoff run signoff/rse_top.toml --only lock,design,bench --out build/<area>/signoff-bench
+
+To run one test by hand, build the same file list and call the binary
+from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module rse_tb \
+     $(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"]))') \
+     tb/rse_tb.sv --Mdir /tmp/<area>/obj -o vtb -j 4
+   /tmp/<area>/obj/vtb +test=walk_race +period_ns=1.111
+
+``+trace`` prints every fence request and release. ``+seed=N`` changes
+the bench's own random sequence, which every run uses for reset phases,
+gaps, latencies and refusals. Every run prints its progress with the
+cycle count and ends in ``BENCH PASS`` or ``BENCH FAIL``. A watchdog of
+400,000 cycles, a limit of 20 errors and a time-out on every wait stop a
+run that hangs.
+
+The bench was compiled as one process at first, and the simulator's
+inlining of every task and unrolling of every constant loop gave a
+single C++ function of 680,000 lines. Keep the structure that fixed it:
+each run is its own ``initial`` process, the helpers that wait are a
+few lines each, ring accesses are queued and then synchronized on the
+last one, and loops that contain waits run to a variable bound.
+
+How the bench drives the ports
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Ports
+     - Bench behaviour
+   * - ``clk``, ``ring_clk``
+     - ``clk`` at ``+period_ns`` (1.111 ns), ``ring_clk`` at 10 ns with
+       an offset of 0.37 ns, since the two are asynchronous.
+   * - ``rst_n``, ``ring_rst_n``
+     - Low from time 0 (60 ns, or the minimum lengths of 50 ns and
+       40 ns in ``random_start``), and asserted and released at an
+       arbitrary phase in the reset runs.
+   * - ``l2_wr_*``
+     - One queue of records per slice. A record stays on the port until
+       it is taken, also across a reset. Gaps can be inserted at random.
+   * - ``l2_fl_*``
+     - ``l2_fl_ready`` is high, random, or held low per slice.
+   * - ``fab_ack_*``
+     - A fabric model answers each flush command exactly once, after a
+       latency drawn per command, with refusals by line offset (from
+       ``tests/cases/refusals.hex``) or by a hash of the line. It can
+       hold all answers and release them in bursts. After a core reset
+       it delivers the answers it still owes, which must be dropped.
+   * - ``fence_*``
+     - A queue of requests. ``fence_done_ready`` is high, random or held
+       low.
+   * - ``ring_*``
+     - The bench is the previous and the next station. Every word sent
+       has an expected place in the output stream, and
+       ``ring_out_ready`` is high, random or held low.
+   * - ``scan_*``
+     - ``scan_en`` and ``scan_in`` are held at 0. ``scan_out`` is not
+       checked, since the flow stitches it.
+
+Checks made in every run
+------------------------
+
+The scoreboard follows each line of each slice through the walks of its
+region. A record accepted before a fence request is taken must be
+flushed by that walk. A record accepted while the walk runs may be
+flushed by it or left for the next walk, so it must be flushed by one of
+the two. A record accepted after the walk flushed its line stays for the
+next walk. The bench fails a run when:
+
+#. a line is flushed that was not written since the last core reset, or
+   is flushed twice in one walk, or outside a walk of its region;
+#. a walk ends (``fence_done``) with a line still due to it;
+#. the lines of one walk leave a slice out of ascending order;
+#. a flush command carries a tag that is still in flight, or a
+   re-issue carries another line or goes to another slice than the
+   refused command;
+#. ``fence_done`` comes for a region with no request waiting, or while
+   a flush command of its walk has not been acknowledged as stashed or
+   abandoned, or a request ends the run unanswered;
+#. ``fence_req_ready`` is high in a later cycle while a second request
+   for a pending region waits in the port register;
+#. ``l2_fl_valid``, ``fence_done_valid`` or ``ring_out_valid`` drops,
+   or its payload changes, before the transfer;
+#. a port is ready or valid while its domain is in reset (after 10
+   ``clk`` or 4 ``ring_clk`` edges for the reset to arrive), is not
+   ready within 16 cycles of its reset pin rising, or ``fab_ack_ready``
+   is low outside reset;
+#. a ring word outside the window, or a response, does not leave
+   unchanged and in order, or a request is not replaced in place by its
+   response, or an error response carries data;
+#. a flush command leaves during the quarantine;
+#. a register reads other than the bench expects (reset values from
+   ``tests/cases/registers.hex``, written values, and the counters that
+   the bench keeps of stale acknowledgments, refusals, abandons, the
+   last refusal code and no-hit records per slice).
+
+The bench's own fence driver also fails the run if it raises
+``fence_req_valid`` while a record of that region's kernel still waits
+on any write port (DR-16 in the Design review).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 55 20 12
+
+   * - Run
+     - What it does
+     - Covers
+     - Time (s)
+   * - ``workload``
+     - Dense phase, one stream per slice, for 1000 cycles
+       (``FIGURE write_permille``). Dense walk of 1500 lines in slice 0
+       with its port ready, ``RATE`` 0 and answers after 24 cycles
+       (``FIGURE flush_permille``), with the release timed against the
+       last answer. Then walks in slices 1 to 3 while slice 0 writes,
+       the ring reads and 1% of lines are refused once. This run gives
+       the activity for power.
+     - DR-10; Throughput
+     - 0.8
+   * - ``conflicts``
+     - Five record sequences from the model: two streams in one bank,
+       streams whose rows part and meet, one dense stream, back-to-back
+       sets on one line and word, three rows of one bank in turn. Walks
+       of regions 4 and 5 against the model's flush lists. Region
+       match: overlapping entries, stream and limit misses, a disabled
+       entry, an entry with limit under base, the last bitmap word, the
+       no-hit counter.
+     - DR-9; Write path; Where requests meet
+     - 0.3
+   * - ``walk_race``
+     - A set into the row under walk at offsets 0 to 47 cycles after
+       the fence, with sets to a set bit, to another row of the bank and
+       to another slice. Dense rows with sets at offsets 0 to 69 into
+       the word being emitted, the words around it and a clean word. A
+       walk in the banks of a dense stream, which must end while the
+       stream still runs.
+     - DR-2; walker wait rule of Model checking
+     - 0.8
+   * - ``fences``
+     - Fences on three regions with answers held (``FENCE_PENDING``).
+       A second request for a pending region, back to back and 30
+       cycles later, with another request behind it. Slice 1's flush
+       port low for 240 cycles in a dense walk at ``RATE`` 3: 8 tags
+       busy, the other slices finish, at most 21 commands from slice 1
+       in the 40 cycles after. Empty walks, ``fence_done_ready`` held
+       low, random flush readiness.
+     - DR-3, DR-20; Fences
+     - 0.3
+   * - ``refusals``
+     - Refusals at ``RATE`` 7 (at most 10 commands in any 64 cycles),
+       exact token spacing at ``RATE`` 1 and 3, one line in 16 refused
+       in a dense walk at ``RATE`` 0 (grant rate), retries run out (8
+       abandons), and all 256 tags in flight with refusals while slice
+       3's port is stalled: no new command beyond the 8 already granted
+       while a refused tag waits, and every other slice's refused tag
+       re-issued.
+     - DR-6, DR-8, DR-15; acknowledgment table
+     - 0.4
+   * - ``acks``
+     - Acknowledgments for free tags with grants disabled, duplicates
+       after the tags were freed, bursts of 1 to 5 answers on one region
+       while grants go on at ``RATE`` 0 to 4, pairs at offsets 0 to 3
+       after each command, the release within five cycles after
+       answers back to back and after a single last answer, and all 256
+       tags in flight.
+     - DR-1 and its Murphi counterexample; Fences
+     - 0.3
+   * - ``ring``
+     - Reset values, every window address with no register (read and
+       write), every read-write register written and then read back,
+       ``CTRL`` and the counters, 48 words back to back with
+       ``ring_out_ready`` random and then low for 40 cycles,
+       ``l2_wr_ready`` around configuration writes, and configuration
+       writes during traffic and during a walk.
+     - DR-19; Register ring; Registers
+     - 1.9
+   * - ``reset_core``
+     - Core reset of 50 ns in mid-traffic with 40 or more answers owed:
+       the answers are dropped and counted, a fence and a record held
+       on their ports are taken in the first ready cycle, nothing is
+       granted in the quarantine until ``CTRL[1]`` is written. A second
+       reset whose quarantine ends by its timer (first command 2048 to
+       2148 cycles after ``rst_n`` rises). Resets during a slice
+       register access and as a ring write arrives.
+     - DR-4; Resets
+     - 0.4
+   * - ``reset_ring``
+     - Ring reset of 40 ns in mid-traffic. A ring reset at 45 offsets
+       (2.5 ns apart) across a slice register write, with words passing
+       through and ``ring_out_ready`` low. A core reset at 30 offsets
+       (3.3 ns apart) across a ``RATE`` write and across a read of a
+       slice counter. Both resets together for 50 ns in mid-traffic.
+     - DR-18; Resets
+     - 1.5
+   * - ``random_start``
+     - Random start state (``+verilator+rand+reset+2``), both resets at
+       their minimum from time 0, sparse lines and a fence on every
+       region, then lines written before a core reset that must never
+       be flushed, new lines in the same words, and the minimum resets
+       alone and together.
+     - DR-5; Resets
+     - 0.4
+   * - ``mixed``
+     - 6000 cycles of random records (with misses), fences, refusals
+       and abandons, flush, fence and ring backpressure and ring reads.
+     - all of the above at once
+     - 0.8
+
+The times are those of one run on this machine, with all eleven taking
+about 8 s and the build about 30 s.
+
+Expected figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``regions.hex``
+     - The region table that every run programs from, per slice and
+       entry. The line bits 12 to 19 of the bases vary, so that every
+       bit of the tracker carries both values.
+   * - ``registers.hex``
+     - Every register's address, kind, writable bits and reset value.
+   * - ``unmapped.hex``
+     - Window addresses that decode to no register.
+   * - ``conflicts.hex``
+     - The record sequences of ``conflicts``, each with the span of its
+       W3 cycles, and the flush list of each slice for the walks of
+       regions 4 and 5.
+   * - ``refusals.hex``
+     - Refusals per line offset of entry 13, and the refusal and
+       abandon counts of each phase of ``refusals``.
+
+The model is a transaction model. Two parts are cycle-approximate. The
+W3 schedule applies the bank rule (another row of a bank at least three
+cycles later, the same row at once) with no walker running. The bench
+measures the span from the first to the last accepted record, which is
+shorter than the W3 span by the records that the skid buffer and W0 to
+W2 hold; it came out 10 cycles shorter in every stalling sequence and
+equal in the others, so the tolerance is 6 cycles plus 2%. The issue
+schedule folds the delays between grant, command and acknowledgment
+into one latency, so only its counts are used.
+
+Bounds that the bench derives itself:
+
+* ``RATE`` ``k``: consecutive commands at least ``k+1`` cycles apart, at
+  most two longer gaps in a walk, and at most ``64/(k+1) + 2`` commands
+  in any 64 cycles at ``RATE`` 7.
+* Stalled flush port at ``RATE`` 3: at most 8 + 2 + 40/4 + 1 = 21
+  commands in the 40 cycles after it opens, and at least 8.
+* Grant rate with refusals: at least ``1000 n / (n + r (L + 24))`` per
+  1000 cycles for ``n`` commands, ``r`` refusals and answer latency
+  ``L``, which allows 24 cycles of re-issue delay per refusal beyond the
+  answer's own latency.
+* Release at most 5 cycles after the last acknowledgment, checked when
+  every line of the walk has been flushed and ``fence_done_ready`` is
+  high; each other release in between adds one cycle.
+* ``l2_wr_ready`` low for at most two cycles per configuration write to
+  a slice that takes a dense stream.
+
+What the bench does not cover
+-----------------------------
+
+* Counter saturation at ``0xFFFF``, which needs 65,535 events.
+* Writes to read-only registers, whose response the Interface leaves
+  open.
+* A configuration change to an entry whose lines are still in the
+  bitmap, and entries of one slice whose line ranges overlap with
+  different streams. The scoreboard assigns each line one region.
+* A duplicate acknowledgment that arrives after its tag was granted
+  again, and two refusals of one tag, since a correct fabric sends
+  neither.
+* The order of releases that fall in one cycle (lowest region first).
+* The exact extra stalls of the set pipeline while the walker holds a
+  row, which only cost throughput.
+* Data outputs while their valid is low, and ``scan_out``.
+* ``REGIONS`` other than 16, and a bitmap window that wraps at 65,536.
+* Shift mode, which the scan shift simulation covers.
