@@ -59,13 +59,13 @@ begin
   return n;
 end;
 
-function eligible(r: region_t): boolean;
+function release_ready(r: region_t): boolean;
 begin
   return pending[r] & walks_done[r] & count[r] = 0
          & !(done_valid & done_region = r);
 end;
 
-function truly_eligible(r: region_t): boolean;
+function release_due(r: region_t): boolean;
 begin
   return pending[r] & walks_done[r] & busy_of(r) = 0
          & !(done_valid & done_region = r);
@@ -120,8 +120,14 @@ var
   increment: array [region_t] of count_t;
   next: stage_t;
   live: array [region_t] of count_t;
+  read: stage_t;
 begin
+  -- tracker and count as read in this cycle, before the edge
   live := count;
+  read := a2;
+  if read.valid then
+    read.region := tracker[read.tag];
+  end;
 
   -- A5 release register
   taken := done_valid & done_ready;
@@ -133,7 +139,7 @@ begin
   loaded := false;
   if available then
     for r: region_t do
-      if !loaded & eligible(r) then
+      if !loaded & release_ready(r) then
         loaded := true;
         load_region := r;
       end;
@@ -142,7 +148,7 @@ begin
 
   -- check the release against the tags
   for r: region_t do
-    if available & !loaded & truly_eligible(r) then
+    if available & !loaded & release_due(r) then
       error "lost release: region idle with no busy tag but not released";
     end;
   end;
@@ -204,10 +210,7 @@ begin
   a4 := next;
 
   -- A2 to A3 with the tracker entry
-  a3 := a2;
-  if a3.valid then
-    a3.region := tracker[a3.tag];
-  end;
+  a3 := read;
 
   -- A1 to A2
   a2 := a1;
