@@ -50,6 +50,7 @@ module rse_slice import rse_pkg::*; (
 
   // W0 to W2
   logic                                 block;
+  logic                                 take_block;
   logic                                 hold;
   logic                                 w0_valid;
   logic [REC_W-1:0]                     w0_record;
@@ -59,7 +60,6 @@ module rse_slice import rse_pkg::*; (
   logic                                 w2_out_valid;
   logic [IDX_W-1:0]                     w2_out_index;
   logic                                 drop;
-  logic                                 drained;
 
   // W3 to W5
   logic                                 busy;
@@ -111,7 +111,6 @@ module rse_slice import rse_pkg::*; (
 
   // W3 is busy, or an urgent walker read keeps new records out of W3
   assign hold = busy || fetch_urgent;
-  assign drained = w0_occupancy == 2'd0 && !w1_valid && !w2_valid;
   assign records_held = {1'b0, w0_occupancy} + {2'b0, w1_valid} + {2'b0, w2_valid} + {2'b0, w3_valid};
   assign records_leaving = {1'b0, w3_advance} + {1'b0, drop};
 
@@ -123,6 +122,7 @@ module rse_slice import rse_pkg::*; (
     .l2_wr_ready (l2_wr_ready),
     .l2_wr_data  (l2_wr_data),
     .block       (block),
+    .take_block  (take_block),
     .hold        (hold),
     .out_valid   (w0_valid),
     .out_record  (w0_record),
@@ -202,9 +202,14 @@ module rse_slice import rse_pkg::*; (
     .cfg_rsp_valid    (cfg_rsp_valid),
     .cfg_rsp_error    (cfg_rsp_error),
     .cfg_rsp_data     (cfg_rsp_data),
-    .drained          (drained),
+    .w0_occupancy     (w0_occupancy),
+    .w0_take          (w0_valid),
+    .w1_valid         (w1_valid),
+    .w2_valid         (w2_valid),
+    .hold             (hold),
     .drop             (drop),
     .block            (block),
+    .take_block       (take_block),
     .table_write      (table_write),
     .table_entry      (table_entry),
     .table_word       (table_word),

@@ -15,9 +15,14 @@ module rse_slice_config import rse_pkg::*; (
   output logic [CFG_DATA_W-1:0]   cfg_rsp_data,
 
   // write pipeline
-  input  logic                    drained,
+  input  logic [1:0]              w0_occupancy,
+  input  logic                    w0_take,
+  input  logic                    w1_valid,
+  input  logic                    w2_valid,
+  input  logic                    hold,
   input  logic                    drop,
   output logic                    block,
+  output logic                    take_block,
 
   // region table
   output logic                    table_write,
@@ -39,6 +44,12 @@ module rse_slice_config import rse_pkg::*; (
   localparam int COUNT_W = 16;
   localparam int HIGH_W = LINE_W - CFG_DATA_W;
 
+  typedef enum logic [1:0] {
+    WRITE_IDLE,
+    WRITE_GAP,
+    WRITE_DRAIN
+  } write_state_t;
+
   logic                   request_seen;
   logic                   pending;
   logic                   active;
@@ -53,6 +64,9 @@ module rse_slice_config import rse_pkg::*; (
   logic                   is_nohit;
   logic                   is_status;
   logic                   respond;
+  write_state_t           write_state;
+  logic                   write_start;
+  logic [1:0]             old_records;
   logic                   read_selected;
   logic [CFG_DATA_W-1:0]  read_data;
   logic [CFG_DATA_W-1:0]  entry_words [5];
@@ -92,10 +106,13 @@ module rse_slice_config import rse_pkg::*; (
   assign is_nohit = request_entry == CFG_ENTRY_W'(STATUS_ENTRY) && request_word == CFG_WORD_W'(0);
   assign is_status = request_entry == CFG_ENTRY_W'(STATUS_ENTRY) && request_word == CFG_WORD_W'(1);
 
-  // A table write waits until W0 to W2 are empty, so that every record
-  // taken before it is matched against the old entry.
-  assign block = active && request_write && is_entry && !drained;
-  assign table_write = active && request_write && is_entry && drained;
+  // A table write holds l2_wr_ready low for two cycles. Records taken
+  // before the gap still match the old entry: the write waits until the
+  // last of them leaves W2, and the records after the gap wait in W0.
+  assign write_start = active && request_write && is_entry && write_state == WRITE_IDLE;
+  assign block = write_start || write_state == WRITE_GAP;
+  assign take_block = write_state == WRITE_DRAIN && old_records == 2'd0;
+  assign table_write = take_block && !w1_valid && (!w2_valid || !hold);
   assign table_entry = request_entry;
   assign table_word = request_word;
   assign table_data = request_data;
@@ -103,7 +120,7 @@ module rse_slice_config import rse_pkg::*; (
   // a table read selects its entry in a cycle in which the walker does not, and answers in the next
   always_comb begin
     if (is_entry && request_write) begin
-      respond = active && drained;
+      respond = table_write;
     end else if (is_entry) begin
       respond = active && read_selected;
     end else begin
@@ -143,6 +160,32 @@ module rse_slice_config import rse_pkg::*; (
   always_ff @(posedge response_clk) begin
     cfg_rsp_error <= !(is_entry || is_nohit || is_status);
     cfg_rsp_data <= (is_entry || is_nohit || is_status) ? read_data : '0;
+  end
+
+  // count the records left in W0 from before the gap
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_state <= WRITE_IDLE;
+      old_records <= 2'd0;
+    end else begin
+      case (write_state)
+        WRITE_IDLE: begin
+          if (write_start) begin
+            write_state <= WRITE_GAP;
+          end
+        end
+        WRITE_GAP: begin
+          old_records <= w0_occupancy - {1'b0, w0_take};
+          write_state <= WRITE_DRAIN;
+        end
+        default: begin
+          old_records <= old_records - {1'b0, w0_take};
+          if (table_write) begin
+            write_state <= WRITE_IDLE;
+          end
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module rse_slice_intake import rse_pkg::*; (
 
   // W1 side
   input  logic             block,
+  input  logic             take_block,
   input  logic             hold,
   output logic             out_valid,
   output logic [REC_W-1:0] out_record,
@@ -67,7 +68,7 @@ module rse_slice_intake import rse_pkg::*; (
   // oldest record first: skid head, else the port register
   assign skid_empty = skid_count == 2'd0;
   assign skid_tail = skid_head ^ skid_count[0];
-  assign out_valid = (!skid_empty || port_valid) && !hold;
+  assign out_valid = (!skid_empty || port_valid) && !hold && !take_block;
   assign out_record = skid_empty ? port_record : skid_record[skid_head];
   assign pop = out_valid && !skid_empty;
   assign push = port_valid && !(out_valid && skid_empty);
