@@ -13,7 +13,7 @@ LOAD := flow/scripts/load.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
 .PHONY: top-synth top-floorplan top-place top-flow
-.PHONY: flow-ci check-floorplan check-floorplan-bad flow-early
+.PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images
 
 # slice
 slice-synth:
@@ -83,3 +83,43 @@ top-place: top-floorplan
 	  --run 'STAGE_INPUT=$(TOP_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
 
 top-flow: top-place
+
+# checks for CI
+SLICE_CHECK := TOP_ROUTING_LAYER=M6 MACRO_HALO=2 PIN_EDGE_HALO=5 SCAN_CHAINS=clk:0,1,2,3,4,5,6,7
+TOP_CHECK := TOP_ROUTING_LAYER=M7 MACRO_HALO=2 PIN_EDGE_HALO=0 'SCAN_CHAINS=clk:8,9,10 ring_clk:11'
+
+check-floorplan-slice: slice-place
+	env $(SLICE_CHECK) $(OPENROAD_PY) scripts/check_floorplan.py $(SLICE_BUILD)/3_place.odb
+
+check-floorplan-top: top-place
+	env $(TOP_CHECK) $(OPENROAD_PY) scripts/check_floorplan.py $(TOP_BUILD)/3_place.odb
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+# The check must fail on a slice with a turned bank, a pin on the wrong
+# edge and a cut chain.
+check-floorplan-bad: slice-place
+	@mkdir -p $(BUILD)/flow
+	$(OPENROAD_PY) tests/cases/floorplan_faults.py $(SLICE_BUILD)/3_place.odb $(BUILD)/flow/floorplan_faults.odb
+	@if env $(SLICE_CHECK) $(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/flow/floorplan_faults.odb \
+	    > $(BUILD)/flow/floorplan_faults.log 2>&1; then \
+	  echo "check_floorplan.py passed a faulty floorplan"; exit 1; fi
+	@grep -E '^(FAIL|[0-9]+ failed)' $(BUILD)/flow/floorplan_faults.log
+	@for expected in 'orientation: .* is R90' 'pins: l2_wr_valid on the north edge' 'scan: chain [0-7] breaks'; do \
+	  grep -qE "$$expected" $(BUILD)/flow/floorplan_faults.log || { echo "missing failure: $$expected"; exit 1; }; done
+	@echo "check_floorplan.py failed the faulty floorplan as expected"
+
+# CI: the slice through global placement, held to the floorplan and scan targets
+flow-ci: check-floorplan-slice check-floorplan-bad
+
+# early sign-off of both levels' constraints and taps on the placed databases
+flow-early: check-floorplan-slice check-floorplan-top
+	signoff run signoff/rse_slice.toml --early $(SLICE_BUILD)/3_place.odb --out $(BUILD)/flow/early-slice
+	signoff run signoff/rse_top.toml --early $(TOP_BUILD)/3_place.odb --out $(BUILD)/flow/early-top
+
+# pictures of the placed levels for runs/
+flow-images: slice-place top-place
+	$(OPENROAD_PY) flow/scripts/image_boxes.py $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.boxes
+	$(PYTHON_EXE) flow/scripts/image.py $(SLICE_BUILD)/3_place.boxes runs/rse_slice_placed.png 400
+	$(OPENROAD_PY) flow/scripts/image_boxes.py $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.boxes
+	$(PYTHON_EXE) flow/scripts/image.py $(TOP_BUILD)/3_place.boxes runs/rse_top_placed.png 900

@@ -17,7 +17,7 @@ TARGETS = {
         "pin_edge_halo_um": 5.0,
     },
     "rse_top": {
-        "utilization_pct": 52.0,
+        "utilization_pct": None,
         "top_layer": "M7",
         "supply_layer": "M9",
         "chains": {"clk": [8, 9, 10], "ring_clk": [11]},
@@ -161,11 +161,13 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for i
                 if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
 free = core.dx() * core.dy() - excluded
 utilization = 100 * cell_area / free
-line = f"utilization: {utilization:.1f}% ({cell_area / um / um:.0f} um2 over {free / um / um:.0f} um2), target {target['utilization_pct']}%"
-if abs(utilization - target["utilization_pct"]) > UTILIZATION_TOLERANCE:
-    fail(line)
+line = f"utilization: {utilization:.1f}% ({cell_area / um / um:.0f} um2 over {free / um / um:.0f} um2)"
+if target["utilization_pct"] is None:
+    passed(line + ", no target: the slices set the top's outline")
+elif abs(utilization - target["utilization_pct"]) > UTILIZATION_TOLERANCE:
+    fail(line + f", target {target['utilization_pct']}%")
 else:
-    passed(line)
+    passed(line + f", target {target['utilization_pct']}%")
 
 # pins: sides and layers
 top_layer = layer_index(target["top_layer"])

@@ -17,3 +17,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; scan_out is tied low in the RTL"
+
+# Flow outputs. The flow ends at global placement for now, so the
+# database is the placed one and there is no GDS yet.
+[files]
+synth = "build/rse_slice/1_synth.v"
+odb = "build/rse_slice/3_place.odb"
+
+# Port budgets of the slice, derived in its functional constraints: the
+# L2 ports leave room for the top's port buffer and wire, the ports toward
+# the top split a flop-to-flop path across the channel.
+[[timing.port]]
+name = "l2_*"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# modes, one constraint file each
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rse_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rse_slice_shift.sdc"]
+
+# The slice is fed over its M6 supply pins.
+[power]
+mode = "func"

@@ -13,8 +13,10 @@ set_max_transition -clock_path 60 [get_clocks clk]
 # paths also get hold repair in this mode. It is static while the clocks
 # run functionally, and the shift mode times its setup.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  # sign-off: scan enable held low in functional mode
   set_case_analysis 0 [get_ports scan_en]
 } else {
+  # flow: no setup check from the static scan enable
   set_false_path -setup -from [get_ports scan_en]
 }
 

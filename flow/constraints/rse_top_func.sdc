@@ -19,8 +19,10 @@ set_max_transition -clock_path 60 [get_clocks {clk ring_clk}]
 # paths also get hold repair in this mode. It is static while the clocks
 # run functionally, and the shift mode times its setup.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  # sign-off: scan enable held low in functional mode
   set_case_analysis 0 [get_ports scan_en]
 } else {
+  # flow: no setup check from the static scan enable
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -92,10 +94,11 @@ set_output_delay {*}$ring -max 4500 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
 
 # resets
-# Both reset pins are asynchronous inputs to their reset synchronizers.
-# Bound the assertion to one core cycle and drop the hold check, which
-# the two-flop release makes meaningless.
+# Both reset pins are asynchronous inputs to their reset synchronizers,
+# whose release passes two flops first.
+# reset pins: bound the assertion to one core cycle
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# reset pins: no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring_clk and clk crossing
@@ -103,15 +106,19 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # while the request is high. Each synchronizer input and each held data
 # word is bound to one core cycle, which is less than the two core cycles
 # that the request needs to pass its synchronizer. The hold check across
-# the crossing means nothing and is dropped.
-set sync_inputs [get_pins {u_config.u_request_sync.stage1*/D u_ring_station.u_acknowledge_sync.stage1*/D u_ring_station.u_core_up_sync.stage1*/D}]
-set_max_delay 1111 -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
-
+# the crossing means nothing and is dropped. Paths from the own clock,
+# such as the synchronous clear, stay timed as usual.
+set core_syncs [get_pins {u_config.u_request_sync.stage1*/D}]
+set ring_syncs [get_pins {u_ring_station.u_acknowledge_sync.stage1*/D u_ring_station.u_core_up_sync.stage1*/D}]
 set held_request [get_pins {u_config.access_write*/D u_config.access_address*/D u_config.access_data*/D}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to $held_request
-set_false_path -hold -from [get_clocks ring_clk] -to $held_request
-
 set held_response [get_pins {u_ring_station.response_data*/D u_ring_station.response_error*/D}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $held_response
-set_false_path -hold -from [get_clocks clk] -to $held_response
+
+# request into the core: bound the synchronizer input and the held words
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $core_syncs $held_request]
+# request into the core: no hold check across the crossing
+set_false_path -hold -from [get_clocks ring_clk] -to [concat $core_syncs $held_request]
+
+# answer to the ring: bound the synchronizer inputs and the held words
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [concat $ring_syncs $held_response]
+# answer to the ring: no hold check across the crossing
+set_false_path -hold -from [get_clocks clk] -to [concat $ring_syncs $held_response]

@@ -73,15 +73,19 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # while the request is high. Each synchronizer input and each held data
 # word is bound to one core cycle, which is less than the two core cycles
 # that the request needs to pass its synchronizer. The hold check across
-# the crossing means nothing and is dropped.
-set sync_inputs [get_pins {u_config.u_request_sync.stage1*/D u_ring_station.u_acknowledge_sync.stage1*/D u_ring_station.u_core_up_sync.stage1*/D}]
-set_max_delay 1111 -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
-
+# the crossing means nothing and is dropped. Paths from the own clock,
+# such as the synchronous clear, stay timed as usual.
+set core_syncs [get_pins {u_config.u_request_sync.stage1*/D}]
+set ring_syncs [get_pins {u_ring_station.u_acknowledge_sync.stage1*/D u_ring_station.u_core_up_sync.stage1*/D}]
 set held_request [get_pins {u_config.access_write*/D u_config.access_address*/D u_config.access_data*/D}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to $held_request
-set_false_path -hold -from [get_clocks ring_clk] -to $held_request
-
 set held_response [get_pins {u_ring_station.response_data*/D u_ring_station.response_error*/D}]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $held_response
-set_false_path -hold -from [get_clocks clk] -to $held_response
+
+# request into the core: bound the synchronizer input and the held words
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $core_syncs $held_request]
+# request into the core: no hold check across the crossing
+set_false_path -hold -from [get_clocks ring_clk] -to [concat $core_syncs $held_request]
+
+# answer to the ring: bound the synchronizer inputs and the held words
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [concat $ring_syncs $held_response]
+# answer to the ring: no hold check across the crossing
+set_false_path -hold -from [get_clocks clk] -to [concat $ring_syncs $held_response]
