@@ -26,13 +26,13 @@ module rse_slice_bitmap import rse_pkg::*; (
 );
 
   // W3 record
-  logic [BANK_W-1:0]  w3_bank;
-  logic [ROW_W-1:0]   w3_row;
-  logic [BIT_W-1:0]   w3_bit;
+  logic [BANK_W-1:0]     w3_bank;
+  logic [ROW_W-1:0]      w3_row;
+  logic [BIT_W-1:0]      w3_bit;
   logic [ROW_GROUPS-1:0] w3_group_select;
   logic [ROW_GROUP-1:0]  w3_row_select;
-  logic               w3_load;
-  logic               w3_clk;
+  logic                  w3_load;
+  logic                  w3_clk;
 
   // W4 and W5
   logic               w4_valid;
@@ -167,8 +167,9 @@ module rse_slice_bitmap import rse_pkg::*; (
     // W5 write first, then the walker's zero write, then reads
     assign set_write[bank] = w5_valid && w5_bank == BANK_W'(bank);
     assign zero_write[bank] = lock_valid[bank] && !set_write[bank];
+
     // W3 claims the bank whenever it would read a dirty row, so that the
-    // address select and the walker need not wait for the summary lookup
+    // address select and the walker need not wait for the summary lookup.
     assign set_claim[bank] = w3_valid
                           && w3_bank == BANK_W'(bank)
                           && !merge

@@ -107,7 +107,7 @@ module rse_slice_commands import rse_pkg::*; (
   assign reissue_head_now = reissue_head + (REISSUE_W + 1)'(consumed_reissue);
   assign reissue_ready = reissue_tail != reissue_head_now;
 
-  // A granted head leaves; the head granted in this cycle leaves with the captured tag.
+  // A granted head can leave. A head granted in this cycle leaves with the captured tag.
   assign command_head_now = command_head + POINTER_W'(consumed_command);
   assign command_index = command_head_now[INDEX_W-1:0];
   assign command_ready = command_tail != command_head_now && (command_head_now != grant_pointer || grant);

@@ -31,9 +31,9 @@ module rse_slice_regions import rse_pkg::*; (
   localparam int ENTRY_W = 1 + STREAM_W + 2 * LINE_W + WORD_INDEX_W;
 
   logic [CFG_ENTRY_W-1:0] read_selected;
-  logic [REGIONS-1:0] read_hit;
-  logic [ENTRY_W-1:0] read_masked [REGIONS];
-  logic [ENTRY_W-1:0] read_fields;
+  logic [REGIONS-1:0]     read_hit;
+  logic [ENTRY_W-1:0]     read_masked [REGIONS];
+  logic [ENTRY_W-1:0]     read_fields;
 
   for (genvar entry = 0; entry < REGIONS; entry++) begin : g_entry
     logic                    selected;
@@ -103,7 +103,7 @@ module rse_slice_regions import rse_pkg::*; (
     read_selected <= read_entry;
   end
 
-  // read one entry; entries past the table read as disabled
+  // read one entry, where entries past the table read as disabled
   for (genvar entry = 0; entry < REGIONS; entry++) begin : g_read
     assign read_hit[entry] = read_selected == CFG_ENTRY_W'(entry);
     assign read_masked[entry] = {entry_enable[entry], entry_stream[entry], entry_base[entry], entry_limit[entry], entry_bitmap_base[entry]}

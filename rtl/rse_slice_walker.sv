@@ -499,8 +499,8 @@ module rse_slice_walker import rse_pkg::*; (
         wait_count <= wait_count + WAIT_W'(1);
       end
 
-      // Word buffers. A dirty row never reads as zero, since every W5
-      // write carries a bit; a zero word is dropped all the same.
+      // Word buffers. A dirty row never reads as zero, because every W5
+      // write carries a bit. A zero word is dropped all the same.
       if (read_pending) begin
         next_valid <= fetch_data != '0;
       end else if (move) begin
