@@ -283,75 +283,142 @@ Throughput
 Model checking
 --------------
 
-The stash protocol and the two pipelines that read protocol state and
-write it later are checked in Murphi before their RTL is written. The
-models are in ``formal/``. ``make model`` turns each one into a C
-verifier with Rumur, compiles it with ``-O2 -mcx16``, runs it on four
-threads, and writes the verifiers, logs and counterexample traces to
-``build/model/``. The target fails if a model finds an error, if a
-variant does not reproduce its review failure, or if any run takes
-longer than five minutes.
+The stash protocol and the two pipelines that read its state and write
+it later are checked in Murphi before their RTL is written. The models
+are in ``formal/``. ``make model`` turns each into a C verifier with
+Rumur, compiles it with ``-O2 -mcx16``, runs it on four threads, and
+keeps the verifiers, logs and counterexample traces in ``build/model/``.
+The target fails if a model finds an error, if a variant does not
+reproduce the failure that it was written for, or if any run takes more
+than five minutes. Variants run on one thread so that their trace is
+the shortest one and the same on every run.
 
-Each model is built at the smallest size at which requests collide.
-Fields of an idle record are left undefined, so that the models read no
-stale value and the state count stays small.
+Every model is built at the smallest size at which requests collide.
+Fields of an idle record are undefined, so that reading one is an error
+and idle states do not multiply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 24 76
 
-   * - Model
-     - Covers
+   * - Run
      - Size
-   * - ``formal/stash_protocol.m``
-     - Credits, grants, tags, tracker, flush commands, acknowledgments
-       in any order, refusal and re-issue, fences, walks, core reset
-       and quarantine, as messages
-     - 2 slices, 2 regions, 3 tags, 2 issue credits and 2 re-issue
-       credits per slice
-   * - ``formal/bitmap_pipe.m``
-     - W3 to W5, the summary bits, the walker's read, zero write and
-       candidates, cycle by cycle
-     - 1 slice, 2 banks of 2 rows of 2 bits
-   * - ``formal/ack_pipe.m``
-     - A1 to A5 against grants, busy vector, retry counts, region
-       counts and the release register, cycle by cycle
+   * - ``stash_protocol``
+     - 2 slices, 2 regions, 3 tags, 1 line per walk in each slice,
+       1 issue credit and 1 re-issue slot per slice, 3 re-issues before
+       abandon, 2 fence requests per region, 1 core reset
+   * - ``stash_protocol_wide``
+     - As above with 2 tags, 2 lines per walk, 2 issue credits,
+       2 re-issue slots and 1 re-issue before abandon
+   * - ``bitmap_pipe``
+     - 1 slice, 2 banks of 2 rows of 2 bits, one region over the whole
+       bitmap. Bank 1 takes records for bit 0 only.
+   * - ``ack_pipe``
      - 3 tags, 2 regions, 1 re-issue before abandon
+
+What the models check
+~~~~~~~~~~~~~~~~~~~~~
+
+The stash protocol model treats the flush commands and acknowledgments
+as messages. The fabric holds every command until it answers it, in any
+order and after any delay, with stashed or refused. It checks:
+
+* ownership: a flush command is sent only with a busy tag whose tracker
+  entry holds its line, the fabric never holds two commands with one
+  tag, a line has at most one busy tag, and a walk never offers a line
+  whose injection is still open;
+* data: a re-issue carries the line granted to its tag;
+* order: the region count equals the busy tags of the region, a release
+  finds no open injection of its region, and every ``fence_done``
+  answers an accepted request;
+* messages: an acknowledgment for a free tag, for a tag that holds
+  another line, or from before the reset outside the quarantine, a
+  ``walk_done`` without a pending fence, a grant with a full command
+  buffer and a re-issue with no free slot are errors;
+* progress: no reachable state is stuck, and from every reachable state
+  some continuation completes every accepted fence request.
+
+The progress check assumes that each flush port takes a command, the
+fabric answers a command and the requester takes ``fence_done``
+eventually. A flush port held low for ever stops its own slice's grants
+and fences, as intended.
+
+The bitmap pipeline model steps every ``clk`` edge with a record offered
+to W3 or none, and the issue path ready or not. The banks start with
+undefined contents and every summary bit clear, so a read of a row whose
+summary bit is clear fails at once (DR-5). It checks that every accepted
+record's bit is in its bank word with the summary bit set or in flight
+in W3 to W5, until the walker reads it; that the walker emits each bit
+that it read exactly once and no bit that no record set; that neither
+the bank nor W4 and W5 hold a bit that no record set; that the summary
+bit is set exactly when its row holds a set bit, once no record and no
+zero write is in flight for the row; that no two users take a bank
+port in one cycle; that a walk reads every word that was dirty at its
+start; and that every walk ends.
+
+The acknowledgment pipe model steps every edge with an acknowledgment,
+a grant and ``fence_done_ready`` as inputs. It checks that the region
+count equals the busy tags of the region after every edge, that a
+release never finds a busy tag of its region, that a region whose last
+tag has been freed is released at the first edge with the release
+register free, and that every pending fence can complete.
 
 Results
 ~~~~~~~
 
+Figures from ``make model`` on a shared machine. Run times vary with
+its load.
+
 .. list-table::
    :header-rows: 1
+   :widths: 32 36 16 16
 
-   * - Model
+   * - Run
      - Result
      - States
-     - Run time
+     - Time
+   * - ``stash_protocol``
+     - no error
+     - 834,021
+     - 27 s
+   * - ``stash_protocol_wide``
+     - no error
+     - 1,057,971
+     - 30 s
+   * - ``stash_protocol_grant_stop``
+     - fails as expected (grants wait on another slice)
+     - 27,963
+     - 1 s
+   * - ``stash_protocol_dr3``
+     - fails as expected (command buffer overflows)
+     - 2,273
+     - under 1 s
+   * - ``stash_protocol_dr4``
+     - fails as expected (old acknowledgment taken)
+     - 961
+     - under 1 s
+   * - ``bitmap_pipe``
+     - no error
+     - 817,925
+     - 58 s
+   * - ``bitmap_pipe_dr2``
+     - fails as expected (DR-2)
+     - 3,831
+     - under 1 s
    * - ``ack_pipe``
      - no error
      - 171,231
-     - 9 s
-   * - ``ack_pipe``, DR-1 variant
-     - count invariant fails after 6 cycles
-     - 727
+     - 8 s
+   * - ``ack_pipe_dr1``
+     - fails as expected (DR-1)
+     - 4,920
      - under 1 s
-   * - ``bitmap_pipe``
-     - not run yet
-     -
-     -
-   * - ``stash_protocol``
-     - not run yet
-     -
-     -
-
-The figures come from ``make model`` on four threads.
 
 Rules settled by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface left the following open. The models check the design
-with these rules, and the RTL must follow them.
+The interface left the following open. The models check the design with
+these rules, and the RTL must follow them.
 
 Bitmap pipeline:
 
@@ -363,51 +430,205 @@ Bitmap pipeline:
    SRAM read is made in either case.
 #. The walker reads a row in a cycle only when the row's summary bit is
    set, no record for the row is in W3, W4 or W5, W3 makes no read of
-   the bank in that cycle, W5 holds no record of the bank, and no zero
-   write of the walker is outstanding. The summary bit is cleared at
-   the edge that ends the read cycle.
+   the bank in that cycle, W5 holds no record of the bank, its previous
+   zero write has been made, and its output register is empty. The
+   summary bit clears at the edge that ends the read cycle.
 #. The zero write takes the first cycle after the read in which W5
-   holds no record of the bank. Until it is made, W3 stalls a record
-   for the read row and a record that would read the bank. A record of
-   the bank that needs no read (its summary bit is clear, or it joins
-   or forwards) goes on.
+   holds no record of the bank. Until then W3 stalls a record for the
+   read row and a record that would read the bank. A record of the bank
+   that needs no read (summary bit clear, join or forward) goes on. With
+   these rules the zero write waits at most one cycle.
 #. If the walker has waited 16 cycles to read one row, W3 stalls every
-   record of that bank until the read is made, so that a dense stream
-   cannot starve a walk.
+   record of that bank until the read is made, so that a stream of
+   records to one row cannot starve a walk. The model leaves this stall
+   out, because its input can always fall idle.
 
 Acknowledgment pipe:
 
-#. The stages are registers: the acknowledgment is captured in A1 at
-   edge N, the tracker macro's output register holds the entry (A2)
-   from edge N+1, the decoded region is in A3 at N+2, and A4 writes the
-   busy bit, retry count and region count at edge N+3. The release
-   register (A5) loads at N+4 at the latest, so ``fence_done_valid`` is
-   high in the fifth cycle after ``fab_ack_valid`` was at the pin.
-#. A tag freed in A4 is not granted in the same cycle. The free-tag
-   search sees it free from the next cycle.
-#. The release condition (fence pending, four walks done, count zero,
-   not already in the release register) is evaluated every cycle on the
-   count's new value, the one that A4 writes in that cycle, so that a
-   release follows its last acknowledgment without a further cycle. The lowest such region loads the release
-   register when it is empty or when ``fence_done_ready`` takes it in
-   that cycle. The region's pending bit clears when the release is
-   taken, and a waiting request for the region is then accepted.
+#. The stages are registers. The acknowledgment sampled at edge N is in
+   A1, its tracker entry is read in the following cycle and held in A2
+   from N+1, the decoded region is in A3 from N+2, and A4, holding it
+   from N+3, writes the busy bit, retry count and region count at N+4.
+   The release register loads at N+5 at the latest.
+#. The tracker read returns the entry as it was before a grant written
+   in the same cycle. A tag freed at N+4 is seen free by the tag
+   allocator from the next cycle, so it is not granted in that cycle.
+#. In every cycle the lowest region with its fence pending, its four
+   walks done, a zero count and no release in the register loads the
+   release register, when the register is empty or
+   ``fence_done_ready`` takes it in that cycle. The pending bit clears
+   when the release is taken, and a waiting request for the region is
+   accepted after that.
 
 Stash protocol:
 
-#. An injection is sent at most four times: once at grant and after
-   each of up to three refusals. The retry count is cleared at grant and
-   raised by each refusal that leads to a re-issue. A refusal that finds
-   the count at three abandons the injection.
+#. An injection is sent at most four times: at grant and after each of
+   up to three refusals. The retry count is cleared at grant and raised
+   by each refusal that leads to a re-issue. A refusal that finds the
+   count at three abandons the injection.
 #. A refused tag waits from the A4 cycle of its refusal until its
-   re-issue is sent on ``rei_*``. New grants stop while any tag waits.
-   The waiting set can hold every tag, so an acknowledgment is never
-   held back. The order in which waiting tags are re-issued is free.
-#. A slice runs one walk at a time, lowest pending region first, and
-   starts the next walk only after ``walk_done`` of the current one.
-#. A core reset cancels every pending fence without a ``fence_done``.
-   The requester must send the request again after the reset.
-#. Every flush command sent before a core reset must be answered
-   before the quarantine ends. Software may write ``CTRL[1]`` only once
-   it knows this, and the 2048-cycle timer covers it by the fabric's
+   re-issue leaves on ``rei_*``. The set of waiting tags can hold every
+   tag, so an acknowledgment is never held back, and the order in which
+   waiting tags are re-issued is free.
+#. New grants to slice ``s`` stop while a refused tag of slice ``s``
+   waits. Grants to other slices go on (see the findings).
+#. A slice runs one walk at a time, takes the lowest region whose start
+   is pending, and starts the next walk only after ``walk_done`` of the
+   current one.
+#. A core reset cancels every pending and waiting fence request without
+   a ``fence_done``. The requester must send them again after the reset.
+#. The quarantine may end only after every flush command sent before
+   the reset has been answered. Software may write ``CTRL[1]`` only when
+   it knows this, and the 2048-cycle timer gives it through the fabric's
    latency limit.
+
+Findings
+~~~~~~~~
+
+No model finds an error in the design with the rules above.
+
+The interface first stopped every grant while any refused tag waited.
+With a flush port held low, that contradicts "other slices go on": once
+a slice's two re-issue slots are full and a third of its tags is
+refused, the waiting tag can leave only when that flush port takes a
+command, and no slice is granted meanwhile. ``stash_protocol_grant_stop``
+keeps the first rule and reproduces this in 18 steps: slice 0 has one
+re-issue slot in the model, two of its tags are refused, one re-issue
+waits behind its stalled flush port, and slice 1's candidate cannot be
+granted although a tag is free. The fix is rule 3 of the stash
+protocol, so the stop applies to the slice that owns the waiting tag.
+No check fails without any stop, so the per-slice stop keeps a slice's
+re-issues ahead of its own new commands and nothing more.
+
+The zero write of the walker waits at most one cycle under these rules,
+which is within the interface's bound of two.
+
+The variants show that the models catch the review's failures. DR-1
+(count read in A3 and written in A4) breaks the count in six edges.
+DR-2 (walker read with a record for the row in W4) leaves W5 holding
+bits that the walker has already taken, and the zero write then erases
+the new line. DR-3 (credit returned at grant) overflows the slice's
+command buffer while its flush port waits. DR-4 (quarantine ended with
+commands from before the reset still in the fabric) lets an old
+acknowledgment act on a tag after the quarantine.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sizes: 8 issue credits, 2 re-issue slots, 256 tags and 16 regions
+  are cut to the sizes above, and the wide run and the acknowledgment
+  pipe use one re-issue before abandon. The full bitmap size of
+  2 banks, 2 rows and 2 bits on every bank ran past five minutes (more
+  than 7 million states), so bank 1 takes bit 0 only.
+* The stash protocol model takes each transfer on ``iss_*``, ``gnt_*``,
+  ``rei_*``, ``rei_free``, ``walk_start`` and ``walk_done`` as one step,
+  since those paths are in order and their latency changes no outcome
+  that the fabric's delay does not already cover. It processes an
+  acknowledgment in one step, which the acknowledgment pipe model
+  refines. It leaves out the rate limit, the grant enable and the ring,
+  allows one core reset per run (at any point), and ends the quarantine
+  nondeterministically once no old command remains.
+* The stash protocol model chooses at each walk step whether the line
+  is dirty. The bitmap model covers the sets themselves.
+* The bitmap model starts a walk only with W3 to W5 empty, which is what
+  the specified wait for earlier records gives at the walker's first
+  read. Records enter at W3 (W0 to W2 only delay them). The walker scans
+  one word per cycle and reads the next dirty word only after it has
+  emitted the last bit of the current one, so the prefetch is left out.
+* The acknowledgment pipe model takes the fabric as correct: no stale or
+  duplicate acknowledgment outside a reset. A refused tag is re-sent
+  after any delay, and the four walks of a region end as one event.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+Each counterexample is a directed case for the testbench. Cycles are
+``clk`` edges counted from the first event of the case.
+
+DR-1, count update against grants (bench run ``acks``). Region 0 has
+its fence pending and its walks running. A4 is the stage named in the
+acknowledgment pipe rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Event
+     - Expected
+   * - 1
+     - Tag 0 granted to region 0
+     - Count 1
+   * - 2
+     - Acknowledgment ``{0, tag 0}`` sampled; tag 1 granted to region 0
+     - Count 2
+   * - 3
+     - Acknowledgment ``{0, tag 1}`` sampled, back to back
+     -
+   * - 5
+     - Tag 2 granted to region 0, in the cycle in which the
+       acknowledgment of tag 0 is in A3
+     - Count 3 before the update
+   * - 6
+     - A4 frees tag 0 (count 2); the DR-1 design writes 1
+     - Count 2
+   * - 7
+     - A4 frees tag 1
+     - Count 1
+   * - later
+     - Walks of region 0 end; acknowledgment ``{0, tag 2}`` sampled at
+       edge M
+     - ``fence_done`` for region 0 at edge M+5 at the latest, never
+       before
+
+DR-2, walker read against a set in flight (bench run ``walk_race``).
+Lines A and B are bits 0 and 1 of one bitmap word W of region 0. Line C
+lies in a clean word of the same bank. Cycle numbers give the cycle in
+which a record is in W3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Cycle
+     - Event
+     - Expected
+   * - 1
+     - Record for A in W3, W's summary bit clear
+     - A written at cycle 3, summary bit of W set
+   * - 4
+     - Walk of region 0 starts and reaches W in cycle 6
+     -
+   * - 5
+     - Record for B in W3
+     - B reads W
+   * - 6
+     - Record for C in W3, B in W4, the walker at W with the bank port
+       free
+     - C takes zero. The walker does not read W. The DR-2 design reads
+       W without B.
+   * - 7
+     - B in W5
+     - W written with A and B at the end of the cycle
+   * - after
+     - The walk goes on
+     - The walker reads W once C has left W5. A and B are each flushed
+       exactly once by this walk. The DR-2 design erases B with its zero
+       write and never flushes it.
+
+Grant stop (bench run ``fences``). Hold ``l2_fl_ready[0]`` low after
+two re-issues of slice 0 are in its re-issue slots, refuse a third
+command of slice 0, and keep slice 1 walking with tags free. Slice 1
+must go on being granted and flushing, and slice 0 must resume when its
+flush port is ready again.
+
+DR-3 (bench run ``fences``). Hold ``l2_fl_ready[0]`` low for 200 cycles
+in a dense walk of slice 0. No more than eight commands of slice 0 are
+granted while it is low, none is lost or sent twice, and the fence
+releases after the port is ready again.
+
+DR-4 (bench reset run). Grant a command, let it leave on the flush port,
+reset the core, and deliver its acknowledgment after ``rst_n`` rises
+and before the quarantine ends. It must be dropped and counted in
+``STALE_COUNT``, and a fence requested after the reset must release
+only after the acknowledgments of its own commands.

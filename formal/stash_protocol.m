@@ -12,6 +12,17 @@ const
   RETRIES: 3;
   FENCE_DEPTH: 2;
 
+  -- Set to stop grants to every slice while any refused tag waits, as
+  -- the interface first stated it.
+  GRANT_STOP_ALL: false;
+
+  -- Set to return a credit at grant, the DR-3 design.
+  DR3_VARIANT: false;
+
+  -- Set to end the quarantine with old commands still in the fabric,
+  -- the DR-4 design.
+  DR4_VARIANT: false;
+
 type
   slice_t: 0..SLICES-1;
   region_t: 0..REGIONS-1;
@@ -101,12 +112,22 @@ end;
 
 function credits(s: slice_t): credit_t;
 begin
+  if DR3_VARIANT then
+    return CREDITS - slice[s].queued;
+  end;
   return CREDITS - slice[s].queued - slice[s].commands;
 end;
 
-function any_waiting(): boolean;
+function grant_stopped(s: slice_t): boolean;
 begin
-  return exists t: tag_t do waiting[t] end;
+  return exists t: tag_t do
+    waiting[t] & (GRANT_STOP_ALL | line_slice(tracker[t]) = s)
+  end;
+end;
+
+function free_tag_exists(): boolean;
+begin
+  return exists t: tag_t do !busy[t] end;
 end;
 
 function busy_of(r: region_t): count_t;
@@ -273,7 +294,7 @@ end;
 -- grant of the slice's oldest candidate
 ruleset s: slice_t; t: tag_t do
 rule "grant"
-  !quarantine & !any_waiting() & slice[s].queued > 0 & !busy[t]
+  !quarantine & !grant_stopped(s) & slice[s].queued > 0 & !busy[t]
 ==>
 var l: line_t;
 begin
@@ -294,6 +315,9 @@ begin
   undefine slice[s].queue[slice[s].queued];
 
   -- gnt_* gives the slice its tag
+  if slice[s].commands = CREDITS then
+    error "command buffer overflows";
+  end;
   slice[s].command[slice[s].commands].tag := t;
   slice[s].command[slice[s].commands].line := l;
   slice[s].commands := slice[s].commands + 1;
@@ -443,7 +467,8 @@ end;
 -- The timer ends the quarantine only after every command from before
 -- the reset has been answered, which the fabric's latency limit gives.
 rule "quarantine end"
-  quarantine & !(exists t: tag_t do fabric[t].valid & fabric[t].old end)
+  quarantine
+  & (DR4_VARIANT | !(exists t: tag_t do fabric[t].valid & fabric[t].old end))
 ==>
 begin
   quarantine := false;
@@ -480,6 +505,14 @@ ruleset l: line_t do
 end;
 
 ruleset s: slice_t do
+  invariant "grants to a slice wait on no flush port of another slice"
+    (slice[s].queued > 0 & !quarantine & free_tag_exists()
+     & (exists t: tag_t do
+          waiting[t] & line_slice(tracker[t]) != s
+          & reissue_credits[line_slice(tracker[t])] = 0
+        end))
+      -> !grant_stopped(s);
+
   invariant "re-issue credits match the slots in use"
     reissue_credits[s] + slice[s].reissues = REISSUE_SLOTS;
 end;

@@ -5,7 +5,8 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # run NAME SOURCE EXPECT SED: EXPECT is "pass", or the error text that a
-# variant must report
+# variant must report. Variants run on one thread so that their trace is
+# the shortest one and the same on every run.
 define model_run
 	@echo "model: $(1)"
 	@sed -e '$(4)' $(2) > $(MODEL_OUT)/$(1).m
@@ -37,6 +38,9 @@ model:
 	@mkdir -p $(MODEL_OUT)
 	$(call model_run,stash_protocol,formal/stash_protocol.m,pass,)
 	$(call model_run,stash_protocol_wide,formal/stash_protocol.m,pass,s/^  LINES: 1;/  LINES: 2;/; s/^  TAGS: 3;/  TAGS: 2;/; s/^  CREDITS: 1;/  CREDITS: 2;/; s/^  REISSUE_SLOTS: 1;/  REISSUE_SLOTS: 2;/; s/^  RETRIES: 3;/  RETRIES: 1;/)
+	$(call model_run,stash_protocol_grant_stop,formal/stash_protocol.m,invariant "grants to a slice wait on no flush port of another slice" failed,s/GRANT_STOP_ALL: false;/GRANT_STOP_ALL: true;/)
+	$(call model_run,stash_protocol_dr3,formal/stash_protocol.m,command buffer overflows,s/DR3_VARIANT: false;/DR3_VARIANT: true;/)
+	$(call model_run,stash_protocol_dr4,formal/stash_protocol.m,acknowledgment from before the reset taken after the quarantine,s/DR4_VARIANT: false;/DR4_VARIANT: true;/)
 	$(call model_run,bitmap_pipe,formal/bitmap_pipe.m,pass,)
 	$(call model_run,bitmap_pipe_dr2,formal/bitmap_pipe.m,invariant "pipeline holds no bit that no record set" failed,s/DR2_VARIANT: false;/DR2_VARIANT: true;/)
 	$(call model_run,ack_pipe,formal/ack_pipe.m,pass,)
