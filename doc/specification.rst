@@ -285,9 +285,10 @@ Model checking
 
 The stash protocol and the two pipelines that read its state and write
 it later are checked in Murphi before their RTL is written. The models
-are in ``formal/``. ``make model`` turns each into a C verifier with
-Rumur, compiles it with ``-O2 -mcx16``, runs it on four threads, and
-keeps the verifiers, logs and counterexample traces in ``build/model/``.
+are in ``formal/``. You run them with ``make model``, which turns each
+into a C verifier with Rumur, compiles it with ``-O2 -mcx16``, runs it
+on four threads, and keeps the verifiers, logs and counterexample traces
+in ``build/model/``.
 The target fails if a model finds an error, if a variant does not
 reproduce the failure that it was written for, or if any run takes more
 than five minutes. Variants run on one thread so that their trace is
@@ -430,9 +431,9 @@ Bitmap pipeline:
    SRAM read is made in either case.
 #. The walker reads a row in a cycle only when the row's summary bit is
    set, no record for the row is in W3, W4 or W5, W3 makes no read of
-   the bank in that cycle, W5 holds no record of the bank, its previous
-   zero write has been made, and its output register is empty. The
-   summary bit clears at the edge that ends the read cycle.
+   the bank in that cycle, W5 holds no record of the bank, and its
+   previous zero write has been made. The summary bit clears at the
+   edge that ends the read cycle.
 #. The zero write takes the first cycle after the read in which W5
    holds no record of the bank. Until then W3 stalls a record for the
    read row and a record that would read the bank. A record of the bank
@@ -445,11 +446,11 @@ Bitmap pipeline:
 
 Acknowledgment pipe:
 
-#. The stages are registers. The acknowledgment sampled at edge N is in
-   A1, its tracker entry is read in the following cycle and held in A2
-   from N+1, the decoded region is in A3 from N+2, and A4, holding it
-   from N+3, writes the busy bit, retry count and region count at N+4.
-   The release register loads at N+5 at the latest.
+#. The stages are registers. The acknowledgment sampled at edge N is
+   held in A1. It moves to A2 at N+1, where the tracker is read, to A3
+   at N+2 with the entry, where the region is decoded, and to A4 at
+   N+3. A4 writes the busy bit, retry count and region count at N+4,
+   and the release register loads at N+5 at the latest.
 #. The tracker read returns the entry as it was before a grant written
    in the same cycle. A tag freed at N+4 is seen free by the tag
    allocator from the next cycle, so it is not granted in that cycle.
@@ -497,8 +498,6 @@ re-issue slot in the model, two of its tags are refused, one re-issue
 waits behind its stalled flush port, and slice 1's candidate cannot be
 granted although a tag is free. The fix is rule 3 of the stash
 protocol, so the stop applies to the slice that owns the waiting tag.
-No check fails without any stop, so the per-slice stop keeps a slice's
-re-issues ahead of its own new commands and nothing more.
 
 The zero write of the walker waits at most one cycle under these rules,
 which is within the interface's bound of two.
@@ -506,8 +505,8 @@ which is within the interface's bound of two.
 The variants show that the models catch the review's failures. DR-1
 (count read in A3 and written in A4) breaks the count in six edges.
 DR-2 (walker read with a record for the row in W4) leaves W5 holding
-bits that the walker has already taken, and the zero write then erases
-the new line. DR-3 (credit returned at grant) overflows the slice's
+bits that the walker has already taken, where the trace ends, and the
+zero write that follows erases the new line. DR-3 (credit returned at grant) overflows the slice's
 command buffer while its flush port waits. DR-4 (quarantine ended with
 commands from before the reset still in the fabric) lets an old
 acknowledgment act on a tag after the quarantine.
@@ -517,9 +516,13 @@ What the models leave out
 
 * Sizes: 8 issue credits, 2 re-issue slots, 256 tags and 16 regions
   are cut to the sizes above, and the wide run and the acknowledgment
-  pipe use one re-issue before abandon. The full bitmap size of
-  2 banks, 2 rows and 2 bits on every bank ran past five minutes (more
-  than 7 million states), so bank 1 takes bit 0 only.
+  pipe use one re-issue before abandon. Larger sizes were tried and
+  dropped. The bitmap model with 2 bits on both banks had not finished
+  after five minutes (6.4 million states), so bank 1 takes bit 0 only.
+  The stash protocol with 3 tags, 2 lines per walk, 2 credits and
+  2 re-issue slots took 4.5 minutes, too close to the limit, so it runs
+  as the two sizes above. The acknowledgment pipe with 4 tags took
+  4.8 minutes.
 * The stash protocol model takes each transfer on ``iss_*``, ``gnt_*``,
   ``rei_*``, ``rei_free``, ``walk_start`` and ``walk_done`` as one step,
   since those paths are in order and their latency changes no outcome
