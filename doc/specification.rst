@@ -506,10 +506,10 @@ The variants show that the models catch the review's failures. DR-1
 (count read in A3 and written in A4) breaks the count in six edges.
 DR-2 (walker read with a record for the row in W4) leaves W5 holding
 bits that the walker has already taken, where the trace ends, and the
-zero write that follows erases the new line. DR-3 (credit returned at grant) overflows the slice's
-command buffer while its flush port waits. DR-4 (quarantine ended with
-commands from before the reset still in the fabric) lets an old
-acknowledgment act on a tag after the quarantine.
+zero write that follows erases the new line. DR-3 (credit returned at
+grant) overflows the slice's command buffer while its flush port waits.
+DR-4 (quarantine ended with commands from before the reset still in the
+fabric) lets an old acknowledgment act on a tag after the quarantine.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
