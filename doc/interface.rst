@@ -234,7 +234,8 @@ The fabric answers every flush command with exactly one acknowledgment.
      - not busy, or quarantine
      - Dropped and counted in ``STALE_COUNT``.
 
-While any refused tag waits for its re-issue, no new tag is granted.
+While a refused tag of slice ``s`` waits for its re-issue, no new tag
+is granted to slice ``s``. Grants to the other slices go on.
 Re-issues take a token of the rate limit like grants. ``fab_ack_ready``
 never depends on re-issue, so acknowledgments always drain.
 
@@ -478,7 +479,9 @@ must run while either reset is low.
      - Effect
    * - ``rst_n`` alone
      - 50 ns (45 ``clk`` and 5 ``ring_clk`` cycles)
-     - Clears tags, counts, fences, credits and slices, keeps the bank
+     - Clears tags, counts, fences, credits and slices, cancels every
+       pending and waiting fence request without a ``fence_done`` (the
+       requester sends them again), keeps the bank
        contents (they are ignored, since every summary bit clears), and
        starts the quarantine. The ring keeps forwarding and answers core
        and slice registers with an error. A ring request in service when
@@ -502,7 +505,8 @@ eight ``ring_clk`` cycles of ``rst_n`` rising it is served.
 
 After a core reset, the quarantine drops every acknowledgment and blocks
 every grant until software writes ``CTRL[1]`` or 2048 cycles have
-passed. The fabric's longest acknowledgment latency must be under 2048
+passed. Software writes ``CTRL[1]`` only once every flush command sent
+before the reset has been answered. The fabric's longest acknowledgment latency must be under 2048
 cycles (2.27 us).
 
 Scan

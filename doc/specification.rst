@@ -198,7 +198,8 @@ reads the line of a marked tag from the tracker in a cycle when the
 acknowledgment pipe does not need the read port, and sends it to the
 owning slice if that slice has a free re-issue slot. The search moves on
 from the last tag tried, so one stalled slice cannot hold back the
-others. New grants wait while any mark is set.
+others. New grants to a slice wait while a marked tag of that slice
+waits. Grants to the other slices go on.
 
 Fence control
 ~~~~~~~~~~~~~
@@ -439,20 +440,26 @@ Bitmap pipeline:
    read row and a record that would read the bank. A record of the bank
    that needs no read (summary bit clear, join or forward) goes on. With
    these rules the zero write waits at most one cycle.
-#. If the walker has waited 16 cycles to read one row, W3 stalls every
-   record of that bank until the read is made, so that a stream of
-   records to one row cannot starve a walk. The model leaves this stall
-   out, because its input can always fall idle.
+#. If the walker has waited 16 cycles to read one row, no new record
+   enters W3 until the read is made, while the record already in W3
+   goes on. A stream of records to one row then cannot starve a walk.
+   Stalling the record in W3 instead would deadlock when that record is
+   for the row that the walker waits on. The model leaves this hold out,
+   because its input can always fall idle.
 
 Acknowledgment pipe:
 
 #. The stages are registers. The acknowledgment sampled at edge N is
-   held in A1. It moves to A2 at N+1, where the tracker is read, to A3
-   at N+2 with the entry, where the region is decoded, and to A4 at
-   N+3. A4 writes the busy bit, retry count and region count at N+4,
-   and the release register loads at N+5 at the latest.
+   held in A1, which drives the tracker's read address. The tracker's
+   output register holds the entry (A2) from N+1, and the decoded region
+   is in A3 at N+2. A4 writes the busy bit, retry count and region count
+   at N+3, and the release register (A5) loads at N+4 at the latest, on
+   the count's new value. ``fence_done_valid`` is therefore high at the
+   pin in the fifth cycle after ``fab_ack_valid``. The model carries one
+   more register between A3 and the count update. That delays every
+   acknowledgment alike and changes no outcome that it checks.
 #. The tracker read returns the entry as it was before a grant written
-   in the same cycle. A tag freed at N+4 is seen free by the tag
+   in the same cycle. A tag freed at N+3 is seen free by the tag
    allocator from the next cycle, so it is not granted in that cycle.
 #. In every cycle the lowest region with its fence pending, its four
    walks done, a zero count and no release in the register loads the
