@@ -15,6 +15,12 @@ global_connect
 # it as a tree. The flag is reported as deprecated but still acts here.
 remove_buffers
 
+# Give every constant load its own tie cell; synthesis leaves one of each
+# kind, whose net is beyond any slew limit.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
+}
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -24,6 +30,7 @@ global_connect
 # setup repair on the placed netlist
 estimate_parasitics -placement
 report_wns > $reports/wns_before_repair_timing.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_paths_before_repair_timing.txt
 report_tns > $reports/tns_before_repair_timing.txt
 repair_timing -setup -setup_margin 0 -max_utilization 80
 global_connect
