@@ -33,6 +33,9 @@ report_wns > $reports/wns_before_repair_timing.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_paths_before_repair_timing.txt
 report_tns > $reports/tns_before_repair_timing.txt
 repair_timing -setup -setup_margin 0 -max_utilization 80
+
+# slew left by sizing in setup repair
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 # legal rows
