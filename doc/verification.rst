@@ -122,6 +122,8 @@ next walk. The bench fails a run when:
    unchanged and in order, or a request is not replaced in place by its
    response, or an error response carries data;
 #. a flush command leaves during the quarantine;
+#. a slice sends more than its 8 granted commands while one of its own
+   refused tags waits for its re-issue;
 #. a register reads other than the bench expects (reset values from
    ``tests/cases/registers.hex``, written values, and the counters that
    the bench keeps of stale acknowledgments, refusals, abandons, the
@@ -165,7 +167,9 @@ Runs
    * - ``walk_race``
      - A set into the row under walk at offsets 0 to 47 cycles after
        the fence, with sets to a set bit, to another row of the bank and
-       to another slice. Dense rows with sets at offsets 0 to 69 into
+       to another slice. The DR-2 case of the specification's model
+       checking (line A set before the walk, B into its word and C into
+       a clean word of its bank) at offsets 0 to 15. Dense rows with sets at offsets 0 to 69 into
        the word being emitted, the words around it and a clean word. A
        walk in the banks of a dense stream, which must end while the
        stream still runs.
@@ -178,7 +182,9 @@ Runs
        port low for 240 cycles in a dense walk at ``RATE`` 3: 8 tags
        busy, the other slices finish, at most 21 commands from slice 1
        in the 40 cycles after. Empty walks, ``fence_done_ready`` held
-       low, random flush readiness.
+       low, random flush readiness. The grant-stop case of the model
+       checking: three refused commands of slice 0 behind its stalled
+       port while slice 1 must go on being granted.
      - DR-3, DR-20; Fences
      - 0.3
    * - ``refusals``
@@ -186,16 +192,18 @@ Runs
        exact token spacing at ``RATE`` 1 and 3, one line in 16 refused
        in a dense walk at ``RATE`` 0 (grant rate), retries run out (8
        abandons), and all 256 tags in flight with refusals while slice
-       3's port is stalled: no new command beyond the 8 already granted
-       while a refused tag waits, and every other slice's refused tag
-       re-issued.
+       3's port is stalled: the other slices go on being granted and
+       their refused tags are re-issued, and no slice sends more than
+       its 8 granted commands while one of its own refused tags waits.
      - DR-6, DR-8, DR-15; acknowledgment table
      - 0.4
    * - ``acks``
      - Acknowledgments for free tags with grants disabled, duplicates
        after the tags were freed, bursts of 1 to 5 answers on one region
        while grants go on at ``RATE`` 0 to 4, pairs at offsets 0 to 3
-       after each command, the release within five cycles after
+       after each command, the DR-1 case of the model checking (two
+       answers back to back while a third tag is granted, at RATE 1 to
+       3 and offsets 0 to 3), the release within five cycles after
        answers back to back and after a single last answer, and all 256
        tags in flight.
      - DR-1 and its Murphi counterexample; Fences

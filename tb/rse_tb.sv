@@ -274,6 +274,9 @@ module rse_tb;
   int refusal_permille = 0;
   int exhaust_permille = 0;
   logic [7:0] refusal_code = 8'h5a;
+  int refusal_slice = 0;
+  logic [39:0] refusal_first = '0;
+  logic [39:0] refusal_last = '0;
 
   // expected register figures
   int expect_stale = 0;
@@ -294,6 +297,9 @@ module rse_tb;
 
   // command log for rate checks
   bit log_commands = 1'b0;
+  longint wait_start [$];
+  longint wait_end [$];
+  int wait_slice [$];
   longint log_cycle [$];
   int log_slice [$];
   bit log_reissue [$];
@@ -520,6 +526,8 @@ module rse_tb;
         else
           refuse = tag_attempt[tag] == 0 && int'((line_hash(tag_line[tag]) >> 10) % 1000) < refusal_permille;
       end
+      3: refuse = tag_attempt[tag] == 0 && s == refusal_slice && tag_line[tag] >= refusal_first
+                  && tag_line[tag] <= refusal_last;
       default: refuse = 1'b0;
     endcase
     ack.stale = 1'b0;
@@ -558,6 +566,11 @@ module rse_tb;
         return;
       end
       TAG_REFUSED: begin
+        if (log_commands && cycle > tag_refused_cycle[tag] + 10) begin
+          wait_start.push_back(tag_refused_cycle[tag] + 10);
+          wait_end.push_back(cycle);
+          wait_slice.push_back(s);
+        end
         if (tag_slice[tag] != s || tag_line[tag] != line)
           fail($sformatf("re-issue of tag %0d went to slice %0d line %h, expected slice %0d line %h",
                          tag, s, line, tag_slice[tag], tag_line[tag]));
@@ -882,25 +895,12 @@ module rse_tb;
     return address[13:11] == RING_WINDOW;
   endfunction
 
+  // Words inside the station are lost. Words still queued upstream stay.
   function automatic void clear_ring_state();
-    ring_t front;
     foreach (ring_expect[i])
       if (ring_expect[i].request)
         ring_lost[int'(ring_expect[i].id)] = 1'b1;
     ring_expect.delete();
-    if (ring_in_valid && ring_send_queue.size() > 0) begin
-      front = ring_send_queue[0];
-      while (ring_send_queue.size() > 1) begin
-        if (ring_send_queue[ring_send_queue.size() - 1].request)
-          ring_lost[int'(ring_send_queue[ring_send_queue.size() - 1].id)] = 1'b1;
-        void'(ring_send_queue.pop_back());
-      end
-    end else begin
-      foreach (ring_send_queue[i])
-        if (ring_send_queue[i].request)
-          ring_lost[int'(ring_send_queue[i].id)] = 1'b1;
-      ring_send_queue.delete();
-    end
     ring_live = 1'b1;
     note("ring reset reached the station: words in flight dropped");
   endfunction
@@ -1393,6 +1393,9 @@ module rse_tb;
   endtask
 
   function automatic void log_start();
+    wait_start.delete();
+    wait_end.delete();
+    wait_slice.delete();
     log_cycle.delete();
     log_slice.delete();
     log_reissue.delete();
@@ -1653,6 +1656,22 @@ module rse_tb;
     fence(10);
     wait_fences();
 
+    // the model checking trace of DR-2: A set before the walk, B into its word and C into a clean word of its bank
+    note("DR-2 trace: lines B and C at offsets 0 to 15 after the fence, A set before it");
+    steps = 16;
+    for (int k = 0; k < steps; k++) begin
+      s = k % SLICES;
+      write_lines(s, 10, 64, 1);
+      wait_writes();
+      fence_and_wait_accept(10);
+      cycles(k);
+      write_lines(s, 10, 65, 1, 1, 1'b1);
+      write_lines(s, 10, 64 + 256, 1, 1, 1'b1);
+      wait_fences();
+    end
+    fence(10);
+    wait_fences();
+
     // dense rows, sets into the word being emitted and the words around it
     note("dense walk of region 11: sets into the words under walk at offsets 0 to 69");
     steps = 24;
@@ -1820,6 +1839,36 @@ module rse_tb;
     log_commands = 1'b0;
     check_window(64, 64 / 4 + 1 + ISSUE_CREDITS, "RATE 3 with a stalled port");
     reg_write(A_RATE, 32'd0);
+
+    // grant stop: a refused tag waiting behind a stalled port stops only its own slice
+    note("three refused commands of slice 0 with its flush port low, slice 1 walking");
+    fabric_latency_low = 10;
+    fabric_latency_high = 10;
+    refusal_mode = 3;
+    refusal_code = 8'h61;
+    refusal_slice = 0;
+    refusal_first = line_at(0, 12, 600);
+    refusal_last = line_at(0, 12, 602);
+    write_lines(0, 12, 600, 16);
+    write_lines(1, 12, 600, 128);
+    wait_writes();
+    log_start();
+    fence(12);
+    while (refusal_cycles[0].size() == 0)
+      @(posedge clk);
+    flush_ready_mode[0] = 2;
+    count_before = commands_seen[1];
+    cycles(200);
+    slice_one = int'(commands_seen[1] - count_before);
+    note($sformatf("slice 1 sent %0d commands in 200 cycles with slice 0 stalled and its refused tags waiting", slice_one));
+    if (slice_one <= ISSUE_CREDITS)
+      fail("grants to slice 1 stopped while a refused tag of slice 0 waited");
+    flush_ready_mode[0] = 0;
+    wait_quiet();
+    log_commands = 1'b0;
+    refusal_mode = 0;
+    for (int s = 0; s < slice_count; s++)
+      refusal_cycles[s].delete();
 
     // empty walks
     note("fences on a disabled entry, an entry with limit under base, and an empty window");
@@ -2015,18 +2064,30 @@ module rse_tb;
     if (refusal_cycles[3].size() < REISSUE_SLOTS + 1)
       fail($sformatf("only %0d of slice 3's tags were refused while its port stalled", refusal_cycles[3].size()));
     else begin
-      // Once a third refused tag of slice 3 waits, only candidates granted before may leave.
+      // A refused tag of slice 3 waits for good, and grants to the other slices must go on.
       waiting_from = refusal_cycles[3][REISSUE_SLOTS] + 20;
       for (int s = 0; s < 3; s++) begin
         news[s] = 0;
         foreach (log_cycle[i])
-          if (log_slice[i] == s && !log_reissue[i] && log_cycle[i] > waiting_from && log_cycle[i] < stall_end)
+          if (log_slice[i] == s && !log_reissue[i] && log_cycle[i] > waiting_from)
             news[s]++;
         note($sformatf("slice %0d sent %0d new commands while a refused tag of slice 3 waited", s, news[s]));
-        if (news[s] > ISSUE_CREDITS)
-          fail($sformatf("slice %0d sent %0d new commands while a refused tag waited for its re-issue", s, news[s]));
+        if (news[s] <= ISSUE_CREDITS)
+          fail($sformatf("slice %0d got no new grant while a refused tag of slice 3 waited", s));
       end
     end
+
+    // While a refused tag of a slice waits, that slice gets no new grant.
+    foreach (wait_start[i]) begin
+      news[0] = 0;
+      foreach (log_cycle[j])
+        if (log_slice[j] == wait_slice[i] && !log_reissue[j] && log_cycle[j] > wait_start[i] && log_cycle[j] < wait_end[i])
+          news[0]++;
+      if (news[0] > ISSUE_CREDITS)
+        fail($sformatf("slice %0d sent %0d new commands while its refused tag waited from cycle %0d to %0d",
+                       wait_slice[i], news[0], wait_start[i], wait_end[i]));
+    end
+    note($sformatf("%0d waits for a re-issue checked against new grants to their slice", wait_start.size()));
     wait_quiet();
     check_counters();
     note($sformatf("%0d acknowledgments, fab_ack_ready high throughout", acks_sent - acks_before));
@@ -2036,6 +2097,7 @@ module rse_tb;
 
   task automatic test_acks();
     int steps;
+    longint count_before;
     logic [7:0] tags [$];
     int held;
 
@@ -2142,6 +2204,34 @@ module rse_tb;
     wait_fences();
     reg_write(A_RATE, 32'd0);
     wait_quiet();
+
+    // the model checking trace of DR-1: two answers back to back while a third tag is granted
+    note("DR-1 trace: three lines, two answers back to back at offsets 0 to 3 from the second command, RATE 1 to 3");
+    latency_armed = 1'b1;
+    latency_checks = 0;
+    steps = 12;
+    for (int k = 0; k < steps; k++) begin
+      reg_write(A_RATE, 32'(1 + k / 4));
+      write_lines(2, 11, 400 + 3 * k, 3);
+      wait_writes();
+      fabric_hold = 1'b1;
+      count_before = commands_seen[2];
+      fence(11);
+      while (commands_seen[2] < count_before + 2)
+        @(posedge clk);
+      cycles(k % 4);
+      release_acks(2);
+      while (commands_seen[2] < count_before + 3)
+        @(posedge clk);
+      wait_status_idle(1);
+      fabric_hold = 1'b0;
+      release_held();
+      wait_fences();
+    end
+    if (latency_checks != steps)
+      fail($sformatf("%0d of %0d releases were timed against their last answer", latency_checks, steps));
+    latency_armed = 1'b0;
+    reg_write(A_RATE, 32'd0);
 
     // release within five cycles of the last acknowledgment
     note("release latency: held acknowledgments sent back to back once the walks are done");
@@ -2553,6 +2643,7 @@ module rse_tb;
   task automatic test_reset_ring();
     int steps;
     int s;
+    int follow_id;
     int id;
     int ids [$];
     logic [47:0] response;
@@ -2616,12 +2707,20 @@ module rse_tb;
       while (ring_send_queue.size() > 0)
         @(posedge ring_clk);
       #(offset);
-      ring_reset(40.0);
+      fork
+        ring_reset(40.0);
+        begin
+          // Hold the next request on ring_in through the reset, so that it meets the old access.
+          #(36.0);
+          follow_id = ring_push(OP_READ, entry_address(0, 8, 0), 32'h0, 2'b01, 1'b0, 0, 0);
+        end
+      join
       ring_out_mode = 0;
       wait_ring_ready();
       ring_wait(id);
       response = ring_take(id);
       lost = last_lost;
+      ring_sync(follow_id);
       reg_read(entry_address(0, 8, 0), value);
       if (value != expected && value != 32'h1000 + 32'(k))
         fail($sformatf("slice register reads %h after a ring reset during its write of %h (was %h)",
