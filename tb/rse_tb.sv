@@ -229,6 +229,15 @@ module rse_tb;
   bit latency_armed = 1'b0;
   int latency_checks = 0;
 
+  function automatic int slice_lines_due(int r, int s);
+    int count = 0;
+    foreach (region_keys[r][i])
+      if (int'(region_keys[r][i][41:40]) == s && lines.exists(region_keys[r][i])
+          && (lines[region_keys[r][i]].must || lines[region_keys[r][i]].late != 0))
+        count++;
+    return count;
+  endfunction
+
   function automatic bit walk_active(int r);
     return fence_requests[r] > 0;
   endfunction
@@ -2059,21 +2068,25 @@ module rse_tb;
       if (tag_state[t] == TAG_REFUSED && tag_slice[t] != 3 && tag_refused_cycle[t] + 150 < cycle)
         fail($sformatf("refused tag %0d of slice %0d waited %0d cycles for its re-issue behind stalled slice 3",
                        t, tag_slice[t], cycle - tag_refused_cycle[t]));
+    waiting_from = cycle + 3000;
+    while (slice_lines_due(13, 0) + slice_lines_due(13, 1) + slice_lines_due(13, 2) > 0 && cycle < waiting_from)
+      @(posedge clk);
     flush_ready_mode[3] = 0;
     log_commands = 1'b0;
     if (refusal_cycles[3].size() < REISSUE_SLOTS + 1)
       fail($sformatf("only %0d of slice 3's tags were refused while its port stalled", refusal_cycles[3].size()));
     else begin
-      // A refused tag of slice 3 waits for good, and grants to the other slices must go on.
+      // A refused tag of slice 3 waits for good, and the other slices must finish their lines meanwhile.
       waiting_from = refusal_cycles[3][REISSUE_SLOTS] + 20;
       for (int s = 0; s < 3; s++) begin
         news[s] = 0;
         foreach (log_cycle[i])
           if (log_slice[i] == s && !log_reissue[i] && log_cycle[i] > waiting_from)
             news[s]++;
-        note($sformatf("slice %0d sent %0d new commands while a refused tag of slice 3 waited", s, news[s]));
-        if (news[s] <= ISSUE_CREDITS)
-          fail($sformatf("slice %0d got no new grant while a refused tag of slice 3 waited", s));
+        note($sformatf("slice %0d sent %0d new commands while a refused tag of slice 3 waited, %0d lines left",
+                       s, news[s], slice_lines_due(13, s)));
+        if (slice_lines_due(13, s) != 0)
+          fail($sformatf("slice %0d still owes %0d lines while only slice 3's port is stalled", s, slice_lines_due(13, s)));
       end
     end
 
