@@ -314,7 +314,8 @@ and idle states do not multiply.
        2 re-issue slots and 1 re-issue before abandon
    * - ``bitmap_pipe``
      - 1 slice, 2 banks of 2 rows of 2 bits, one region over the whole
-       bitmap. Bank 1 takes records for bit 0 only.
+       bitmap. Bank 1 takes records for bit 0 only. The walker's hold
+       starts after 2 cycles of waiting.
    * - ``ack_pipe``
      - 3 tags, 2 regions, 1 re-issue before abandon
 
@@ -346,7 +347,8 @@ eventually. A flush port held low for ever stops its own slice's grants
 and fences, as intended.
 
 The bitmap pipeline model steps every ``clk`` edge with a record offered
-to W3 or none, and the issue path ready or not. The banks start with
+to W3 or none, and the issue path ready or not. An offered record enters
+W3 only when W3 is free and W0 to W2 are not held. The banks start with
 undefined contents and every summary bit clear, so a read of a row whose
 summary bit is clear fails at once (DR-5). It checks that every accepted
 record's bit is in its bank word with the summary bit set or in flight
@@ -356,7 +358,10 @@ the bank nor W4 and W5 hold a bit that no record set; that the summary
 bit is set exactly when its row holds a set bit, once no record and no
 zero write is in flight for the row; that no two users take a bank
 port in one cycle; that a walk reads every word that was dirty at its
-start; and that every walk ends.
+start; and that every walk ends. It also checks that the walker's read
+of a word is made within 7 cycles of its first wait, the hold's limit
+plus 5, on every path. This bound does not rely on the input falling
+idle, so it holds while a record arrives in every cycle.
 
 The acknowledgment pipe model steps every edge with an acknowledgment,
 a grant and ``fence_done_ready`` as inputs. It checks that the region
@@ -368,8 +373,8 @@ register free, and that every pending fence can complete.
 Results
 ~~~~~~~
 
-Figures from ``make model`` on a shared machine. Run times vary with
-its load.
+Figures from one run of ``make model``. Run times vary with the
+machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +387,11 @@ its load.
    * - ``stash_protocol``
      - no error
      - 834,021
-     - 27 s
+     - 31 s
    * - ``stash_protocol_wide``
      - no error
      - 1,057,971
-     - 30 s
+     - 34 s
    * - ``stash_protocol_grant_stop``
      - fails as expected (grants wait on another slice)
      - 27,963
@@ -401,16 +406,24 @@ its load.
      - under 1 s
    * - ``bitmap_pipe``
      - no error
-     - 817,925
-     - 58 s
+     - 1,009,965
+     - 78 s
    * - ``bitmap_pipe_dr2``
      - fails as expected (DR-2)
-     - 3,831
+     - 3,643
      - under 1 s
+   * - ``bitmap_pipe_no_hold``
+     - fails as expected (walker read waits past 8 cycles)
+     - 756,434
+     - 63 s
+   * - ``bitmap_pipe_w3_stall``
+     - fails as expected (deadlock)
+     - 596,192
+     - 55 s
    * - ``ack_pipe``
      - no error
      - 171,231
-     - 8 s
+     - 10 s
    * - ``ack_pipe_dr1``
      - fails as expected (DR-1)
      - 4,920
@@ -431,21 +444,26 @@ Bitmap pipeline:
    its bank in W4, moves on to W4 with W5's word as its read data. No
    SRAM read is made in either case.
 #. The walker reads a row in a cycle only when the row's summary bit is
-   set, no record for the row is in W3, W4 or W5, W3 makes no read of
-   the bank in that cycle, W5 holds no record of the bank, and its
-   previous zero write has been made. The summary bit clears at the
-   edge that ends the read cycle.
+   set, no record for the row is in W3, W4 or W5, no record of the bank
+   in W3 reads its row or takes zero in that cycle, W5 holds no record
+   of the bank, and its previous zero write has been made. A record in
+   W3 keeps the walker off its bank whether or not its row is dirty,
+   so the walker's bank select does not wait for the summary lookup.
+   The summary bit clears at the edge that ends the read cycle.
 #. The zero write takes the first cycle after the read in which W5
    holds no record of the bank. Until then W3 stalls a record for the
    read row and a record that would read the bank. A record of the bank
-   that needs no read (summary bit clear, join or forward) goes on. With
-   these rules the zero write waits at most one cycle.
+   that needs no read (summary bit clear, join or forward) goes on.
+   W0 to W2 hold while W3 has a record of that bank that neither joins
+   nor forwards, so a clean row that goes on leaves W3 empty behind it.
+   With these rules the zero write waits at most one cycle.
 #. If the walker has waited 16 cycles to read one row, no new record
    enters W3 until the read is made, while the record already in W3
    goes on. A stream of records to one row then cannot starve a walk.
-   Stalling the record in W3 instead would deadlock when that record is
-   for the row that the walker waits on. The model leaves this hold out,
-   because its input can always fall idle.
+   Once the hold is on, W3 to W5 drain and the read is made within
+   5 cycles, so a read waits at most 21 cycles. Stalling the record in
+   W3 instead would deadlock when that record is for the row that the
+   walker waits on.
 
 Acknowledgment pipe:
 
@@ -509,6 +527,25 @@ protocol, so the stop applies to the slice that owns the waiting tag.
 The zero write of the walker waits at most one cycle under these rules,
 which is within the interface's bound of two.
 
+The walker's hold is needed. ``bitmap_pipe_no_hold`` starts the hold
+only after the wait bound and reproduces the starvation in 15 steps: a
+row of bank 1 is dirty when the walk starts, and a record for that row
+enters W3 every third cycle with records for bank 0 between them. One
+of them is always in W3 to W5, so the walker never reads the row and
+its wait passes 8 cycles. The check that every walk can end passes
+without the hold, because it is met as soon as the input falls idle.
+
+``bitmap_pipe_w3_stall`` stalls the record in W3 while the hold is on
+and deadlocks in 14 steps. The walker waits on the dirty row of bank 1.
+Records for that row and for bank 0 keep entering W3, and when the wait
+reaches the limit W3 holds a record for the waited row. The hold keeps
+that record in W3, and the walker stays off a row that has a record in
+W3, so from then on only the wait count changes.
+
+The walker's rule 3 and the hold of W0 to W2 in rule 4 change when the
+walker reads and when a record enters W3, so the model follows them
+exactly. No check fails with them.
+
 The variants show that the models catch the review's failures. DR-1
 (count read in A3 and written in A4) breaks the count in six edges.
 DR-2 (walker read with a record for the row in W4) leaves W5 holding
@@ -542,9 +579,14 @@ What the models leave out
   is dirty. The bitmap model covers the sets themselves.
 * The bitmap model starts a walk only with W3 to W5 empty, which is what
   the specified wait for earlier records gives at the walker's first
-  read. Records enter at W3 (W0 to W2 only delay them). The walker scans
-  one word per cycle and reads the next dirty word only after it has
-  emitted the last bit of the current one, so the prefetch is left out.
+  read. Records enter at W3 (W0 to W2 only delay them, and their hold
+  keeps the next record out of W3). The walker scans one word per cycle
+  and reads the next dirty word only after it has emitted the last bit
+  of the current one, so the prefetch is left out.
+* The walker's hold starts after 2 cycles of waiting instead of 16,
+  because every cycle of the count adds states. Limits of 1 and 3 were
+  also run and give the same drain of 5 cycles (920,674 and 1,098,657
+  states).
 * The acknowledgment pipe model takes the fabric as correct: no stale or
   duplicate acknowledgment outside a reset. A refused tag is re-sent
   after any delay, and the four walks of a region end as one event.
@@ -615,16 +657,25 @@ which a record is in W3.
    * - 6
      - Record for C in W3, B in W4, the walker at W with the bank port
        free
-     - C takes zero. The walker does not read W. The DR-2 design reads
-       W without B.
+     - C stalls behind B's row. The walker does not read W. The DR-2
+       design reads W without B.
    * - 7
      - B in W5
      - W written with A and B at the end of the cycle
    * - after
      - The walk goes on
-     - The walker reads W once C has left W5. A and B are each flushed
-       exactly once by this walk. The DR-2 design erases B with its zero
-       write and never flushes it.
+     - C takes zero in cycle 8 and keeps the walker off the bank. The
+       walker reads W in cycle 9. A and B are each flushed exactly once
+       by this walk. The DR-2 design erases B with its zero write and
+       never flushes it.
+
+Walker hold (bench run ``walk_race``). Make one word W of bank 1 dirty
+and start a walk of its region. From the walk start, write a line of W
+every third cycle and lines of one row of bank 0 in the two cycles
+between, for at least 200 cycles. The walk must end while these records
+still arrive. Each line of W written before the walk start must be
+flushed exactly once, and each later line must be flushed by this walk
+or stay for the next.
 
 Grant stop (bench run ``fences``). Hold ``l2_fl_ready[0]`` low after
 two re-issues of slice 0 are in its re-issue slots, refuse a third

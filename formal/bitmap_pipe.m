@@ -16,6 +16,18 @@ const
   -- set, so that its trace shows a new line being lost.
   DR2_VARIANT: false;
 
+  -- The walker's hold starts after WAIT_LIMIT cycles of waiting for one
+  -- read, 16 in the RTL. The model uses 2 because every cycle of the
+  -- count adds states. Once the hold is on, W3 to W5 drain and the read
+  -- is made within 5 cycles, whatever the limit.
+  WAIT_LIMIT: 2;
+  WAIT_BOUND: WAIT_LIMIT + 5;
+
+  -- Set to stall the record in W3 too while the hold is on. The wait
+  -- bound is then left out, so that the stuck state is reported by the
+  -- deadlock check.
+  W3_STALL_VARIANT: false;
+
 type
   bank_t: 0..BANKS-1;
   row_t: 0..ROWS-1;
@@ -24,6 +36,7 @@ type
   pointer_t: 0..WORDS;
   input_t: 0..INPUTS;
   wait_t: 0..3;
+  read_wait_t: 0..WAIT_BOUND+1;
   data_t: array [bit_t] of boolean;
   decision_t: enum { NONE, JOIN, FORWARD, READ, ZERO, STALL };
 
@@ -64,6 +77,7 @@ var
   zero_bank: bank_t;
   zero_row: row_t;
   current: walker_word_t;
+  read_wait: read_wait_t;
 
   -- ghost: bit owed to the bitmap, bit owed to the walker's output,
   -- word dirty at the walk start, cycles the zero write has waited
@@ -167,6 +181,7 @@ begin
   undefine zero_bank;
   undefine zero_row;
   clear_walker_word(current);
+  read_wait := 0;
   zero_wait := 0;
   for w: word_index_t do
     covered[w] := false;
@@ -184,6 +199,10 @@ rule "clock"
 ==>
 var
   decision: decision_t;
+  waits: boolean;
+  urgent: boolean;
+  hold: boolean;
+  claimed: array [bank_t] of boolean;
   b: bank_t;
   r: row_t;
   port_used: array [bank_t] of boolean;
@@ -200,9 +219,32 @@ var
   found: boolean;
   w3_free: boolean;
 begin
+  -- walker read request and its hold
+  waits := false;
+  if walking & pointer < WORDS then
+    target_bank := bank_of(pointer);
+    target_row := row_of(pointer);
+    waits := summary[target_bank][target_row] & !current.valid;
+  end;
+  urgent := waits & read_wait >= WAIT_LIMIT;
+
+  -- W3 decision and the hold of W0 to W2
   decision := w3_decision();
+  if W3_STALL_VARIANT & urgent & decision != NONE then
+    decision := STALL;
+  end;
+  hold := urgent
+        | decision = STALL
+        | (decision = ZERO & zero_pending & zero_bank = w3.bank);
+
   for k: bank_t do
     port_used[k] := false;
+    claimed[k] := false;
+  end;
+
+  -- W3 claims its bank whether or not the row is dirty
+  if decision = READ | decision = ZERO then
+    claimed[w3.bank] := true;
   end;
 
   -- W5 write
@@ -228,17 +270,23 @@ begin
   walker_reads := false;
   skips := false;
   if walking & pointer < WORDS then
-    target_bank := bank_of(pointer);
-    target_row := row_of(pointer);
     if !summary[target_bank][target_row] then
       skips := true;
-    elsif !port_used[target_bank]
+    elsif waits
+          & !port_used[target_bank]
+          & !claimed[target_bank]
           & !zero_pending
-          & !current.valid
           & (DR2_VARIANT | !row_in_flight(target_bank, target_row)) then
       walker_reads := true;
       port_used[target_bank] := true;
     end;
+  end;
+  if waits & !walker_reads then
+    if read_wait <= WAIT_BOUND then
+      read_wait := read_wait + 1;
+    end;
+  else
+    read_wait := 0;
   end;
 
   -- walker output, lowest bit first
@@ -346,7 +394,7 @@ begin
 
   -- accept a record into W3
   if w3_free then
-    if offer = INPUTS then
+    if offer = INPUTS | hold then
       undefine w3;
       w3.valid := false;
     else
@@ -409,6 +457,9 @@ end;
 
 invariant "zero write waits at most one cycle"
   zero_wait <= 1;
+
+invariant "walker read waits at most WAIT_BOUND cycles"
+  W3_STALL_VARIANT | read_wait <= WAIT_BOUND;
 
 liveness "walk ends"
   !walking;

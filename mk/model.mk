@@ -43,5 +43,7 @@ model:
 	$(call model_run,stash_protocol_dr4,formal/stash_protocol.m,acknowledgment from before the reset taken after the quarantine,s/DR4_VARIANT: false;/DR4_VARIANT: true;/)
 	$(call model_run,bitmap_pipe,formal/bitmap_pipe.m,pass,)
 	$(call model_run,bitmap_pipe_dr2,formal/bitmap_pipe.m,invariant "pipeline holds no bit that no record set" failed,s/DR2_VARIANT: false;/DR2_VARIANT: true;/)
+	$(call model_run,bitmap_pipe_no_hold,formal/bitmap_pipe.m,invariant "walker read waits at most WAIT_BOUND cycles" failed,s/^  WAIT_LIMIT: 2;/  WAIT_LIMIT: 9;/; s/^  WAIT_BOUND: WAIT_LIMIT + 5;/  WAIT_BOUND: 8;/)
+	$(call model_run,bitmap_pipe_w3_stall,formal/bitmap_pipe.m,deadlock,s/W3_STALL_VARIANT: false;/W3_STALL_VARIANT: true;/)
 	$(call model_run,ack_pipe,formal/ack_pipe.m,pass,)
 	$(call model_run,ack_pipe_dr1,formal/ack_pipe.m,invariant "count equals busy tags of the region" failed,s/DR1_VARIANT: false;/DR1_VARIANT: true;/)
