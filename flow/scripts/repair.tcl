@@ -34,8 +34,9 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_pa
 report_tns > $reports/tns_before_repair_timing.txt
 repair_timing -setup -setup_margin 0 -max_utilization 80
 
-# slew left by sizing in setup repair
-repair_design -slew_margin 10 -cap_margin 10
+# Repair the slew that setup repair leaves. At a 10% margin repair_design
+# passed long gain-buffered nets that reached 108 ps at their far pins.
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # legal rows
