@@ -169,7 +169,9 @@ Runs
        the fence, with sets to a set bit, to another row of the bank and
        to another slice. The DR-2 case of the specification's model
        checking (line A set before the walk, B into its word and C into
-       a clean word of its bank) at offsets 0 to 15. Dense rows with sets at offsets 0 to 69 into
+       a clean word of its bank) at offsets 0 to 15. The walker hold case:
+       records alternate between the word under walk and a row of bank
+       0, and the walk must end while they still arrive. Dense rows with sets at offsets 0 to 69 into
        the word being emitted, the words around it and a clean word. A
        walk in the banks of a dense stream, which must end while the
        stream still runs.

@@ -1681,6 +1681,26 @@ module rse_tb;
     fence(10);
     wait_fences();
 
+    // the walker hold case: a line of the walked word every third record, a row of bank 0 between
+    note("walker hold: word 1 of region 10 under walk while records alternate between it and bank 0");
+    write_lines(0, 10, 64, 8);
+    wait_writes();
+    fence_and_wait_accept(10);
+    steps = 100;
+    for (int k = 0; k < steps; k++) begin
+      write_lines(0, 10, 72 + k % 56, 1, 1, 1'b1);
+      write_lines(0, 11, (2 * k) % 64, 1, 1, 1'b1);
+      write_lines(0, 11, (2 * k + 1) % 64, 1, 1, 1'b1);
+    end
+    wait_fences();
+    note($sformatf("walk done with %0d of 300 records still waiting", write_queue[0].size()));
+    if (write_queue[0].size() == 0)
+      fail("walk of region 10 ended only after the records into its word stopped");
+    wait_writes();
+    fence(10);
+    fence(11);
+    wait_fences();
+
     // dense rows, sets into the word being emitted and the words around it
     note("dense walk of region 11: sets into the words under walk at offsets 0 to 69");
     steps = 24;
