@@ -3,7 +3,8 @@
 module rse_ack_pipe
   import rse_pkg::*;
 #(
-  localparam int CODE_W = ACK_W - TAG_W
+  localparam int CODE_W = ACK_W - TAG_W,
+  localparam int SLICE_W = $clog2(SLICES)
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -17,6 +18,7 @@ module rse_ack_pipe
   output logic               read_enable,
   output logic [TAG_W-1:0]   read_tag,
   input  logic [RW-1:0]      read_region,
+  input  logic [SLICE_W-1:0] read_slice,
 
   // tag state, read in A2 for A4
   output logic [TAG_W-1:0]   lookup_tag,
@@ -27,6 +29,7 @@ module rse_ack_pipe
   output logic               check_valid,
   output logic [TAG_W-1:0]   check_tag,
   output logic [REGIONS-1:0] check_region,
+  output logic [SLICE_W-1:0] check_slice,
   input  logic               quarantine,
 
   // A4 outcome
@@ -56,6 +59,7 @@ module rse_ack_pipe
   logic               a3_stashed;
   logic [TAG_W-1:0]   a3_tag;
   logic [REGIONS-1:0] a3_region;
+  logic [SLICE_W-1:0] a3_slice;
   logic               a3_busy;
   logic [RETRY_W-1:0] a3_retry;
 
@@ -113,6 +117,7 @@ module rse_ack_pipe
     a3_tag <= a2_tag;
     a3_busy <= lookup_busy;
     a3_retry <= lookup_retry;
+    a3_slice <= read_slice;
     for (int region = 0; region < REGIONS; region++) begin
       a3_region[region] <= read_region == RW'(region);
     end
@@ -121,6 +126,7 @@ module rse_ack_pipe
   assign check_valid = a3_valid;
   assign check_tag = a3_tag;
   assign check_region = a3_region;
+  assign check_slice = a3_slice;
 
   // A4: busy check and outcome
   assign live = a3_valid & a3_busy & ~quarantine;

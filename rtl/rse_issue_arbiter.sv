@@ -21,7 +21,7 @@ module rse_issue_arbiter
   // grant conditions
   input  logic                          grant_enable,
   input  logic                          quarantine,
-  input  logic                          refused_wait,
+  input  logic [SLICES-1:0]             refused_wait,
   input  logic [7:0]                    rate,
 
   // free tag
@@ -46,6 +46,7 @@ module rse_issue_arbiter
   logic [SLICES-1:0][RW-1:0]     candidate_region;
 
   logic [SLICES-1:0]             head_valid;
+  logic [SLICES-1:0]             eligible;
   logic [SLICES-1:0][LINE_W-1:0] head_line;
   logic [SLICES-1:0][RW-1:0]     head_region;
   logic [SLICES-1:0]             pop;
@@ -87,12 +88,15 @@ module rse_issue_arbiter
     );
   end
 
+  // skip a slice while a refused tag of its own waits for re-issue
+  assign eligible = head_valid & ~refused_wait;
+
   // round robin from the slice after the last grant
   always_comb begin
     choice = last_slice;
     any_head = 1'b0;
     for (int step = SLICES; step >= 1; step--) begin
-      if (head_valid[SLICE_W'(int'(last_slice) + step)]) begin
+      if (eligible[SLICE_W'(int'(last_slice) + step)]) begin
         choice = SLICE_W'(int'(last_slice) + step);
         any_head = 1'b1;
       end
@@ -115,7 +119,7 @@ module rse_issue_arbiter
 
   // grant decision
   assign reissue_fire = reissue_request & token;
-  assign grant_fire = token & ~reissue_request & any_head & free_valid & grant_enable & ~quarantine & ~refused_wait;
+  assign grant_fire = token & ~reissue_request & any_head & free_valid & grant_enable & ~quarantine;
   assign free_take = grant_fire;
 
   always_comb begin

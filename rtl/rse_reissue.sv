@@ -11,6 +11,7 @@ module rse_reissue
   // A4 outcome for check_tag
   input  logic               check_valid,
   input  logic [TAG_W-1:0]   check_tag,
+  input  logic [SLICE_W-1:0] check_slice,
   input  logic               mark_valid,
   input  logic               release_valid,
 
@@ -22,7 +23,7 @@ module rse_reissue
   input  logic [SLICE_W-1:0] read_slice,
 
   // issue arbiter
-  output logic               refused_wait,
+  output logic [SLICES-1:0]  refused_wait,
   output logic               send_request,
   input  logic               send_fire,
 
@@ -37,6 +38,7 @@ module rse_reissue
   localparam int GROUPS = 2 ** GROUP_W;
   localparam int GROUP_SIZE = TAGS / GROUPS;
   localparam int CREDIT_W = $clog2(REISSUE_SLOTS + 1);
+  localparam int WAITING_W = TAG_W + 1;
 
   typedef enum logic [2:0] {
     FIND_GROUP,
@@ -50,7 +52,12 @@ module rse_reissue
   logic [TAGS-1:0]                  check_mask;
   logic [TAGS-1:0]                  send_mask;
   logic [GROUPS-1:0]                group_refused;
-  logic                             mark_seen;
+  logic                             check_refused;
+  logic                             mark_new;
+  logic                             mark_dropped;
+  logic [SLICES-1:0]                waiting_up;
+  logic [SLICES-1:0][1:0]           waiting_down;
+  logic [SLICES-1:0][WAITING_W-1:0] waiting;
 
   reissue_state_t                   state;
   logic [TAG_W-1:0]                 last_tag;
@@ -100,21 +107,47 @@ module rse_reissue
     end
   end
 
-  // Grants wait while any mark is set. The group flags lag the marks by a
-  // cycle, so a mark made at the last edge blocks grants through mark_seen.
+  // group flags for the search, a cycle behind the marks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_refused <= '0;
-      mark_seen <= 1'b0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
         group_refused[group] <= |refused[group * GROUP_SIZE +: GROUP_SIZE];
       end
-      mark_seen <= mark_valid;
     end
   end
 
-  assign refused_wait = (|group_refused) | mark_seen;
+  // Count the marked tags of each slice, so that grants stop only for the
+  // slice that owns one. A second refusal or a release of a marked tag
+  // comes only from a faulty fabric, and it must not move the count twice.
+  assign check_refused = refused[check_tag];
+  assign mark_new = mark_valid & ~check_refused;
+  assign mark_dropped = release_valid & check_refused;
+
+  // A release in A4 and a re-issue can meet on one slice, so a count
+  // can fall by two in a cycle.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      waiting_up[slice] = mark_new & (check_slice == SLICE_W'(slice));
+      waiting_down[slice] = 2'(mark_dropped & (check_slice == SLICE_W'(slice)))
+                            + 2'(send_fire & (candidate_slice == SLICE_W'(slice)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        waiting[slice] <= waiting[slice] + WAITING_W'(waiting_up[slice]) - WAITING_W'(waiting_down[slice]);
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_wait
+    assign refused_wait[slice] = waiting[slice] != '0;
+  end
 
   // search from the tag after the last one tried
   assign last_group = last_tag[TAG_W-1 -: GROUP_W];
@@ -193,7 +226,9 @@ module rse_reissue
         FIND_TAG: begin
           if (index_found) begin
             last_tag <= {search_group, pick_index};
-            candidate_marked <= 1'b1;
+            // A release of the picked tag at this edge leaves it unmarked, so
+            // a freed tag is never sent and the slice counts stay exact.
+            candidate_marked <= ~(release_valid & (check_tag == {search_group, pick_index}));
             state <= READ_ENTRY;
           end else begin
             state <= FIND_GROUP;

@@ -120,6 +120,7 @@ module rse_top
   logic                              check_valid;
   logic [TAG_W-1:0]                  check_tag;
   logic [REGIONS-1:0]                check_region;
+  logic [SLICE_W-1:0]                check_slice;
   logic [TAG_W-1:0]                  lookup_tag;
   logic                              lookup_busy;
   logic [RETRY_W-1:0]                lookup_retry;
@@ -127,7 +128,7 @@ module rse_top
   logic                              mark_valid;
   logic [RETRY_W-1:0]                mark_retry;
 
-  logic                              refused_wait;
+  logic [SLICES-1:0]                 refused_wait;
   logic                              reissue_request;
   logic                              reissue_fire;
 
@@ -273,12 +274,14 @@ module rse_top
     .read_enable   (ack_read_enable),
     .read_tag      (ack_read_tag),
     .read_region   (tracker_read_region),
+    .read_slice    (tracker_read_slice),
     .lookup_tag    (lookup_tag),
     .lookup_busy   (lookup_busy),
     .lookup_retry  (lookup_retry),
     .check_valid   (check_valid),
     .check_tag     (check_tag),
     .check_region  (check_region),
+    .check_slice   (check_slice),
     .quarantine    (quarantine),
     .release_valid (release_valid),
     .mark_valid    (mark_valid),
@@ -315,6 +318,7 @@ module rse_top
     .rst_n         (core_reset_n),
     .check_valid   (check_valid),
     .check_tag     (check_tag),
+    .check_slice   (check_slice),
     .mark_valid    (mark_valid),
     .release_valid (release_valid),
     .read_request  (reissue_read_request),
