@@ -157,8 +157,9 @@ Issue arbiter and tags
 The top keeps an eight-entry request queue for each slice. In each cycle
 it makes at most one grant or re-issue: re-issues first, then round
 robin over the slices whose queue is not empty. Each takes a token of
-the rate limit (one every ``RATE+1`` cycles). A grant needs a free tag,
-no refused tag waiting, the grant enable set and the quarantine ended.
+the rate limit (one every ``RATE+1`` cycles). A grant to slice ``s`` needs a
+free tag, no refused tag of slice ``s`` waiting, the grant enable set
+and the quarantine ended.
 It takes the tag, writes the tracker entry ``{line, region, slice}``,
 sets the tag busy with a retry count of zero, raises the region's
 outstanding count and sends ``gnt_*`` to the slice.
