@@ -1,0 +1,125 @@
+Runs
+====
+
+Each row is a run of the flow from RTL to a placed database (``make
+top-place``, which builds the slice first). Slack is at SS with the
+functional mode's derates and uncertainty, on placement wire estimates
+and ideal clocks. Area is the standard-cell area after placement repair
+(taps and buffers included), and for the slice the utilization by the
+specification's measure. Hold, global-route overflow and DRC need the
+clock tree and routing, which the flow does not build yet, so those
+columns say "not run". Overflow gives the global placer's final density
+overflow instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - RTL
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 4ca5eaf
+     - ce6f956
+     - slice, 92 x 112
+     - placed
+     - -1423.3
+     - -422,787
+     - not run
+     - not kept
+     - not run
+     - not kept
+   * - d13ba07
+     - ce6f956
+     - slice, 92 x 112
+     - placed
+     - -22.0
+     - -3,770
+     - not run
+     - not kept
+     - not run
+     - 4,551 (75.6%)
+   * - d13ba07
+     - ce6f956
+     - slice, 106 x 124
+     - placed
+     - -46.3
+     - -9,250
+     - not run
+     - not kept
+     - not run
+     - 4,557 (51.7%)
+   * - 2fd966e
+     - 0853e6f
+     - top
+     - placed
+     - 0.0
+     - 0.0
+     - not run
+     - not kept
+     - not run
+     - 4,249
+   * - 7830507
+     - 9177e26
+     - slice, 106 x 124
+     - placed
+     - -2.8
+     - -2.8
+     - not run
+     - 0.10
+     - not run
+     - 4,525 (51.3%)
+   * - 7830507
+     - 9177e26
+     - top
+     - placed
+     - 0.0
+     - 0.0
+     - not run
+     - 0.10
+     - not run
+     - 4,219
+
+Records of the runs that decided something:
+
+- ``first_synthesis.rst``: cell counts of both levels after their first
+  synthesis.
+- ``slice_mapping_and_outline.rst``: adder and logic mapping, setup
+  repair, and the slice outline of 106 x 124 um.
+- ``scan_enable_tree.rst``: the scan enable as a buffer tree.
+- ``top_power_grid.rst``: the M8 mesh on the slices' M6 pins.
+- ``top_first_placement.rst``: the top's tie cells and slew.
+
+``rse_slice_placed.png`` and ``rse_top_placed.png`` show the last run's
+placed databases (logic blue, flops green, macros grey, pins red). They
+are made by ``make flow-images`` with ``flow/scripts/image_boxes.py``
+and ``flow/scripts/image.py``.
+
+Last run times on 4 threads, each stage from its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice (s)
+     - Top (s)
+   * - synthesis
+     - 28
+     - 26
+   * - floorplan, scan swap and power grid
+     - 13
+     - 17
+   * - placement, stitching, repair and report
+     - 108
+     - 156
+   * - slice views (SS, TT, FF)
+     - 26
+     -
+
+``make flow-ci`` (the slice from RTL through the floorplan check and its
+failing case) took 2 min 27 s.
