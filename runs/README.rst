@@ -24,7 +24,7 @@ overflow instead.
      - Overflow
      - DRC
      - Area (um2)
-   * - 4ca5eaf
+   * - b7f81e2
      - ce6f956
      - slice, 92 x 112
      - placed
@@ -55,7 +55,7 @@ overflow instead.
      - not run
      - 4,557 (51.7%)
    * - 2fd966e
-     - 0853e6f
+     - ce6f956
      - top
      - placed
      - 0.0
