@@ -35,7 +35,10 @@ SLICE_FLOORPLAN := $(SLICE_COMMON) \
   PDN_SCRIPT=flow/scripts/pdn_slice.tcl
 
 # placement and scan
+# Clock wires are estimated as the mean of M5 and M6, where the slice's
+# trunks run (kohm and fF per um, as in the platform's setRC.tcl).
 SLICE_PLACE := $(SLICE_COMMON) \
+  CLOCK_WIRE_RC='0.0156 0.174' \
   PLACE_DENSITY=0.62 \
   CELL_PAD=0 \
   SCAN_CHAINS=clk:0,1,2,3,4,5,6,7 \

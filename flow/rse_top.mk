@@ -39,7 +39,10 @@ TOP_FLOORPLAN := $(TOP_COMMON) \
   PDN_SCRIPT=flow/scripts/pdn_top.tcl
 
 # placement and scan
+# Clock wires are estimated as the mean of M6 and M7, where the top's
+# trunk runs.
 TOP_PLACE := $(TOP_COMMON) \
+  CLOCK_WIRE_RC='0.0122 0.162' \
   PLACE_DENSITY=0.55 \
   CELL_PAD=0 \
   SCAN_CHAINS='clk:8,9,10 ring_clk:11' \

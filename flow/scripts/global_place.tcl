@@ -2,10 +2,9 @@
 
 source flow/scripts/load.tcl
 
-# wire estimates
-# Clock wires are estimated as the mean of M5 and M6, where the trunks run.
+# wire estimates, clock wires on the level's trunk layers
 source $platform/setRC.tcl
-set_wire_rc -clock -resistance 0.0156 -capacitance 0.174
+set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
 
 # timing-driven placement

@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 source $platform/setRC.tcl
-set_wire_rc -clock -resistance 0.0156 -capacitance 0.174
+set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports

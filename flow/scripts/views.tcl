@@ -5,7 +5,7 @@
 set ::no_port_driver 1
 source flow/scripts/load.tcl
 source $platform/setRC.tcl
-set_wire_rc -clock -resistance 0.0156 -capacitance 0.174
+set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
 estimate_parasitics -placement
 
 set views $::env(STAGE_DIR)/views
