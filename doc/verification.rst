@@ -301,8 +301,9 @@ Bounds that the bench derives itself:
   ``L``, which allows 24 cycles of re-issue delay per refusal beyond the
   answer's own latency.
 * Release at most 5 cycles after the last acknowledgment, checked when
-  every line of the walk has been flushed and ``fence_done_ready`` is
-  high; each other release in between adds one cycle.
+  every line of the walk has been flushed, no other region has a fence
+  pending (a slice walks one region at a time, so another walk can hold
+  this one back) and ``fence_done_ready`` is high.
 * ``l2_wr_ready`` low for at most two cycles per configuration write to
   a slice that takes a dense stream.
 

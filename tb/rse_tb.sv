@@ -238,6 +238,13 @@ module rse_tb;
     return count;
   endfunction
 
+  function automatic bit other_fences(int r);
+    for (int q = 0; q < region_count; q++)
+      if (q != r && fence_requests[q] > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit walk_active(int r);
     return fence_requests[r] > 0;
   endfunction
@@ -637,8 +644,9 @@ module rse_tb;
     if (r < 0)
       return;
     outstanding[r]--;
+    // A slice walks one region at a time, so time the release only when no other fence could hold its walks back.
     if (outstanding[r] == 0 && walk_active(r) && latency_armed && !fence_waiting[r]
-        && required_lines(r) == 0)
+        && required_lines(r) == 0 && !other_fences(r))
       deadline[r] = cycle + RELEASE_LATENCY;
   endfunction
 
