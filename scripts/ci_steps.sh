@@ -28,16 +28,15 @@ step() {
 step top-function signoff run signoff/rse_top.toml --only lock,design,bench,mutants --out "$out/top-function"
 step slice-function signoff run signoff/rse_slice.toml --only lock,design,bench,mutants --out "$out/slice-function"
 
-# slice flow through global placement
-step slice-place make slice-place
+# slice flow through global placement, floorplan and scan targets
+step slice-flow make flow-ci
+
+# top synthesis for its early run
+step top-synth make top-synth
 
 # constraints and taps before routing
 step slice-early signoff run signoff/rse_slice.toml --early build/rse_slice/3_place.odb --out "$out/slice-early"
 step top-early signoff run signoff/rse_top.toml --early build/rse_top/1_synth.v --out "$out/top-early"
-
-# floorplan and scan targets
-step floorplan python3 scripts/check_floorplan.py --level rse_slice --odb build/rse_slice/3_place.odb
-step floorplan-bad make check-floorplan-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
