@@ -84,6 +84,26 @@ overflow instead.
      - 0.10
      - not run
      - 4,219
+   * - e0fcfae
+     - ee97ab0
+     - slice, 106 x 124
+     - placed
+     - -2.8
+     - -2.8
+     - not run
+     - 0.10
+     - not run
+     - 4,525 (51.3%)
+   * - e0fcfae
+     - ee97ab0
+     - top
+     - placed
+     - -47.8
+     - -230.1
+     - not run
+     - 0.10
+     - not run
+     - 4,374
 
 Records of the runs that decided something:
 
@@ -95,12 +115,12 @@ Records of the runs that decided something:
 - ``top_power_grid.rst``: the M8 mesh on the slices' M6 pins.
 - ``top_first_placement.rst``: the top's tie cells and slew.
 
-``rse_slice_placed.png`` and ``rse_top_placed.png`` show the last run's
+``rse_slice_placed.png`` and ``rse_top_placed.png`` show run 7830507's
 placed databases (logic blue, flops green, macros grey, pins red). They
 are made by ``make flow-images`` with ``flow/scripts/image_boxes.py``
 and ``flow/scripts/image.py``.
 
-Last run times on 4 threads, each stage from its inputs:
+Run times of 7830507 on 4 threads, each stage from its inputs:
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,8 @@ tracker macros stand upright in the 38 um strip along the north edge,
 pins facing each other across a 24 um gap under the fabric port. The die
 follows from the slice outline: 464.16 x 168.16 um.
 
-Setup closed at placement on both runs. The first run left the tracker
+Setup closed at placement on the first three runs, on the RTL of
+commits ce6f956 and 9177e26. The first run left the tracker
 macros' write-mask pins on a single tie cell::
 
     u_tracker.u_tracker_low/wmask_in[63]  100.00 5010.98 -4910.98 (VIOLATED)
@@ -41,9 +42,16 @@ the 100 ps limit on long gain-buffered nets, which a last
      - 0.0
      - 0.0
      - none
+   * - e0fcfae (RTL ee97ab0)
+     - -51.0
+     - -47.8
+     - -230.1
+     - none
 
-The tightest paths of the last run are in the configuration read and
-the acknowledgment pipe:
+The re-issue changes of RTL commit ee97ab0 added 600 cells and brought
+the configuration read and the acknowledgment pipe to the limit. The
+read path is mostly wire: the registers that it selects lie across the
+strip, and 21 of its 27 stages are buffers.
 
 .. list-table::
    :header-rows: 1
@@ -53,16 +61,26 @@ the acknowledgment pipe:
      - End
      - Stages
      - Of which buffers
-   * - 86.5
+   * - -47.8
      - ``u_config.access_address[8]``
-     - ``core_read_data[24]``
-     - 24
-     - 19
-   * - 96.3
+     - ``core_read_data[2]``
+     - 27
+     - 21
+   * - -42.6
      - ``lookup_tag[0]``
      - ``u_ack_pipe.a3_retry[1]``
-     - 19
-     - 8
+     - 23
+     - 12
+   * - 25.9
+     - ``check_tag[1]``
+     - ``u_issue_arbiter.gen_queue[2].u_queue.head_valid``
+     - 23
+     - 9
+
+Both misses are within the -55 ps allowed at placement, but they leave
+little for the clock tree. Registering the read data nearer its sources,
+or splitting the read multiplexer over two cycles, would give the read
+path back its margin.
 
 The slices' arcs come from a placed slice with ideal clocks, and the
 top's global derates apply to them again, so these figures are
