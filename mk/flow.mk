@@ -84,9 +84,9 @@ top-place: top-floorplan
 
 top-flow: top-place
 
-# checks for CI
-SLICE_CHECK := TOP_ROUTING_LAYER=M6 MACRO_HALO=2 PIN_EDGE_HALO=5 SCAN_CHAINS=clk:0,1,2,3,4,5,6,7
-TOP_CHECK := TOP_ROUTING_LAYER=M7 MACRO_HALO=2 PIN_EDGE_HALO=0 'SCAN_CHAINS=clk:8,9,10 ring_clk:11'
+# checks for CI, against each level's own flow settings
+SLICE_CHECK := $(SLICE_FLOORPLAN) $(SLICE_PLACE)
+TOP_CHECK := $(TOP_FLOORPLAN) $(TOP_PLACE)
 
 check-floorplan-slice: slice-place
 	env $(SLICE_CHECK) $(OPENROAD_PY) scripts/check_floorplan.py $(SLICE_BUILD)/3_place.odb

@@ -25,7 +25,7 @@ for inst in list(block.getInsts()):
     name = inst.getMaster().getName()
     match = plain.match(name)
     if not match:
-        if inst.getMaster().isSequential() and not name.startswith("SDFH"):
+        if inst.getMaster().isSequential() and name.startswith("DFF"):
             kept[name] = kept.get(name, 0) + 1
         continue
     master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
