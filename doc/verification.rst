@@ -153,7 +153,7 @@ Runs
        the ring reads and 1% of lines are refused once. This run gives
        the activity for power.
      - DR-10; Throughput
-     - 0.8
+     - 0.7
    * - ``conflicts``
      - Five record sequences from the model: two streams in one bank,
        streams whose rows part and meet, one dense stream, back-to-back
@@ -176,7 +176,7 @@ Runs
        walk in the banks of a dense stream, which must end while the
        stream still runs.
      - DR-2; walker wait rule of Model checking
-     - 0.8
+     - 0.7
    * - ``fences``
      - Fences on three regions with answers held (``FENCE_PENDING``).
        A second request for a pending region, back to back and 30
@@ -209,7 +209,7 @@ Runs
        answers back to back and after a single last answer, and all 256
        tags in flight.
      - DR-1 and its Murphi counterexample; Fences
-     - 0.3
+     - 0.5
    * - ``ring``
      - Reset values, every window address with no register (read and
        write), every read-write register written and then read back,
@@ -218,7 +218,7 @@ Runs
        ``l2_wr_ready`` around configuration writes, and configuration
        writes during traffic and during a walk.
      - DR-19; Register ring; Registers
-     - 1.9
+     - 3.4
    * - ``reset_core``
      - Core reset of 50 ns in mid-traffic with 40 or more answers owed:
        the answers are dropped and counted, a fence and a record held
@@ -236,7 +236,7 @@ Runs
        (3.3 ns apart) across a ``RATE`` write and across a read of a
        slice counter. Both resets together for 50 ns in mid-traffic.
      - DR-18; Resets
-     - 1.5
+     - 1.4
    * - ``random_start``
      - Random start state (``+verilator+rand+reset+2``), both resets at
        their minimum from time 0, sparse lines and a fence on every
@@ -249,10 +249,10 @@ Runs
      - 6000 cycles of random records (with misses), fences, refusals
        and abandons, flush, fence and ring backpressure and ring reads.
      - all of the above at once
-     - 0.8
+     - 0.5
 
 The times are those of one run on this machine, with all eleven taking
-about 8 s and the build about 30 s.
+about 9 s and the build about 30 s.
 
 Expected figures
 ----------------
@@ -306,6 +306,65 @@ Bounds that the bench derives itself:
   this one back) and ``fence_done_ready`` is high.
 * ``l2_wr_ready`` low for at most two cycles per configuration write to
   a slice that takes a dense stream.
+
+Results
+-------
+
+These are the results of ``signoff run signoff/rse_top.toml --only
+lock,design,bench,mutants`` and ``--only coverage`` on the RTL as
+committed with the per-slice grant stop. Gate-level runs, power and the
+slice's own mutant draw were not part of these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - all 11 runs pass, 37 s with the build
+   * - ``bench_write_permille``
+     - 1000 (limit 950)
+   * - ``bench_flush_permille``
+     - 1000 (limit 900)
+   * - mutants, all modules
+     - 26 of 30 caught (bar 26)
+   * - mutants, control logic
+     - 17 of 20 caught (bar 14)
+   * - line coverage
+     - 99.6% (1065 of 1069)
+   * - branch coverage
+     - 99.5% (389 of 391)
+
+The lines and branches not reached are the default arms of two state
+machines (re-issue search and ring station), which no input reaches.
+
+The surviving mutants and why no test answers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - Slice configuration response valid not cleared by reset
+     - The top drops a slice response that arrives with no access
+       waiting, so no port shows it. The ``reset_ring`` run reads a slice
+       counter across 30 core reset offsets and sees no difference.
+   * - Walker's row lock applied to every row of the bank
+     - Records of the bank then stall while the walker holds a row, at
+       most two cycles at a time. That costs throughput only, and the
+       Interface gives no figure to hold it to.
+   * - Re-issue search order (two mutants) and a marked-tag test stuck
+       at 1
+     - The search still finds every marked tag. The Interface leaves
+       the re-issue order free and gives no bound on the wait beyond
+       the other slices going on, which the ``refusals`` run checks.
+   * - Skid buffer occupancy compare in the write port
+     - No run shows a change in the records taken or in the stall
+       cycles around a configuration write.
+   * - One bit of the walker's several-bits tree
+     - The candidates still leave in ascending order. Only the timing
+       of the next pick moves.
 
 What the bench does not cover
 -----------------------------
