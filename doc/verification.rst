@@ -21,6 +21,12 @@ region table, and commit them with it:
 
    python3 model/rse_model.py --cases tests/cases
 
+The model's own tests take a moment:
+
+.. code-block:: sh
+
+   python3 -m unittest discover -s model/tests
+
 Sign-off builds the bench with Verilator and runs each entry of the
 design description's plusargs, so this is the run that counts:
 
