@@ -282,6 +282,101 @@ Throughput
      - eight credits per slice cover the loop from ``iss_valid`` to the
        command leaving the flush port
 
+Floorplan
+---------
+
+Partition utilization is the standard-cell area (logic, buffers, clock
+tree and taps, no fill) over the core area less the macros and their
+halos. A halo is 2 um, and 5 um on a bank's pin edge to leave room for
+the hold buffers of its inputs. The target is 52% for each slice.
+
+Slice
+~~~~~
+
+The four banks stand in two columns of two against the west and east
+edges, pin edges facing the centre. Two banks of 42 um with their halos
+need at least 92 um of height. The write path and the region table lie
+in the south centre next to the L2 ports, and the walker and the issue
+logic in the north centre next to the top's ports. The summary vectors
+sit between the columns.
+
+The first placement gave 4,551 um2 of cell area, so the free core at
+52% is 4,551 / 0.52 = 8,752 um2. The keep-outs of the four banks take
+3,823 um2, which gives a core of about 12,575 um2. The outline is
+106 x 124 um with a 1.08 um core margin (12,652 um2 of core), and the
+placed slice measures 51.3% (run records in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 106 x 124 um (13,144 um2)
+   * - Banks
+     - 4 x ``fakeram_256x64``, 16.72 x 42.0 um, MY on the west side and
+       R0 on the east, pins facing the centre
+   * - Pins
+     - L2 write and flush on the south edge, ports toward the top and
+       ``clk`` on the north edge, supply pins on M6
+   * - Routing
+     - M1 to M6, clock trunk on M5 and M6
+
+Top
+~~~
+
+The slices stand in a row along the south edge, 4 um above it to leave
+room for the port buffers, with 10 um channels between them. The row is
+4 x 106 + 3 x 10 = 454 um long. The strip along the north edge holds the
+top's logic and the two tracker macros. ASAP7 is a FinFET process, so
+the trackers stand upright (never turned by 90 degrees). Standing, they
+are 33.6 um tall, and with their halos and rows the strip is 38 um deep.
+The trackers sit under the fabric port at the centre of the north edge,
+pins facing each other across a 24 um gap. The ring, fence and scan
+ports are on the west edge. The die is 464.16 x 168.16 um, 2.76 times as
+long as it is deep.
+
+The top's own utilization by the measure above is 18.9%, because the
+slice row sets the outline. The strip holds the top's logic at a
+density close to a slice's.
+
+Port budgets
+~~~~~~~~~~~~
+
+A slice's L2 ports see 505 ps outside: the top's 445 ps budget, about
+35 ps for the port buffer and the wire from the top pin, and 25 ps for
+the skew between the two levels' trees. The slice ports toward the top
+are flop to flop across a channel and see 650 ps outside, which leaves
+the slice 428 ps for its port flop and the wire to its edge.
+
+Power
+-----
+
+Each slice has M1 and M2 rails and M5 and M6 straps, with straps over
+the banks joined to their M4 supply pins and supply pins on M6. The top
+has rails and M5 straps in the strip and channels and an M8 and M9 mesh
+over the whole die. The M8 straps run exactly over the slices' M6 pins,
+in the same net order, and the strip's M5 straps reach the mesh by
+stacked vias. The top has no M6 straps in the strip, because the router
+of the power grid could not fill the M6 channels beside the slices.
+
+The chip feeds the M9 mesh at points at most 40 um apart on each rail.
+The IR-drop limit of 2.5% is shared as 0.5% inside a slice and 2.0% in
+the top, counting 4 mW for each 256x64 bank and 3 mW for each 128x64
+tracker.
+
+Scan
+----
+
+Every flop but the reset synchronizers' becomes an ``SDFH`` scan flop
+after floorplan, and chains are stitched by location after global
+placement. Scan flops have only an inverted output, so the data inverts
+at every flop. Each slice has eight chains on ``clk``, which pass through
+the four slices in turn at the top. The top has three ``clk`` chains and
+one ``ring_clk`` chain of its own. Chains never mix clocks and never end
+on a synchronizer's first stage. In shift mode ``scan_en`` is 1, both
+resets are held high and both clocks run at 10 ns.
+
 Model checking
 --------------
 
