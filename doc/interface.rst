@@ -305,7 +305,8 @@ Word addresses inside the window. Core registers are at
 ``0x1000 + offset``. Slice registers are at
 ``0x1400 + slice*0x100 + entry*8 + word``. Counters are 16 bits, stop at
 ``0xFFFF`` and clear on any write. Fields not shown read as zero and
-ignore writes.
+ignore writes. A write to a read-only register has no effect and gets a
+done response with the data written.
 
 .. list-table::
    :header-rows: 1
