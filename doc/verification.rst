@@ -248,9 +248,11 @@ Runs
        their minimum from time 0, sparse lines and a fence on every
        region, then lines written before a core reset that must never
        be flushed, new lines in the same words, and the minimum resets
-       alone and together.
+       alone and together. Then one entry per slice over the whole
+       bitmap: a line in each of the 1024 words walked, and lines in
+       every word before a core reset that must never be flushed.
      - DR-5; Resets
-     - 0.4
+     - 1.4
    * - ``mixed``
      - 6000 cycles of random records (with misses), fences, refusals
        and abandons, flush, fence and ring backpressure and ring reads.
@@ -258,7 +260,7 @@ Runs
      - 0.5
 
 The times are those of one run on this machine, with all eleven taking
-about 9 s and the build about 30 s.
+about 10 s and the build about 30 s.
 
 Expected figures
 ----------------

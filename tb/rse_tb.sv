@@ -1167,6 +1167,27 @@ module rse_tb;
     return id;
   endfunction
 
+  // Queues entry 0 of every slice as one window over the whole bitmap.
+  function automatic int push_full_window();
+    entry_t entry;
+    int id;
+    id = 0;
+    for (int s = 0; s < slice_count; s++) begin
+      entry = table_cfg[s][0];
+      entry.limit = entry.base + 40'd65535;
+      entry.bitmap_base = 10'd0;
+      entry.enable = 1'b1;
+      table_cfg[s][0] = entry;
+      void'(push_write(entry_address(s, 0, 0), entry.base[31:0]));
+      void'(push_write(entry_address(s, 0, 1), 32'(entry.base[39:32])));
+      void'(push_write(entry_address(s, 0, 2), entry.limit[31:0]));
+      void'(push_write(entry_address(s, 0, 3), 32'(entry.limit[39:32])));
+      id = push_write(entry_address(s, 0, 4), entry_word(entry));
+      shadow[s][0] = entry;
+    end
+    return id;
+  endfunction
+
   task automatic program_entries(int first, int last, logic [SLICES-1:0] which);
     ring_sync(push_entries(first, last, which));
   endtask
@@ -2885,8 +2906,36 @@ module rse_tb;
     both_reset(50.0);
     wait_core_ready();
     wait_ring_ready();
-    program_entries(12, 12, 4'b1001);
+
+    // every bitmap word, through one entry whose window is the whole bitmap
+    note("one line in each of the 1024 words of every slice, walked");
+    ring_sync(push_full_window());
     end_quarantine();
+    for (int s = 0; s < slice_count; s++)
+      write_lines(s, 0, 0, 1024, 64);
+    wait_writes();
+    fence(0);
+    wait_quiet();
+    note("one line in each word again, a core reset, then a new line in each word");
+    for (int s = 0; s < slice_count; s++)
+      write_lines(s, 0, 33, 1024, 64);
+    wait_writes();
+    core_reset(50.0);
+    wait_core_ready();
+    ring_sync(push_full_window());
+    end_quarantine();
+    for (int s = 0; s < slice_count; s++)
+      write_lines(s, 0, 17 + s, 1024, 64);
+    wait_writes();
+    fence(0);
+    wait_quiet();
+    for (int s = 0; s < slice_count; s++)
+      void'(push_write(entry_address(s, 0, 4), 32'h0));
+    ring_sync(push_write(A_RATE, 32'h0));
+    for (int s = 0; s < slice_count; s++)
+      shadow[s][0].enable = 1'b0;
+
+    program_entries(12, 12, 4'b1001);
     write_lines(0, 12, 900, 20);
     write_lines(3, 12, 900, 20);
     wait_writes();
