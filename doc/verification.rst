@@ -318,10 +318,11 @@ Bounds that the bench derives itself:
 Results
 -------
 
-These are the results of ``signoff run signoff/rse_top.toml --only
-lock,design,bench,mutants`` and ``--only coverage`` on the RTL as
-committed with the per-slice grant stop. Gate-level runs, power and the
-slice's own mutant draw were not part of these runs.
+These are the results of ``signoff run ... --only
+lock,design,bench,mutants`` at both levels and ``--only coverage`` at
+the top, on the RTL as committed with the per-slice grant stop.
+Gate-level runs and power were not part of these runs, since no
+netlist existed yet.
 
 .. list-table::
    :header-rows: 1
@@ -329,14 +330,18 @@ slice's own mutant draw were not part of these runs.
    * - Check
      - Result
    * - bench
-     - all 11 runs pass, 37 s with the build
+     - all 11 runs pass, 53 s with the build on a loaded machine
    * - ``bench_write_permille``
      - 1000 (limit 950)
    * - ``bench_flush_permille``
      - 1000 (limit 900)
-   * - mutants, all modules
+   * - mutants of the top, all modules
      - 26 of 30 caught (bar 26)
-   * - mutants, control logic
+   * - mutants of the top, control logic
+     - 17 of 20 caught (bar 14)
+   * - mutants of the slice, all modules
+     - 28 of 30 caught (bar 26)
+   * - mutants of the slice, control logic
      - 17 of 20 caught (bar 14)
    * - line coverage
      - 99.6% (1065 of 1069)
@@ -370,9 +375,15 @@ The surviving mutants and why no test answers them:
    * - Skid buffer occupancy compare in the write port
      - No run shows a change in the records taken or in the stall
        cycles around a configuration write.
-   * - One bit of the walker's several-bits tree
+   * - The walker's several-bits tree (two mutants)
      - The candidates still leave in ascending order. Only the timing
        of the next pick moves.
+   * - Slice draw: one bit of the base priority pick, the walk-done
+       state constant, the bank enable held by a zero write, the bank
+       claim of W3
+     - No run shows a change in the flushed lines, the releases or the
+       rates. They cost throughput or act only where another path gives
+       the same result.
 
 What the bench does not cover
 -----------------------------

@@ -1,5 +1,6 @@
-`timescale 1ns/1ps
 // Shiel-RSE top-level testbench
+
+`timescale 1ns/1ps
 
 module rse_tb;
 
@@ -686,7 +687,6 @@ module rse_tb;
     bit ack_taken_now;
     bit fence_taken;
     bit done_taken;
-    int other_releases;
 
     // reset tracking
     if (!rst_n) begin
@@ -781,7 +781,6 @@ module rse_tb;
         fence_released(int'(fence_done_region));
 
       // release latency
-      other_releases = 0;
       for (int r = 0; r < region_count; r++)
         if (deadline[r] != 0) begin
           if (!fence_done_ready)
@@ -1460,7 +1459,6 @@ module rse_tb;
   // test: workload
 
   task automatic test_workload();
-    longint window_start;
     longint count_start [SLICES];
     int permille;
     int lowest;
@@ -1479,7 +1477,6 @@ module rse_tb;
       write_lines(s, s, 0, 1500);
     while (records_accepted[0] < 200)
       @(posedge clk);
-    window_start = cycle;
     for (int s = 0; s < slice_count; s++)
       count_start[s] = records_accepted[s];
     cycles(1000);
@@ -1557,7 +1554,6 @@ module rse_tb;
     int tolerance;
     logic [63:0] word;
     logic [39:0] expected [SLICES][$];
-    int r6;
     logic [39:0] base6;
 
     program_entries(4, 5, 4'b1111);
@@ -1633,10 +1629,9 @@ module rse_tb;
     push_record(0, 8'h30, base6 + 128, 1'b0, 0);
     wait_writes();
     reg_expect(entry_address(0, 31, 0), 32'hffff_ffff, 32'(expect_nohit[0]));
-    r6 = 6;
     fence(7);
     wait_fences();
-    fence(r6);
+    fence(6);
     fence(8);
     fence(9);
     wait_fences();
@@ -1984,7 +1979,6 @@ module rse_tb;
     int permille;
     int bound;
     int gaps;
-    longint stall_end;
     longint waiting_from;
     longint acks_before;
     longint news [SLICES];
@@ -2107,7 +2101,6 @@ module rse_tb;
     fabric_hold = 1'b0;
     release_held();
     cycles(300);
-    stall_end = cycle;
 
     // Re-issues share the tracker's read port with the acknowledgment pipe, so judge them once the burst has passed.
     while (fabric_queue.size() > 0 || ack_presented)
@@ -2364,8 +2357,6 @@ module rse_tb;
     logic [31:0] pattern;
     int id;
     int ids [$];
-    logic [47:0] response;
-    bit lost;
     int kind;
 
     // reset values
@@ -2549,8 +2540,6 @@ module rse_tb;
     for (int s = 0; s < slice_count; s++)
       reg_expect(entry_address(s, 8, 2), 32'hffff_ffff, 32'h1234_1000 + 32'(s));
     check_counters();
-    response = '0;
-    lost = 1'b0;
   endtask
 
   // test: reset_core
