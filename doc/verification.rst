@@ -219,7 +219,8 @@ Runs
    * - ``ring``
      - Reset values, every window address with no register (read and
        write), every read-write register written and then read back,
-       ``CTRL`` and the counters, 48 words back to back with
+       ``CTRL`` and the counters, writes to every read-only register
+       (done, no effect), 48 words back to back with
        ``ring_out_ready`` random and then low for 40 cycles,
        ``l2_wr_ready`` around configuration writes, and configuration
        writes during traffic and during a walk.
@@ -389,8 +390,6 @@ What the bench does not cover
 -----------------------------
 
 * Counter saturation at ``0xFFFF``, which needs 65,535 events.
-* Writes to read-only registers, whose response the Interface leaves
-  open.
 * A configuration change to an entry whose lines are still in the
   bitmap, and entries of one slice whose line ranges overlap with
   different streams. The scoreboard assigns each line one region.

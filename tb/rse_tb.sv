@@ -2455,6 +2455,22 @@ module rse_tb;
     reg_write(A_CTRL, 32'h1);
     reg_write(A_RATE, 32'h0);
 
+    // writes to read-only registers are answered done and change nothing
+    note("writes of all ones to every read-only register");
+    reg_write(A_STATUS, 32'hffff_ffff);
+    reg_write(A_QUAR_LEFT, 32'hffff_ffff);
+    reg_write(A_LAST_CODE, 32'hffff_ffff);
+    reg_write(A_FENCE_PENDING, 32'hffff_ffff);
+    for (int s = 0; s < slice_count; s++)
+      void'(push_write(entry_address(s, 31, 1), 32'hffff_ffff));
+    reg_expect(A_STATUS, 32'hffff_ffff, 32'h0);
+    reg_expect(A_QUAR_LEFT, 32'hffff_ffff, 32'h0);
+    reg_expect(A_LAST_CODE, 32'hffff_ffff, 32'h0);
+    reg_expect(A_FENCE_PENDING, 32'hffff_ffff, 32'h0);
+    for (int s = 0; s < slice_count; s++)
+      void'(push_expect(entry_address(s, 31, 1), 32'hffff_ffff, 32'h0));
+    reg_write(A_RATE, 32'h0);
+
     // back-to-back words, pass-through and responses in order
     note("48 ring words back to back with ring_out_ready random, then held low");
     ring_out_mode = 1;
