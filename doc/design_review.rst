@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work
 began, by working concrete cases through it. A second set of cases
-(DR-15 to DR-20) came from a later reading of the plan. Each row gives
+(DR-15 to DR-20) came from a later reading of the plan, and two more
+(DR-21 and DR-22) from model checking and RTL design. Each row gives
 the failing case, its severity, the fix now in the specification and
 the test or run that covers it. The status column says whether that
-cover has run and what it showed.
+cover has run and what it showed, on the RTL of commit ee97ab0 with the
+testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ cover has run and what it showed.
      - Murphi model of the acknowledgment pipe; bench run ``acks``
        (back-to-back acknowledgments on one region, a grant in each
        cycle of the pipe).
-     - open
+     - covered: ``make model`` and bench ``acks`` pass
    * - DR-2
      - A set to a row reads in W3, the walker reads the same row in the
        free W4 cycle, the set writes the merged word in W5, and the
@@ -41,7 +43,7 @@ cover has run and what it showed.
        W3 read. A later set waits for the zero write.
      - Murphi model of the bitmap pipeline; bench run ``walk_race``
        (a set to the row under walk at every offset).
-     - open
+     - covered: ``make model`` and bench ``walk_race`` pass
    * - DR-3
      - Credits returned at grant let the top keep granting while a flush
        port stalls, beyond any buffer.
@@ -50,7 +52,7 @@ cover has run and what it showed.
        slot, and returns when the command leaves. Eight per slice.
      - Murphi stash protocol model; bench run ``fences`` (a flush port
        held low for 200 cycles in a dense walk).
-     - open
+     - covered: ``make model`` and bench ``fences`` pass
    * - DR-4
      - After a core reset an acknowledgment for an old tag frees the
        same tag granted again and releases a fence early.
@@ -60,7 +62,7 @@ cover has run and what it showed.
        timer ends it.
      - Murphi stash protocol model with a reset; bench run
        ``reset_core``.
-     - open
+     - covered: ``make model`` and bench ``reset_core`` pass
    * - DR-5
      - The banks are not cleared by reset, so the first set to a row ORs
        in random bits and the walker flushes lines never written.
@@ -68,14 +70,14 @@ cover has run and what it showed.
      - The summary bit defines a row's content. A row with a clear
        summary bit is never read.
      - Bench reset runs; gate-level runs from random start states.
-     - open
+     - bench ``random_start`` passes; gate-level runs not run
    * - DR-6
      - Re-issues bypass the rate limit, so up to four commands leave in
        a cycle.
      - minor
      - Re-issues pass the issue arbiter and take a token.
      - Bench run ``refusals`` at a low rate limit.
-     - open
+     - covered: bench ``refusals`` passes
    * - DR-7
      - The scan swap would turn the reset synchronizers' flops into scan
        flops without asynchronous clear.
@@ -83,7 +85,7 @@ cover has run and what it showed.
      - Those flops stay out of scan, and both resets are held inactive
        in shift.
      - Floorplan and scan check; scan shift simulation.
-     - open
+     - open: scan swap leaves the synchronizers out; scan shift simulation not written
    * - DR-8
      - A refusal that rewrites the retry count in the tracker competes
        with the grant's write.
@@ -91,14 +93,14 @@ cover has run and what it showed.
      - Retry counts live in flops beside the busy vector. The tracker is
        written only at grant.
      - Bench run ``refusals`` during a dense walk.
-     - open
+     - covered: bench ``refusals`` passes
    * - DR-9
      - Two streams whose rows fall in one bank stall each other to one
        record in three cycles.
      - minor
      - The specification states the rate per stream.
      - Bench run ``conflicts`` against the reference model.
-     - open
+     - covered: bench ``conflicts`` passes
    * - DR-10
      - A registered ``l2_fl_ready`` halves the flush rate or sends a
        command twice. The same holds for ``fence_done_ready``.
@@ -107,7 +109,7 @@ cover has run and what it showed.
        registers directly.
      - Flush figure of the workload; bench checks that no command or
        release is sent twice.
-     - open
+     - covered: flush figure 1000 per 1000 cycles
    * - DR-11
      - Gated branches and a top balanced to an early abstract give more
        than 100 ps of skew.
@@ -115,26 +117,26 @@ cover has run and what it showed.
      - Leaf-level gates, gated and free taps balanced before repair, the
        top balanced to the routed slices' Liberty, 50 ps per level.
      - Flat insertion and skew script on the routed design.
-     - open
+     - open: no clock tree at the top yet
    * - DR-12
      - Tracker macros in a 20 um strip.
      - serious
      - Superseded by DR-17: the macros stand upright in a deeper strip.
      - First top placement and global route.
-     - open
+     - see DR-17
    * - DR-13
      - The top's mesh drop exceeds its share of the 2.5% limit.
      - serious (estimate)
      - 0.5% in a slice and 2.0% in the top, with the chip's feed points
        at most 40 um apart per rail.
      - ``signoff`` ir at both levels.
-     - open
+     - open: ir not run
    * - DR-14
      - The utilization measure and the halos were unstated.
      - minor
      - Defined in the specification (floorplan).
      - Floorplan check in CI.
-     - open
+     - covered: floorplan check measures 51.3%
    * - DR-15
      - With all tags in flight and a flush port stalled, a queue of
        refused lines fills, and a full queue either drops a refusal or
@@ -146,7 +148,7 @@ cover has run and what it showed.
        ``fab_ack_ready`` never depends on re-issue.
      - Murphi stash protocol model; bench run ``refusals`` with a
        stalled flush port and all tags in flight.
-     - open
+     - covered: ``make model`` and bench ``refusals`` pass
    * - DR-16
      - A fence request can be accepted while the kernel's last write
        records still wait on an L2 write port, so the fence releases
@@ -156,7 +158,7 @@ cover has run and what it showed.
        after every record of the kernel has been accepted on all four
        write ports.
      - Integration notes; bench assertion on its own drivers.
-     - open
+     - covered: bench assertion on its own fence driver
    * - DR-17
      - Tracker macros turned by 90 degrees put their gates across the
        fins, which the process cannot print.
@@ -165,7 +167,7 @@ cover has run and what it showed.
        slice row are derived from that. The floorplan check rejects any
        turned macro.
      - Floorplan check in CI; first top placement.
-     - open
+     - top placed with upright trackers; floorplan check fails a turned bank; top global route not run
    * - DR-18
      - An asynchronous reset assertion reaches synchronous logic untimed,
        so a ring request can cross with its address already cleared.
@@ -174,7 +176,7 @@ cover has run and what it showed.
        domain, and only the second resets the logic.
      - Bench reset runs in each cycle of a ring transfer; timing of the
        reset flops in sign-off.
-     - open
+     - bench reset runs pass; reset timing not run
    * - DR-19
      - The ring had no flow control, so a second request or a forwarded
        word arriving while the station is busy is lost.
@@ -183,7 +185,7 @@ cover has run and what it showed.
        its input while it serves a request, and holds ready low in
        reset.
      - Bench run ``ring`` with back-to-back words and a stalled output.
-     - open
+     - covered: bench ``ring`` passes
    * - DR-20
      - A second fence request for a pending region merges with the first,
        so one release answers two requests.
@@ -191,4 +193,24 @@ cover has run and what it showed.
      - The second request waits in the port register until the first
        release is taken. One release per accepted request.
      - Murphi stash protocol model; bench run ``fences``.
-     - open
+     - covered: ``make model`` and bench ``fences`` pass
+   * - DR-21
+     - Found by model checking. With every grant stopped while any
+       refused tag waits, one slice whose flush port is held low and
+       whose re-issue slots are full stops the grants of all slices.
+     - serious
+     - Grants stop only to the slice that owns a waiting refused tag.
+     - ``make model`` variant ``stash_protocol_grant_stop``; bench
+       ``fences`` and ``refusals``.
+     - covered: the variant fails as expected, both runs pass on RTL
+       ee97ab0
+   * - DR-22
+     - Found while writing the RTL. A walker hold that stalls the record
+       already in W3 deadlocks when that record is for the row that the
+       walker waits on.
+     - serious
+     - After 16 cycles of waiting, no new record enters W3, and the
+       record in W3 goes on.
+     - ``make model`` variants ``bitmap_pipe_w3_stall`` and
+       ``bitmap_pipe_no_hold``; bench ``walk_race`` walker hold case.
+     - covered: both variants fail as expected, the run passes
