@@ -44,3 +44,37 @@ SLICE_PLACE := $(SLICE_COMMON) \
   SCAN_CHAINS=clk:0,1,2,3,4,5,6,7 \
   SCAN_PORT_EDGE=north \
   ASYNC_PORTS=
+
+# clock tree
+# The trunk nets are routed on M5 and M6, the leaf nets on the signal
+# layers. Tree buffers and clock gates are SLVT: in LVT the tree came to
+# 386 ps of insertion at SS against the budget of 350 ps. Setup is
+# repaired to 40 ps past zero, because the global routes read about
+# 60 ps worse than the placement estimate.
+SLICE_CTS := $(SLICE_PLACE) \
+  CLOCK_LAYERS=M5-M6 \
+  CTS_VT=SL \
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+  CTS_CLUSTER_SIZE=24 \
+  CTS_CLUSTER_DIAMETER=30 \
+  CTS_BUFFER_DISTANCE=40 \
+  CTS_BRANCH_DISTANCE=20 \
+  CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
+  CTS_DELAY_STEP=20 \
+  SETUP_MARGIN=40 \
+  HOLD_MARGIN=10
+
+# routing and fill
+# Filler only: decap cells placed after routing can break spacing to the
+# wires around them.
+SLICE_ROUTE := $(SLICE_CTS) \
+  CLOCK_TREE_BUILT=1 \
+  ROUTE_ADJUSTMENT=0.25 \
+  ROUTE_ITERATIONS=64 \
+  FILL_CELLS='FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R'
+
+# final database and stream-out
+# The banks have no layout in the kit and stay black boxes in the GDS.
+SLICE_FINAL := $(SLICE_ROUTE)
+SLICE_GDS_EMPTY := fakeram_.*

@@ -12,6 +12,7 @@ STAGE := python3 flow/scripts/stage.py
 LOAD := flow/scripts/load.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
+.PHONY: slice-cts slice-route slice-final slice-gds
 .PHONY: top-synth top-floorplan top-place top-flow
 .PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images
 
@@ -51,6 +52,43 @@ slice-views: slice-place
 	  --run 'FLOW_CORNER=SS STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
 	  --run 'FLOW_CORNER=TT STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
 	  --run 'FLOW_CORNER=FF STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl'
+
+# clock tree with setup and hold repair at SS and FF
+slice-cts: slice-place
+	@$(STAGE) --stage $(SLICE_BUILD)/4_cts --settings "$(SLICE_CTS)" \
+	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/cts.tcl \
+	  --output $(SLICE_BUILD)/4_cts.odb \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/cts.tcl'
+
+# global and detailed routing, then filler
+slice-route: slice-cts
+	@$(STAGE) --stage $(SLICE_BUILD)/5_route --settings "$(SLICE_ROUTE)" \
+	  --input $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/route.tcl \
+	  --output $(SLICE_BUILD)/5_route.odb \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/4_cts.odb $(OPENROAD) flow/scripts/route.tcl'
+
+# final database, DEF, netlist, parasitics, timing and clock wire by layer
+slice-final: slice-route
+	@$(STAGE) --stage $(SLICE_BUILD)/6_final --settings "$(SLICE_FINAL)" \
+	  --input $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
+	    flow/scripts/clock_wires.py \
+	  --output $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.spef \
+	    $(SLICE_BUILD)/reports/6_final/clock_wires.txt \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_route.odb $(OPENROAD) flow/scripts/final.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/6_final/clock_wires.txt'
+
+# GDS from the final DEF with the kit's cell layouts
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+slice-gds: slice-final
+	@$(STAGE) --stage $(SLICE_BUILD)/7_gds --settings "GDS_ALLOW_EMPTY=$(SLICE_GDS_EMPTY)" \
+	  --input $(SLICE_BUILD)/6_final.def flow/scripts/gds.py \
+	  --output $(SLICE_BUILD)/6_final.gds \
+	  --run '$(PYTHON_EXE) flow/scripts/gds.py --def $(SLICE_BUILD)/6_final.def --top rse_slice \
+	    --tech $(ASAP7)/KLayout/asap7.lyt \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	      $(ASAP7)/lef/fakeram_256x64.lef \
+	    --gds $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty "$$GDS_ALLOW_EMPTY" --out $(SLICE_BUILD)/6_final.gds'
 
 slice-flow: slice-views
 

@@ -18,11 +18,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; scan_out is tied low in the RTL"
 
-# Flow outputs. The flow ends at global placement for now, so the
-# database is the placed one and there is no GDS yet.
+# The flow's build folder; run with -D build=FOLDER for a build made
+# with make BUILD=FOLDER.
+[vars]
+build = "build"
+
+# flow outputs
 [files]
-synth = "build/rse_slice/1_synth.v"
-odb = "build/rse_slice/3_place.odb"
+synth = "$build/rse_slice/1_synth.v"
+odb = "$build/rse_slice/6_final.odb"
+gds = "$build/rse_slice/6_final.gds"
 
 # Port budgets of the slice, derived in its functional constraints: the
 # L2 ports leave room for the top's port buffer and wire, the ports toward

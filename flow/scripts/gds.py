@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS with the kit's cell layouts"""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout technology file of the kit")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True, help="cell layouts to merge")
+    parser.add_argument("--allow-empty", default="", help="cells that may stay without layout")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # read the DEF with the kit's layer map; LEF paths given in full
+    technology = db.Technology()
+    technology.load(args.tech)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    config.paths_relative_to_cwd = True
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    print(f"gds: read {args.def_file}, {top.child_instances()} instances")
+
+    # Empty the cells that LEF made, keeping the DEF's vias and the top,
+    # and take each cell's layout from the kit instead.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in args.gds:
+        layout.read(path)
+        print(f"gds: merged {path}")
+
+    # Top-level pins: the DEF reader puts the pin shape on the .PIN
+    # datatype and its name on .LABEL, while the kit's cells carry both
+    # on 251 over drawn metal. Draw each pin shape on the metal layer too
+    # and copy its label to 251, so that the pins read like the cells'.
+    pins = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == 251:
+            metal = layout.layer(info.layer, 0)
+            for shape in top.shapes(index).each():
+                if not shape.is_text():
+                    top.shapes(metal).insert(shape)
+                    pins += 1
+        elif info.datatype == 2 and 19 <= info.layer <= 90:
+            target = layout.layer(info.layer, 251)
+            for shape in top.shapes(index).each():
+                if shape.is_text():
+                    top.shapes(target).insert(shape)
+    print(f"gds: {pins} pin shapes drawn on metal")
+
+    # only the top's tree goes out
+    result = db.Layout()
+    result.dbu = layout.dbu
+    out_top = result.create_cell(args.top)
+    out_top.copy_tree(top)
+
+    # every cell needs a layout, but for the macros allowed without one
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    errors = 0
+    for cell in result.each_cell():
+        if cell.is_empty():
+            if allowed and allowed.match(cell.name):
+                print(f"gds: {cell.name} has no layout and stays a black box")
+            else:
+                print(f"gds: error: {cell.name} has no layout")
+                errors += 1
+    for cell in result.top_cells():
+        if cell.name != args.top:
+            print(f"gds: error: orphan cell {cell.name}")
+            errors += 1
+
+    result.write(args.out)
+    print(f"gds: wrote {args.out} with {errors} errors")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,47 @@
+# Kit views at the slow and fast corners
+
+set_thread_count 4
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+
+# timing views, SS first so that it is the default corner of reports
+define_corners SS FF
+suppress_message STA 1212
+foreach corner {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+    }
+    read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+  }
+
+  # The banks have one typical view, which serves both corners.
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+read_db $::env(STAGE_INPUT)
+
+# Constraints with the tree built, so that port budgets count from the
+# mean clock arrival at the port registers.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}]
+
+# wire parasitics until the routed ones are extracted
+source $platform/setRC.tcl
+set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
