@@ -2,14 +2,17 @@ Runs
 ====
 
 Each row is a run of the flow from RTL to a placed database (``make
-top-place``, which builds the slice first). Slack is at SS with the
-functional mode's derates and uncertainty, on placement wire estimates
-and ideal clocks. Area is the standard-cell area after placement repair
-(taps and buffers included), and for the slice the utilization by the
-specification's measure. Hold, global-route overflow and DRC need the
-clock tree and routing, which the flow does not build yet, so those
-columns say "not run". Overflow gives the global placer's final density
-overflow instead.
+top-place``, which builds the slice first), or of the slice on to its
+clock tree and routes (``make slice-final slice-gds``). Slack at
+placement is at SS with the functional mode's derates and uncertainty,
+on placement wire estimates and ideal clocks. From the clock tree on,
+setup slack is the worst of SS and FF and hold slack the worst of both,
+on propagated clocks. Area is the standard-cell area after placement
+repair (taps and buffers included), and for the slice the utilization
+by the specification's measure. On placed rows, overflow gives the
+global placer's final density overflow, and on routed rows the global
+router's total overflow. Hold and DRC say "not run" where the stage
+does not build them.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +107,36 @@ overflow instead.
      - 0.10
      - not run
      - 4,374
+   * - 916e85e
+     - ee97ab0
+     - slice, 106 x 124
+     - clock tree
+     - 5.5
+     - 0.0
+     - 7.8
+     - not run
+     - not run
+     - 5,061 (about 57%)
+   * - 916e85e
+     - ee97ab0
+     - slice, 106 x 124
+     - global route
+     - -20.7
+     - -147.3
+     - 4.3
+     - 0
+     - not run
+     - 5,061 (about 57%)
+   * - 916e85e
+     - ee97ab0
+     - slice, 106 x 124
+     - detailed route, not finished
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 5,061 (about 57%)
 
 Records of the runs that decided something:
 
@@ -114,6 +147,9 @@ Records of the runs that decided something:
 - ``scan_enable_tree.rst``: the scan enable as a buffer tree.
 - ``top_power_grid.rst``: the M8 mesh on the slices' M6 pins.
 - ``top_first_placement.rst``: the top's tie cells and slew.
+- ``slice_clock_tree.rst``: the banks on the register tree, trunk
+  buffering, SLVT tree and tap balancing.
+- ``slice_first_route.rst``: the slice's global and detailed route.
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show run 7830507's
 placed databases (logic blue, flops green, macros grey, pins red). They

@@ -2,8 +2,8 @@ Slice clock tree
 ================
 
 The clock tree stage (``make slice-cts``, ``flow/scripts/cts.tcl``)
-builds the slice's ``clk`` tree on the placed database of flow commit
-e0fcfae (RTL ee97ab0) and repairs setup and hold at SS and FF. The
+builds the slice's ``clk`` tree on the placed database of RTL ee97ab0
+and repairs setup and hold at SS and FF. The
 banks' clock pins are taken off the net before the tree is built and
 each gets a buffer of its own afterwards, fed from the same net as the
 nearest leaf buffer of the ungated register tree. Left on the net, the

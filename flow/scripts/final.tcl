@@ -56,5 +56,5 @@ puts "flow: [exec cat $reports/clock_arrival.txt]"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_check_types -max_slew -max_capacitance -max_fanout > $reports/electrical_summary.txt
-report_design_area > $reports/area.txt
+report_design_area
 puts "flow: final [exec cat $reports/wns.txt], [exec cat $reports/tns.txt], [exec cat $reports/hold.txt]"
