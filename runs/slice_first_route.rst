@@ -30,10 +30,10 @@ repeaters across the slice::
 
 Detailed routing was started on this, since the overflow was nil and
 setup was within the 20 to 45 ps that extraction usually gives back.
-It had not finished after about 50 minutes on 4 threads (13.7 GB), and
-this record was written while it still ran. The router's output is
-buffered in the stage log, so its iteration and violation counts are
-not known yet. The final stage (``make slice-final``: database, DEF,
+It had not finished after 65 minutes on 4 threads (13.7 GB) and was
+stopped, so that the flow could be recorded as it stood. The router's
+output is buffered in the stage log, which stops at its guide
+processing, so its iteration and violation counts are not known. The final stage (``make slice-final``: database, DEF,
 extraction, timing at SS and FF, clock arrivals and the clock wire
 report by layer) and the stream-out (``make slice-gds``) have therefore
 not run on the routed slice, and no routed figure is given here: DRC
