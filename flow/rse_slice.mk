@@ -23,9 +23,10 @@ SLICE_SYNTH := $(SLICE_COMMON) \
   SYNTH_CLOCK_PS=800
 
 # floorplan
-# The outline is resized from the first placement to 52% utilization
-# (see the specification's floorplan section).
-SLICE_SIZE := 106 124
+# The outline is resized to 52% utilization from the cell area after the
+# clock tree and hold repair (see the specification's floorplan section):
+# at 106 x 124 um the slice measured 57% after its first tree.
+SLICE_SIZE := 114 124
 SLICE_FLOORPLAN := $(SLICE_COMMON) \
   DIE_SIZE='$(SLICE_SIZE)' \
   CORE_MARGIN=1.08 \
@@ -72,6 +73,7 @@ SLICE_ROUTE := $(SLICE_CTS) \
   CLOCK_TREE_BUILT=1 \
   ROUTE_ADJUSTMENT=0.25 \
   ROUTE_ITERATIONS=64 \
+  FLOW_THREADS=8 \
   FILL_CELLS='FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R'
 
 # final database and stream-out

@@ -48,3 +48,39 @@ TOP_PLACE := $(TOP_COMMON) \
   SCAN_CHAINS='clk:8,9,10 ring_clk:11' \
   SCAN_PORT_EDGE=west \
   ASYNC_PORTS='rst_n ring_rst_n'
+
+# clock tree
+# The trunk runs on M6 and M7. The slices hang on a feed of their own
+# from the clock pin, and the top's registers are delayed at the root of
+# their tree to the mean arrival inside the slices, read from the routed
+# slice's views.
+TOP_CTS := $(TOP_PLACE) \
+  CLOCK_LAYERS=M6-M7 \
+  CTS_VT=SL \
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+  CTS_CLUSTER_SIZE=24 \
+  CTS_CLUSTER_DIAMETER=30 \
+  CTS_BUFFER_DISTANCE=40 \
+  CTS_BRANCH_DISTANCE=20 \
+  CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
+  CTS_DELAY_STEP=20 \
+  CTS_ROOT_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
+  CTS_ROOT_DELAY_STEP=20 \
+  SLICE_MASTER=rse_slice \
+  SLICE_CLOCK_FILE=$(SLICE_BUILD)/views/rse_slice_SS_clock.txt \
+  SETUP_MARGIN=40 \
+  HOLD_MARGIN=10
+
+# routing and fill
+TOP_ROUTE := $(TOP_CTS) \
+  CLOCK_TREE_BUILT=1 \
+  ROUTE_ADJUSTMENT=0.25 \
+  ROUTE_ITERATIONS=64 \
+  FLOW_THREADS=8 \
+  FILL_CELLS='FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R'
+
+# final database and stream-out
+# The SRAMs have no layout in the kit and stay black boxes in the GDS.
+TOP_FINAL := $(TOP_ROUTE)
+TOP_GDS_EMPTY := fake.*

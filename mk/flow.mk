@@ -13,7 +13,7 @@ LOAD := flow/scripts/load.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
 .PHONY: slice-cts slice-route slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-flow
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-flow
 .PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images
 
 # slice
@@ -43,20 +43,28 @@ slice-place: slice-floorplan
 	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(SLICE_BUILD)/3_1_global.odb $(SLICE_BUILD)/3_2_scan.odb' \
 	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
 
-# timing views and abstract of the placed slice, one corner a session
-slice-views: slice-place
-	@$(STAGE) --stage $(SLICE_BUILD)/4_views --settings "$(SLICE_PLACE)" \
-	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(LOAD) flow/scripts/views.tcl \
+# Timing views and abstract of the slice, one corner a session. They
+# come from the routed slice; SLICE_VIEW_SOURCE=3_place gives early views
+# of the placed slice, so that the top can be placed before the slice is
+# routed.
+SLICE_VIEW_SOURCE ?= 6_final
+SLICE_VIEW_STAGE := $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),slice-place,slice-final)
+SLICE_VIEW_SPEF := $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),,$(SLICE_BUILD)/6_final.spef)
+SLICE_VIEW_INPUT := $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
+slice-views: $(SLICE_VIEW_STAGE)
+	@$(STAGE) --stage $(SLICE_BUILD)/4_views --settings "$(SLICE_PLACE) VIEW_SPEF=$(SLICE_VIEW_SPEF)" \
+	  --input $(SLICE_VIEW_INPUT) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(LOAD) flow/scripts/views.tcl \
 	  --output $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
 	    $(SLICE_BUILD)/views/rse_slice_TT.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
-	  --run 'FLOW_CORNER=SS STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
-	  --run 'FLOW_CORNER=TT STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl' \
-	  --run 'FLOW_CORNER=FF STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/views.tcl'
+	    $(if $(SLICE_VIEW_SPEF),$(SLICE_BUILD)/views/rse_slice_SS_clock.txt) \
+	  --run 'FLOW_CORNER=SS STAGE_INPUT=$(SLICE_VIEW_INPUT) $(OPENROAD) flow/scripts/views.tcl' \
+	  --run 'FLOW_CORNER=TT STAGE_INPUT=$(SLICE_VIEW_INPUT) $(OPENROAD) flow/scripts/views.tcl' \
+	  --run 'FLOW_CORNER=FF STAGE_INPUT=$(SLICE_VIEW_INPUT) $(OPENROAD) flow/scripts/views.tcl'
 
 # clock tree with setup and hold repair at SS and FF
 slice-cts: slice-place
 	@$(STAGE) --stage $(SLICE_BUILD)/4_cts --settings "$(SLICE_CTS)" \
-	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/cts.tcl \
+	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/clock_procs.tcl flow/scripts/cts.tcl \
 	  --output $(SLICE_BUILD)/4_cts.odb \
 	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/cts.tcl'
 
@@ -90,7 +98,7 @@ slice-gds: slice-final
 	    --gds $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty "$$GDS_ALLOW_EMPTY" --out $(SLICE_BUILD)/6_final.gds'
 
-slice-flow: slice-views
+slice-flow: slice-gds slice-views
 
 # top
 top-synth:
@@ -120,7 +128,44 @@ top-place: top-floorplan
 	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(TOP_BUILD)/3_1_global.odb $(TOP_BUILD)/3_2_scan.odb' \
 	  --run 'STAGE_INPUT=$(TOP_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
 
-top-flow: top-place
+# clock tree, balanced to the routed slices' views
+top-cts: top-place slice-views
+	@$(STAGE) --stage $(TOP_BUILD)/4_cts --settings "$(TOP_CTS)" \
+	  --input $(TOP_BUILD)/3_place.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/clock_procs.tcl \
+	    flow/scripts/cts.tcl $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
+	    $(SLICE_BUILD)/views/rse_slice_FF.lib $(SLICE_BUILD)/views/rse_slice_SS_clock.txt \
+	  --output $(TOP_BUILD)/4_cts.odb \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/3_place.odb $(OPENROAD) flow/scripts/cts.tcl'
+
+top-route: top-cts
+	@$(STAGE) --stage $(TOP_BUILD)/5_route --settings "$(TOP_ROUTE)" \
+	  --input $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/route.tcl \
+	    $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
+	  --output $(TOP_BUILD)/5_route.odb \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/4_cts.odb $(OPENROAD) flow/scripts/route.tcl'
+
+top-final: top-route
+	@$(STAGE) --stage $(TOP_BUILD)/6_final --settings "$(TOP_FINAL)" \
+	  --input $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
+	    flow/scripts/clock_wires.py $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
+	  --output $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef \
+	    $(TOP_BUILD)/reports/6_final/clock_wires.txt \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_route.odb $(OPENROAD) flow/scripts/final.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/6_final/clock_wires.txt'
+
+# GDS of the top with the slice's GDS merged in
+top-gds: top-final slice-gds
+	@$(STAGE) --stage $(TOP_BUILD)/7_gds --settings "GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)" \
+	  --input $(TOP_BUILD)/6_final.def flow/scripts/gds.py $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/views/rse_slice.lef \
+	  --output $(TOP_BUILD)/6_final.gds \
+	  --run '$(PYTHON_EXE) flow/scripts/gds.py --def $(TOP_BUILD)/6_final.def --top rse_top \
+	    --tech $(ASAP7)/KLayout/asap7.lyt \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	      $(ASAP7)/lef/fakeregfile_128x64.lef $(SLICE_BUILD)/views/rse_slice.lef \
+	    --gds $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_BUILD)/6_final.gds \
+	    --allow-empty "$$GDS_ALLOW_EMPTY" --out $(TOP_BUILD)/6_final.gds'
+
+top-flow: top-gds
 
 # checks for CI, against each level's own flow settings
 SLICE_CHECK := $(SLICE_FLOORPLAN) $(SLICE_PLACE)

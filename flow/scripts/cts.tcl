@@ -1,23 +1,37 @@
 # Clock tree
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/clock_procs.tcl
 set reports $::env(STAGE_DIR)/reports/4_cts
 file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the banks' clock pins off the net. The tree builder would give
-# them a macro tree of their own, clocked well before the flops, and
-# they are hung on the register tree below instead.
-set bank_pins {}
+# Take the macros' and blocks' clock pins off the clock nets. The tree
+# builder would give them a macro tree of their own, clocked well before
+# the flops. SRAMs are hung on the register tree below instead, and
+# hardened slices get a feed of their own.
+set slice_master [expr {[info exists ::env(SLICE_MASTER)] ? $::env(SLICE_MASTER) : ""}]
+set macro_pins {}
+set slice_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getName] ne "clk"} {
+      continue
+    }
     $pin disconnect
-    lappend bank_pins $pin
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      lappend slice_pins $pin
+    } else {
+      lappend macro_pins $pin
+    }
   }
 }
-puts "flow: [llength $bank_pins] bank clock pins off the tree"
+puts "flow: [llength $macro_pins] macro and [llength $slice_pins] slice clock pins off the tree"
 
 # Move the clock gates to the tree buffers' threshold voltage. Each
 # sits in series with a gated register group, so its delay counts into
@@ -57,45 +71,14 @@ foreach load [$clock_net getITerms] {
 [$pin_buffer findITerm A] connect $clock_net
 [$pin_buffer findITerm Y] connect $trunk_net
 
-# Walk the tree from a net through buffers only, so that a clock gate
-# starts a tree of its own. Returns the nets that drive register clocks.
-proc leaf_nets {net} {
-  set leaves {}
-  set has_registers 0
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set inst [$load getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_nets [$output getNet]]
-        }
-      }
-    } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-      set has_registers 1
-    }
-  }
-  if {$has_registers} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Give each bank a buffer of its own beside its clock pin, fed from the
-# same net as the nearest leaf buffer of the ungated tree. The bank then
+# Give each SRAM clock pin a buffer of its own beside it, fed from the
+# same net as the nearest leaf buffer of the ungated tree. The SRAM then
 # sits at the flops' depth, clocked in every cycle, without a long leaf
-# wire across the slice.
+# wire across the block.
 set free_leaves [leaf_nets $clock_net]
 puts "flow: [llength $free_leaves] leaf nets on the ungated tree"
 set bank_index 0
-foreach pin $bank_pins {
+foreach pin $macro_pins {
   lassign [pin_centre $pin] x y
   set best ""
   foreach net $free_leaves {
@@ -119,6 +102,41 @@ foreach pin $bank_pins {
   $pin connect $net
   puts "flow: [[$pin getInst] getName]/clk on $name beside it, fed like [$leaf_buffer getName]"
 }
+
+# Feed the slices by a tree of their own from the pin buffer: one buffer
+# at the centre of the row, one between each pair of slices and one
+# beside each slice's clock pin, so that the four pins see the same
+# delay. The top's registers are then delayed to the slices' depth.
+set slice_feed ""
+if {[llength $slice_pins]} {
+  set slice_pins [lsort -command {apply {{a b} {expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}}}} $slice_pins]
+  set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  set feed_y [expr {[lindex [pin_centre [lindex $slice_pins 0]] 1] + 2 * $dbu}]
+  set centre_x [expr {([lindex [pin_centre [lindex $slice_pins 0]] 0] + [lindex [pin_centre [lindex $slice_pins end]] 0]) / 2}]
+  proc feed_buffer {block master name x y input_net} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+  }
+  set slice_feed [feed_buffer $block $master clkbuf_slices $centre_x $feed_y $trunk_net]
+  for {set pair 0} {$pair < [llength $slice_pins]} {incr pair 2} {
+    set left [lindex $slice_pins $pair]
+    set right [lindex $slice_pins [expr {$pair + 1}]]
+    set pair_x [expr {([lindex [pin_centre $left] 0] + [lindex [pin_centre $right] 0]) / 2}]
+    set pair_net [feed_buffer $block $master clkbuf_slices_$pair $pair_x $feed_y $slice_feed]
+    foreach pin [list $left $right] {
+      set name clkbuf_[[$pin getInst] getName]
+      set net [feed_buffer $block $master $name [lindex [pin_centre $pin] 0] $feed_y $pair_net]
+      $pin connect $net
+      puts "flow: [[$pin getInst] getName]/clk on $name, fed from clkbuf_slices_$pair"
+    }
+  }
+}
 global_connect
 
 # constraints again, now counted from the built tree
@@ -130,65 +148,6 @@ estimate_parasitics -placement
 report_clock_latency -scenes SS > $reports/latency_tree.txt
 write_db $::env(STAGE_DIR)/4_1_tree.odb
 
-# Mean SS arrival at the register clock pins below each tap: the
-# ungated tree, and each clock gate's own tree.
-proc net_arrivals {} {
-  report_worst_slack -max > /dev/null
-  set sums [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-    if {$path eq "NULL"} {
-      continue
-    }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend sums $net [sta::time_sta_ui [$path arrival]]
-  }
-  return $sums
-}
-
-proc mean_arrival {arrivals nets} {
-  set values {}
-  foreach net $nets {
-    set name [string map {\\ ""} [$net getName]]
-    if {[dict exists $arrivals $name]} {
-      lappend values {*}[dict get $arrivals $name]
-    }
-  }
-  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}]
-}
-
-proc tap_groups {block} {
-  set groups [dict create free [list [[$block findNet clk] getName] [leaf_nets [$block findNet clk]]]]
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm GCLK]
-      dict set groups [$inst getName] [list [[$inst findITerm CLK] getName] [leaf_nets [$output getNet]]]
-    }
-  }
-  return $groups
-}
-
-# Delay a tap by a chain of buffers ahead of its input pin.
-proc delay_tap {block pin_name stages} {
-  set pin [$block findITerm $pin_name]
-  set net [$pin getNet]
-  lassign [pin_centre $pin] x y
-  $pin disconnect
-  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set name "clkdelay_${::delay_count}"
-    incr ::delay_count
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-  }
-  $pin connect $net
-}
-
 # Balance gated and free taps: raise every tap whose registers are
 # clocked early toward the latest tap's mean of the first round, a
 # buffer at a time. The target stays fixed, so that a tap that ends up
@@ -196,6 +155,61 @@ proc delay_tap {block pin_name stages} {
 set ::delay_count 0
 set stage_delay $::env(CTS_DELAY_STEP)
 set target ""
+
+# With slices, the target is the mean arrival at the slices' registers:
+# the arrival at each slice's clock pin plus the slice's own mean
+# insertion from its routed views. The whole register tree of the top,
+# or the slice feed, is first delayed at its root by the difference.
+if {[llength $slice_pins]} {
+  set inside [regexp -inline {mean_ps ([0-9.]+)} [exec cat $::env(SLICE_CLOCK_FILE)]]
+  if {$inside eq ""} {
+    error "no mean_ps in $::env(SLICE_CLOCK_FILE)"
+  }
+  set inside [lindex $inside 1]
+  report_worst_slack -max > /dev/null
+  set pin_arrivals {}
+  foreach pin $slice_pins {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
+    lappend pin_arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  set slice_arrival [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $inside}]
+  set arrivals [net_arrivals]
+  set top_mean [mean_arrival $arrivals [leaf_nets $trunk_net]]
+  set register_roots {}
+  foreach load [$trunk_net getITerms] {
+    if {[$load isInputSignal] && [[$load getInst] getName] ne "clkbuf_slices"} {
+      lappend register_roots [$load getName]
+    }
+  }
+  set stages [expr {round(($slice_arrival - $top_mean) / $::env(CTS_ROOT_DELAY_STEP))}]
+  set ::env(CTS_DELAY_BUFFER_SAVED) $::env(CTS_DELAY_BUFFER)
+  set ::env(CTS_DELAY_BUFFER) $::env(CTS_ROOT_DELAY_BUFFER)
+  if {$stages > 0} {
+    foreach pin_name $register_roots {
+      delay_tap $block $pin_name $stages
+    }
+  } elseif {$stages < 0} {
+    delay_tap $block clkbuf_slices/A [expr {-$stages}]
+  }
+  set ::env(CTS_DELAY_BUFFER) $::env(CTS_DELAY_BUFFER_SAVED)
+  puts [format "flow: slice pins at %s ps, %.1f ps inside, top registers at %.1f ps, %d root delay buffers" \
+    [join [lmap value $pin_arrivals {format %.1f $value}] " "] $inside $top_mean $stages]
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set pin_arrivals {}
+  foreach pin $slice_pins {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
+    lappend pin_arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $inside}]
+  set fh [open $reports/slice_balance.txt w]
+  puts $fh [format "slice clock pins %s ps, slice inside %.1f ps, target %.1f ps" \
+    [join [lmap value $pin_arrivals {format %.1f $value}] " "] $inside $target]
+  close $fh
+}
+
 for {set round 0} {$round < 3} {incr round} {
   set means [dict create]
   set arrivals [net_arrivals]
@@ -226,8 +240,12 @@ for {set round 0} {$round < 3} {incr round} {
     set stages [expr {round(($target - $mean) / $stage_delay)}]
     if {$stages > 0} {
       if {$tap eq "free"} {
-        set pin_name [[[[$block findNet clk_regs] getFirstOutput] getInst] findITerm A]
-        set pin_name [$pin_name getName]
+        set regs [$block findNet clk_regs]
+        if {$regs eq "NULL"} {
+          puts "flow: no clk_regs net, free tap left as it is"
+          continue
+        }
+        set pin_name [[[[$regs getFirstOutput] getInst] findITerm A] getName]
       }
       delay_tap $block $pin_name $stages
       incr added $stages
@@ -254,7 +272,16 @@ write_db $::env(STAGE_DIR)/4_2_balanced.odb
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 80
+# Hold repair may use the kit's hold buffers (HB*xp67), which the
+# general dont-use list bars with the other thin cells. Each bank input
+# needs about 50 ps of hold at FF, and a delay cell gives it in fewer
+# cells than BUFx2 chains: in the first tree, about 2,600 BUFx2 hold
+# buffers took the slice from 51% to 57% utilization. They are barred
+# again before the slew repair that follows.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization 80
+set_dont_use $hold_cells
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,8 @@
 # Kit views at the slow and fast corners
 
-set_thread_count 4
+# Runs repeat exactly only at a fixed thread count, so each stage pins
+# its own (FLOW_THREADS in the stage's settings, 4 where unset).
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # physical views
@@ -10,6 +12,11 @@ foreach vt {L R SL} {
 }
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
 }
 
 # timing views, SS first so that it is the default corner of reports
@@ -26,6 +33,11 @@ foreach corner {SS FF} {
   # The banks have one typical view, which serves both corners.
   foreach macro $::env(MACROS) {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
   }
 }
 

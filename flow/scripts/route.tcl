@@ -4,10 +4,10 @@ source flow/scripts/load_corners.tcl
 set reports $::env(STAGE_DIR)/reports/5_route
 file mkdir $reports
 
-# Route signals on M2 to M6 and the trunk nets on M5 and M6. The
-# router keeps leaf clock nets on the signal layers.
-set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
-set_routing_layers -signal M2-M6 -clock $::env(CLOCK_LAYERS)
+# Route signals on M2 up to the level's top layer and the trunk nets on
+# the clock layers. The router keeps leaf clock nets on the signal layers.
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # global route
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose

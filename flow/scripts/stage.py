@@ -80,7 +80,7 @@ def main():
     environment = dict(os.environ)
     environment.update(settings)
     environment["STAGE_DIR"] = folder
-    environment.setdefault("OMP_NUM_THREADS", "4")
+    environment.setdefault("OMP_NUM_THREADS", environment.get("FLOW_THREADS", "4"))
     start = time.time()
     with open(log, "w") as handle:
         for command in args.run:
@@ -91,6 +91,7 @@ def main():
                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
             for raw in process.stdout:
                 handle.write(raw.decode(errors="replace"))
+                handle.flush()
             process.wait()
             if process.returncode:
                 print(f"[{name}] failed with exit {process.returncode}, see {log}")

@@ -1,0 +1,91 @@
+# Clock tree procedures
+
+# Walk the tree from a net through buffers only, so that a clock gate
+# starts a tree of its own. Returns the nets that drive register clocks.
+proc leaf_nets {net} {
+  set leaves {}
+  set has_registers 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      set has_registers 1
+    }
+  }
+  if {$has_registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean SS arrival at the register clock pins below each tap: the
+# ungated tree, and each clock gate's own tree.
+proc net_arrivals {} {
+  report_worst_slack -max > /dev/null
+  set sums [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend sums $net [sta::time_sta_ui [$path arrival]]
+  }
+  return $sums
+}
+
+proc mean_arrival {arrivals nets} {
+  set values {}
+  foreach net $nets {
+    set name [string map {\\ ""} [$net getName]]
+    if {[dict exists $arrivals $name]} {
+      lappend values {*}[dict get $arrivals $name]
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}]
+}
+
+proc tap_groups {block} {
+  set groups [dict create free [list [[$block findNet clk] getName] [leaf_nets [$block findNet clk]]]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+      dict set groups [$inst getName] [list [[$inst findITerm CLK] getName] [leaf_nets [$output getNet]]]
+    }
+  }
+  return $groups
+}
+
+# Delay a tap by a chain of buffers ahead of its input pin.
+proc delay_tap {block pin_name stages} {
+  set pin [$block findITerm $pin_name]
+  set net [$pin getNet]
+  lassign [pin_centre $pin] x y
+  $pin disconnect
+  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clkdelay_${::delay_count}"
+    incr ::delay_count
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+  }
+  $pin connect $net
+}
