@@ -20,8 +20,8 @@ step() {
 }
 
 # function at both levels, beside the slice flow
-step top-function signoff run signoff/rse_top.toml --only lock,design,bench,mutants --out "$out/top-function" &
-step slice-function signoff run signoff/rse_slice.toml --only lock,design,bench,mutants --out "$out/slice-function" &
+step top-function signoff run signoff/rse_top.toml --only lock,design,bench,mutants,coverage --out "$out/top-function" &
+step slice-function signoff run signoff/rse_slice.toml --only lock,design,bench,mutants,coverage --out "$out/slice-function" &
 (
   step slice-flow make flow-ci
   step top-synth make top-synth

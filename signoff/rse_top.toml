@@ -18,17 +18,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; scan_out is tied low in the RTL"
 
-# Flow outputs. The flow ends at global placement for now, so the
-# database is the placed one and there is no GDS yet.
-[files]
-synth = "build/rse_top/1_synth.v"
-odb = "build/rse_top/3_place.odb"
+# The flow's build folder; run with -D build=FOLDER for a build made
+# with make BUILD=FOLDER.
+[vars]
+build = "build"
 
-# the hardened slice, by the views of its placed database
+# flow outputs
+[files]
+synth = "$build/rse_top/1_synth.v"
+odb = "$build/rse_top/6_final.odb"
+gds = "$build/rse_top/6_final.gds"
+
+# the hardened slice, by the views of its routed database
 [[macro]]
 name = "rse_slice"
-lef = "build/rse_slice/views/rse_slice.lef"
-lib = { slow = "build/rse_slice/views/rse_slice_SS.lib", typical = "build/rse_slice/views/rse_slice_TT.lib", fast = "build/rse_slice/views/rse_slice_FF.lib" }
+lef = "$build/rse_slice/views/rse_slice.lef"
+gds = "$build/rse_slice/6_final.gds"
+lib = { slow = "$build/rse_slice/views/rse_slice_SS.lib", typical = "$build/rse_slice/views/rse_slice_TT.lib", fast = "$build/rse_slice/views/rse_slice_FF.lib" }
 
 # Port budgets that the specification leaves to the project: the ring's
 # own ready signals, the scan chains and every port in shift.

@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the kit's cell layouts"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -39,9 +40,28 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+
+    # Merge each layout into the empty cells only. A hardened block's GDS
+    # brings the kit's cells again, which are skipped, and vias of its own
+    # DEF, which are renamed where the top has a via of the same name.
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        layout.read(path)
-        print(f"gds: merged {path}")
+        source = db.Layout()
+        source.read(path)
+        renamed = 0
+        tops = source.top_cells()
+        stem = tops[0].name if len(tops) == 1 else os.path.splitext(os.path.basename(path))[0]
+        for cell in source.each_cell():
+            if cell.name.startswith("VIA") and layout.has_cell(cell.name):
+                cell.name = f"{stem}_{cell.name}"
+                renamed += 1
+        if renamed:
+            path = os.path.join(os.path.dirname(args.out), f"{stem}_merge.gds")
+            source.write(path)
+        layout.read(path, merge)
+        print(f"gds: merged {path}, {renamed} vias renamed")
 
     # Top-level pins: the DEF reader puts the pin shape on the .PIN
     # datatype and its name on .LABEL, while the kit's cells carry both
