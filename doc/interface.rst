@@ -497,7 +497,15 @@ must run while either reset is low.
      - Both of the above.
 
 While a domain is in reset every port that it owns holds ``ready``
-low and ``valid`` low. Every port is ready within 16 cycles of its
+low and ``valid`` low. Because assertion passes the same flops as
+release, the ports follow a falling reset pin only after a few edges of
+their clock: 3 ``clk`` edges for the top's ports, 6 for the slices'
+ports and 3 ``ring_clk`` edges for the ring ports. Until then they keep
+their last values, or are unknown at power-up. The minimum lengths
+above include this delay. Data outputs (``l2_fl_data``,
+``fence_done_region``, ``ring_out_data``) are unknown after reset until
+their first transfer, and are meaningful only while their ``valid`` is
+high. Every port is ready within 16 cycles of its
 clock after its reset pin rises. A transfer in the first cycle in which
 ``ready`` is high is taken normally. A ring request for a core or slice
 register in the first ring cycles after ``rst_n`` rises gets either an

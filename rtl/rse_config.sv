@@ -76,6 +76,8 @@ module rse_config
   logic                          access_write;
   logic [OFFSET_W-1:0]           access_address;
   logic [DATA_W-1:0]             access_data;
+  logic                          access_slice_space;
+  logic                          access_core_space;
 
   logic                          slice_space;
   logic [SLICE_W-1:0]            access_slice;
@@ -137,17 +139,22 @@ module rse_config
     .gated_clk   (capture_clk)
   );
 
+  // The address space is decoded as the request is captured. Decoded
+  // from the captured address, it shared gates with the slice requests
+  // and was placed along the whole strip, far from the core registers.
   always_ff @(posedge capture_clk) begin
     access_write <= ring_write;
     access_address <= ring_address;
     access_data <= ring_write_data;
+    access_slice_space <= ring_address[OFFSET_W-1];
+    access_core_space <= (ring_address[OFFSET_W-1:4] == '0) & (ring_address[3:0] <= FENCE_PENDING);
   end
 
   // address decode
-  assign slice_space = access_address[OFFSET_W-1];
+  assign slice_space = access_slice_space;
   assign access_slice = access_address[CFG_ADDR_W +: SLICE_W];
   assign offset = access_address[3:0];
-  assign core_space = (access_address[OFFSET_W-1:4] == '0) & (offset <= FENCE_PENDING);
+  assign core_space = access_core_space;
   assign core_write = (access_state == ACCESS_DECODE) & core_space & access_write;
 
   // read multiplexer
