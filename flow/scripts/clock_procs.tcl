@@ -33,11 +33,19 @@ proc pin_centre {iterm} {
 
 # Mean SS arrival at the register clock pins below each tap: the
 # ungated tree, and each clock gate's own tree.
-proc net_arrivals {} {
+# Without arguments, the later of the rising and falling arrival at
+# every register; with an edge and a clock, that edge at the registers of
+# that clock only.
+proc net_arrivals {{edge ""} {clock ""}} {
   report_worst_slack -max > /dev/null
   set sums [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  set pins [expr {$clock eq "" ? [get_pins -hierarchical */CLK] : [all_registers -clock $clock -edge_triggered -clock_pins]}]
+  foreach pin $pins {
+    if {$edge eq ""} {
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    } else {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+    }
     if {$path eq "NULL"} {
       continue
     }

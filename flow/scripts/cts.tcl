@@ -155,6 +155,7 @@ write_db $::env(STAGE_DIR)/4_1_tree.odb
 set ::delay_count 0
 set stage_delay $::env(CTS_DELAY_STEP)
 set target ""
+set arrival_options {}
 
 # With slices, the target is the mean arrival at the slices' registers:
 # the arrival at each slice's clock pin plus the slice's own mean
@@ -174,7 +175,8 @@ if {[llength $slice_pins]} {
     lappend pin_arrivals [sta::time_sta_ui [$path arrival]]
   }
   set slice_arrival [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $inside}]
-  set arrivals [net_arrivals]
+  set arrival_options {rise clk}
+  set arrivals [net_arrivals {*}$arrival_options]
   set top_mean [mean_arrival $arrivals [leaf_nets $trunk_net]]
   set register_roots {}
   foreach load [$trunk_net getITerms] {
@@ -212,7 +214,7 @@ if {[llength $slice_pins]} {
 
 for {set round 0} {$round < 3} {incr round} {
   set means [dict create]
-  set arrivals [net_arrivals]
+  set arrivals [net_arrivals {*}$arrival_options]
   dict for {tap entry} [tap_groups $block] {
     lassign $entry pin_name nets
     set mean [mean_arrival $arrivals $nets]
