@@ -53,7 +53,7 @@ TOP_PLACE := $(TOP_COMMON) \
 # The trunk runs on M6 and M7. The slices hang on a feed of their own
 # from the clock pin, and the top's registers are delayed at the root of
 # their tree to the mean arrival inside the slices, read from the routed
-# slice's views.
+# slice's views. A BUFx4 stage at the root measured about 22 ps at SS.
 TOP_CTS := $(TOP_PLACE) \
   CLOCK_LAYERS=M6-M7 \
   CTS_VT=SL \
@@ -66,7 +66,7 @@ TOP_CTS := $(TOP_PLACE) \
   CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   CTS_DELAY_STEP=20 \
   CTS_ROOT_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
-  CTS_ROOT_DELAY_STEP=20 \
+  CTS_ROOT_DELAY_STEP=22 \
   SLICE_MASTER=rse_slice \
   SLICE_CLOCK_FILE=$(SLICE_BUILD)/views/rse_slice_SS_clock.txt \
   SETUP_MARGIN=40 \

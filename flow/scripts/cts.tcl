@@ -184,7 +184,9 @@ if {[llength $slice_pins]} {
       lappend register_roots [$load getName]
     }
   }
-  set stages [expr {round(($slice_arrival - $top_mean) / $::env(CTS_ROOT_DELAY_STEP))}]
+  # Round toward zero: the taps are raised to the target one buffer at
+  # a time below, but a tap that is late cannot be brought back.
+  set stages [expr {int(($slice_arrival - $top_mean) / $::env(CTS_ROOT_DELAY_STEP))}]
   set ::env(CTS_DELAY_BUFFER_SAVED) $::env(CTS_DELAY_BUFFER)
   set ::env(CTS_DELAY_BUFFER) $::env(CTS_ROOT_DELAY_BUFFER)
   if {$stages > 0} {
