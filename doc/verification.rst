@@ -386,6 +386,37 @@ The surviving mutants and why no test answers them:
        rates. They cost throughput or act only where another path gives
        the same result.
 
+Four-state reset simulation
+---------------------------
+
+``make reset-x`` elaborates ``rse_top`` with Yosys (``read_slang``,
+``proc``, every branch a multiplexer, no initial values) and simulates
+that netlist in Icarus, so every flop and SRAM word starts unknown and
+an unknown select gives an unknown output as a gate would. Simulating
+the RTL directly would hide a missed reset, since an ``if`` on an
+unknown value takes one branch. Both resets are held low from time 0
+for their minimum lengths (50 ns and 40 ns) with both clocks running
+and every input idle, and the run continues for 320 ns after.
+
+From the sixth ``clk`` edge and the third ``ring_clk`` edge, when the
+reset has reached every flop that it clears, the 13 ready and valid
+outputs must be 0 or 1. They must also stay 0 until the logic behind
+them leaves reset, which is 7 ``clk`` cycles after ``rst_n`` rises for
+the slices and 4 cycles for the top and the ring station. The data
+outputs ``l2_fl_data``, ``fence_done_region`` and ``ring_out_data`` may
+stay unknown while their valid is low, and are checked only while it is
+high, which an idle run never reaches.
+
+``make reset-x-bad`` runs the same check on a copy of the RTL whose
+ring station has no reset on ``ring_in_ready``
+(``tests/cases/reset_x_ring_in_ready.patch``) and passes only if the
+check fails and names that port. At RTL 988f716 the design passes in
+27 s on a loaded machine, and the faulty copy fails with ``ring_in_ready`` unknown in 34
+``ring_clk`` cycles from cycle 3. The run covers both resets together
+from an all-unknown start only. Each reset alone and a reset in
+mid-traffic are covered by the testbench runs, which start from known
+values.
+
 What the bench does not cover
 -----------------------------
 
