@@ -84,5 +84,5 @@ sdc = ["flow/constraints/rse_top_shift.sdc"]
 [power]
 mode = "func"
 # made by flow/scripts/feed_points.py from the placed top, 36 um along each strap
-sources.VDD = [["M9", 8.280, 17.651], ["M9", 8.280, 50.810], ["M9", 8.280, 83.970], ["M9", 8.280, 117.130], ["M9", 8.280, 150.289], ["M9", 29.880, 17.651], ["M9", 29.880, 50.810], ["M9", 29.880, 83.970], ["M9", 29.880, 117.130], ["M9", 29.880, 150.289], ["M9", 51.480, 17.651], ["M9", 51.480, 50.810], ["M9", 51.480, 83.970], ["M9", 51.480, 117.130], ["M9", 51.480, 150.289], ["M9", 73.080, 17.651], ["M9", 73.080, 50.810], ["M9", 73.080, 83.970], ["M9", 73.080, 117.130], ["M9", 73.080, 150.289], ["M9", 94.680, 17.651], ["M9", 94.680, 50.810], ["M9", 94.680, 83.970], ["M9", 94.680, 117.130], ["M9", 94.680, 150.289], ["M9", 116.280, 17.651], ["M9", 116.280, 50.810], ["M9", 116.280, 83.970], ["M9", 116.280, 117.130], ["M9", 116.280, 150.289], ["M9", 137.880, 17.651], ["M9", 137.880, 50.810], ["M9", 137.880, 83.970], ["M9", 137.880, 117.130], ["M9", 137.880, 150.289], ["M9", 159.480, 17.651], ["M9", 159.480, 50.810], ["M9", 159.480, 83.970], ["M9", 159.480, 117.130], ["M9", 159.480, 150.289], ["M9", 181.080, 17.651], ["M9", 181.080, 50.810], ["M9", 181.080, 83.970], ["M9", 181.080, 117.130], ["M9", 181.080, 150.289], ["M9", 202.680, 17.651], ["M9", 202.680, 50.810], ["M9", 202.680, 83.970], ["M9", 202.680, 117.130], ["M9", 202.680, 150.289], ["M9", 224.280, 17.651], ["M9", 224.280, 50.810], ["M9", 224.280, 83.970], ["M9", 224.280, 117.130], ["M9", 224.280, 150.289], ["M9", 245.880, 17.651], ["M9", 245.880, 50.810], ["M9", 245.880, 83.970], ["M9", 245.880, 117.130], ["M9", 245.880, 150.289], ["M9", 267.480, 17.651], ["M9", 267.480, 50.810], ["M9", 267.480, 83.970], ["M9", 267.480, 117.130], ["M9", 267.480, 150.289], ["M9", 289.080, 17.651], ["M9", 289.080, 50.810], ["M9", 289.080, 83.970], ["M9", 289.080, 117.130], ["M9", 289.080, 150.289], ["M9", 310.680, 17.651], ["M9", 310.680, 50.810], ["M9", 310.680, 83.970], ["M9", 310.680, 117.130], ["M9", 310.680, 150.289], ["M9", 332.280, 17.651], ["M9", 332.280, 50.810], ["M9", 332.280, 83.970], ["M9", 332.280, 117.130], ["M9", 332.280, 150.289], ["M9", 353.880, 17.651], ["M9", 353.880, 50.810], ["M9", 353.880, 83.970], ["M9", 353.880, 117.130], ["M9", 353.880, 150.289], ["M9", 375.480, 17.651], ["M9", 375.480, 50.810], ["M9", 375.480, 83.970], ["M9", 375.480, 117.130], ["M9", 375.480, 150.289], ["M9", 397.080, 17.651], ["M9", 397.080, 50.810], ["M9", 397.080, 83.970], ["M9", 397.080, 117.130], ["M9", 397.080, 150.289], ["M9", 418.680, 17.651], ["M9", 418.680, 50.810], ["M9", 418.680, 83.970], ["M9", 418.680, 117.130], ["M9", 418.680, 150.289], ["M9", 440.280, 17.651], ["M9", 440.280, 50.810], ["M9", 440.280, 83.970], ["M9", 440.280, 117.130], ["M9", 440.280, 150.289], ["M9", 461.880, 17.651], ["M9", 461.880, 50.810], ["M9", 461.880, 83.970], ["M9", 461.880, 117.130], ["M9", 461.880, 150.289]]
-sources.VSS = [["M9", 5.080, 17.651], ["M9", 5.080, 50.810], ["M9", 5.080, 83.970], ["M9", 5.080, 117.130], ["M9", 5.080, 150.289], ["M9", 26.680, 17.651], ["M9", 26.680, 50.810], ["M9", 26.680, 83.970], ["M9", 26.680, 117.130], ["M9", 26.680, 150.289], ["M9", 48.280, 17.651], ["M9", 48.280, 50.810], ["M9", 48.280, 83.970], ["M9", 48.280, 117.130], ["M9", 48.280, 150.289], ["M9", 69.880, 17.651], ["M9", 69.880, 50.810], ["M9", 69.880, 83.970], ["M9", 69.880, 117.130], ["M9", 69.880, 150.289], ["M9", 91.480, 17.651], ["M9", 91.480, 50.810], ["M9", 91.480, 83.970], ["M9", 91.480, 117.130], ["M9", 91.480, 150.289], ["M9", 113.080, 17.651], ["M9", 113.080, 50.810], ["M9", 113.080, 83.970], ["M9", 113.080, 117.130], ["M9", 113.080, 150.289], ["M9", 134.680, 17.651], ["M9", 134.680, 50.810], ["M9", 134.680, 83.970], ["M9", 134.680, 117.130], ["M9", 134.680, 150.289], ["M9", 156.280, 17.651], ["M9", 156.280, 50.810], ["M9", 156.280, 83.970], ["M9", 156.280, 117.130], ["M9", 156.280, 150.289], ["M9", 177.880, 17.651], ["M9", 177.880, 50.810], ["M9", 177.880, 83.970], ["M9", 177.880, 117.130], ["M9", 177.880, 150.289], ["M9", 199.480, 17.651], ["M9", 199.480, 50.810], ["M9", 199.480, 83.970], ["M9", 199.480, 117.130], ["M9", 199.480, 150.289], ["M9", 221.080, 17.651], ["M9", 221.080, 50.810], ["M9", 221.080, 83.970], ["M9", 221.080, 117.130], ["M9", 221.080, 150.289], ["M9", 242.680, 17.651], ["M9", 242.680, 50.810], ["M9", 242.680, 83.970], ["M9", 242.680, 117.130], ["M9", 242.680, 150.289], ["M9", 264.280, 17.651], ["M9", 264.280, 50.810], ["M9", 264.280, 83.970], ["M9", 264.280, 117.130], ["M9", 264.280, 150.289], ["M9", 285.880, 17.651], ["M9", 285.880, 50.810], ["M9", 285.880, 83.970], ["M9", 285.880, 117.130], ["M9", 285.880, 150.289], ["M9", 307.480, 17.651], ["M9", 307.480, 50.810], ["M9", 307.480, 83.970], ["M9", 307.480, 117.130], ["M9", 307.480, 150.289], ["M9", 329.080, 17.651], ["M9", 329.080, 50.810], ["M9", 329.080, 83.970], ["M9", 329.080, 117.130], ["M9", 329.080, 150.289], ["M9", 350.680, 17.651], ["M9", 350.680, 50.810], ["M9", 350.680, 83.970], ["M9", 350.680, 117.130], ["M9", 350.680, 150.289], ["M9", 372.280, 17.651], ["M9", 372.280, 50.810], ["M9", 372.280, 83.970], ["M9", 372.280, 117.130], ["M9", 372.280, 150.289], ["M9", 393.880, 17.651], ["M9", 393.880, 50.810], ["M9", 393.880, 83.970], ["M9", 393.880, 117.130], ["M9", 393.880, 150.289], ["M9", 415.480, 17.651], ["M9", 415.480, 50.810], ["M9", 415.480, 83.970], ["M9", 415.480, 117.130], ["M9", 415.480, 150.289], ["M9", 437.080, 17.651], ["M9", 437.080, 50.810], ["M9", 437.080, 83.970], ["M9", 437.080, 117.130], ["M9", 437.080, 150.289], ["M9", 458.680, 17.651], ["M9", 458.680, 50.810], ["M9", 458.680, 83.970], ["M9", 458.680, 117.130], ["M9", 458.680, 150.289]]
+sources.VDD = [["M9", 8.280, 17.651], ["M9", 8.280, 50.810], ["M9", 8.280, 83.970], ["M9", 8.280, 117.130], ["M9", 8.280, 150.289], ["M9", 29.880, 17.651], ["M9", 29.880, 50.810], ["M9", 29.880, 83.970], ["M9", 29.880, 117.130], ["M9", 29.880, 150.289], ["M9", 51.480, 17.651], ["M9", 51.480, 50.810], ["M9", 51.480, 83.970], ["M9", 51.480, 117.130], ["M9", 51.480, 150.289], ["M9", 73.080, 17.651], ["M9", 73.080, 50.810], ["M9", 73.080, 83.970], ["M9", 73.080, 117.130], ["M9", 73.080, 150.289], ["M9", 94.680, 17.651], ["M9", 94.680, 50.810], ["M9", 94.680, 83.970], ["M9", 94.680, 117.130], ["M9", 94.680, 150.289], ["M9", 116.280, 17.651], ["M9", 116.280, 50.810], ["M9", 116.280, 83.970], ["M9", 116.280, 117.130], ["M9", 116.280, 150.289], ["M9", 137.880, 17.651], ["M9", 137.880, 50.810], ["M9", 137.880, 83.970], ["M9", 137.880, 117.130], ["M9", 137.880, 150.289], ["M9", 159.480, 17.651], ["M9", 159.480, 50.810], ["M9", 159.480, 83.970], ["M9", 159.480, 117.130], ["M9", 159.480, 150.289], ["M9", 181.080, 17.651], ["M9", 181.080, 50.810], ["M9", 181.080, 83.970], ["M9", 181.080, 117.130], ["M9", 181.080, 150.289], ["M9", 202.680, 17.651], ["M9", 202.680, 50.810], ["M9", 202.680, 83.970], ["M9", 202.680, 117.130], ["M9", 202.680, 150.289], ["M9", 224.280, 17.651], ["M9", 224.280, 50.810], ["M9", 224.280, 83.970], ["M9", 224.280, 117.130], ["M9", 224.280, 150.289], ["M9", 245.880, 17.651], ["M9", 245.880, 50.810], ["M9", 245.880, 83.970], ["M9", 245.880, 117.130], ["M9", 245.880, 150.289], ["M9", 267.480, 17.651], ["M9", 267.480, 50.810], ["M9", 267.480, 83.970], ["M9", 267.480, 117.130], ["M9", 267.480, 150.289], ["M9", 289.080, 17.651], ["M9", 289.080, 50.810], ["M9", 289.080, 83.970], ["M9", 289.080, 117.130], ["M9", 289.080, 150.289], ["M9", 310.680, 17.651], ["M9", 310.680, 50.810], ["M9", 310.680, 83.970], ["M9", 310.680, 117.130], ["M9", 310.680, 150.289], ["M9", 332.280, 17.651], ["M9", 332.280, 50.810], ["M9", 332.280, 83.970], ["M9", 332.280, 117.130], ["M9", 332.280, 150.289], ["M9", 353.880, 17.651], ["M9", 353.880, 50.810], ["M9", 353.880, 83.970], ["M9", 353.880, 117.130], ["M9", 353.880, 150.289], ["M9", 375.480, 17.651], ["M9", 375.480, 50.810], ["M9", 375.480, 83.970], ["M9", 375.480, 117.130], ["M9", 375.480, 150.289], ["M9", 397.080, 17.651], ["M9", 397.080, 50.810], ["M9", 397.080, 83.970], ["M9", 397.080, 117.130], ["M9", 397.080, 150.289], ["M9", 418.680, 17.651], ["M9", 418.680, 50.810], ["M9", 418.680, 83.970], ["M9", 418.680, 117.130], ["M9", 418.680, 150.289], ["M9", 440.280, 17.651], ["M9", 440.280, 50.810], ["M9", 440.280, 83.970], ["M9", 440.280, 117.130], ["M9", 440.280, 150.289], ["M9", 461.880, 17.651], ["M9", 461.880, 50.810], ["M9", 461.880, 83.970], ["M9", 461.880, 117.130], ["M9", 461.880, 150.289], ["M9", 483.480, 17.651], ["M9", 483.480, 50.810], ["M9", 483.480, 83.970], ["M9", 483.480, 117.130], ["M9", 483.480, 150.289]]
+sources.VSS = [["M9", 5.080, 17.651], ["M9", 5.080, 50.810], ["M9", 5.080, 83.970], ["M9", 5.080, 117.130], ["M9", 5.080, 150.289], ["M9", 26.680, 17.651], ["M9", 26.680, 50.810], ["M9", 26.680, 83.970], ["M9", 26.680, 117.130], ["M9", 26.680, 150.289], ["M9", 48.280, 17.651], ["M9", 48.280, 50.810], ["M9", 48.280, 83.970], ["M9", 48.280, 117.130], ["M9", 48.280, 150.289], ["M9", 69.880, 17.651], ["M9", 69.880, 50.810], ["M9", 69.880, 83.970], ["M9", 69.880, 117.130], ["M9", 69.880, 150.289], ["M9", 91.480, 17.651], ["M9", 91.480, 50.810], ["M9", 91.480, 83.970], ["M9", 91.480, 117.130], ["M9", 91.480, 150.289], ["M9", 113.080, 17.651], ["M9", 113.080, 50.810], ["M9", 113.080, 83.970], ["M9", 113.080, 117.130], ["M9", 113.080, 150.289], ["M9", 134.680, 17.651], ["M9", 134.680, 50.810], ["M9", 134.680, 83.970], ["M9", 134.680, 117.130], ["M9", 134.680, 150.289], ["M9", 156.280, 17.651], ["M9", 156.280, 50.810], ["M9", 156.280, 83.970], ["M9", 156.280, 117.130], ["M9", 156.280, 150.289], ["M9", 177.880, 17.651], ["M9", 177.880, 50.810], ["M9", 177.880, 83.970], ["M9", 177.880, 117.130], ["M9", 177.880, 150.289], ["M9", 199.480, 17.651], ["M9", 199.480, 50.810], ["M9", 199.480, 83.970], ["M9", 199.480, 117.130], ["M9", 199.480, 150.289], ["M9", 221.080, 17.651], ["M9", 221.080, 50.810], ["M9", 221.080, 83.970], ["M9", 221.080, 117.130], ["M9", 221.080, 150.289], ["M9", 242.680, 17.651], ["M9", 242.680, 50.810], ["M9", 242.680, 83.970], ["M9", 242.680, 117.130], ["M9", 242.680, 150.289], ["M9", 264.280, 17.651], ["M9", 264.280, 50.810], ["M9", 264.280, 83.970], ["M9", 264.280, 117.130], ["M9", 264.280, 150.289], ["M9", 285.880, 17.651], ["M9", 285.880, 50.810], ["M9", 285.880, 83.970], ["M9", 285.880, 117.130], ["M9", 285.880, 150.289], ["M9", 307.480, 17.651], ["M9", 307.480, 50.810], ["M9", 307.480, 83.970], ["M9", 307.480, 117.130], ["M9", 307.480, 150.289], ["M9", 329.080, 17.651], ["M9", 329.080, 50.810], ["M9", 329.080, 83.970], ["M9", 329.080, 117.130], ["M9", 329.080, 150.289], ["M9", 350.680, 17.651], ["M9", 350.680, 50.810], ["M9", 350.680, 83.970], ["M9", 350.680, 117.130], ["M9", 350.680, 150.289], ["M9", 372.280, 17.651], ["M9", 372.280, 50.810], ["M9", 372.280, 83.970], ["M9", 372.280, 117.130], ["M9", 372.280, 150.289], ["M9", 393.880, 17.651], ["M9", 393.880, 50.810], ["M9", 393.880, 83.970], ["M9", 393.880, 117.130], ["M9", 393.880, 150.289], ["M9", 415.480, 17.651], ["M9", 415.480, 50.810], ["M9", 415.480, 83.970], ["M9", 415.480, 117.130], ["M9", 415.480, 150.289], ["M9", 437.080, 17.651], ["M9", 437.080, 50.810], ["M9", 437.080, 83.970], ["M9", 437.080, 117.130], ["M9", 437.080, 150.289], ["M9", 458.680, 17.651], ["M9", 458.680, 50.810], ["M9", 458.680, 83.970], ["M9", 458.680, 117.130], ["M9", 458.680, 150.289], ["M9", 480.280, 17.651], ["M9", 480.280, 50.810], ["M9", 480.280, 83.970], ["M9", 480.280, 117.130], ["M9", 480.280, 150.289]]
