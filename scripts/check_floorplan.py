@@ -28,7 +28,11 @@ TARGETS = {
     },
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-UTILIZATION_TOLERANCE = 3.0
+# The target holds for the finished slice, whose cell area includes the
+# clock tree and hold buffers. At placement the slice must lie below it by
+# no more than their share, which was 4,512 to 4,983 um2 (about 5 points)
+# in flow 22b7343.
+UTILIZATION_GROWTH = 8.0
 
 source = sys.argv[1]
 tech = Tech()
@@ -164,10 +168,12 @@ utilization = 100 * cell_area / free
 line = f"utilization: {utilization:.1f}% ({cell_area / um / um:.0f} um2 over {free / um / um:.0f} um2)"
 if target["utilization_pct"] is None:
     passed(line + ", no target: the slices set the top's outline")
-elif abs(utilization - target["utilization_pct"]) > UTILIZATION_TOLERANCE:
-    fail(line + f", target {target['utilization_pct']}%")
+elif not target["utilization_pct"] - UTILIZATION_GROWTH <= utilization <= target["utilization_pct"]:
+    fail(line + f", target {target['utilization_pct']}% with the tree, so "
+         f"{target['utilization_pct'] - UTILIZATION_GROWTH:.0f}% to {target['utilization_pct']}% before it")
 else:
-    passed(line + f", target {target['utilization_pct']}%")
+    passed(line + f", target {target['utilization_pct']}% with the tree, so "
+           f"{target['utilization_pct'] - UTILIZATION_GROWTH:.0f}% to {target['utilization_pct']}% before it")
 
 # pins: sides and layers
 top_layer = layer_index(target["top_layer"])
