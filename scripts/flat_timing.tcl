@@ -1,0 +1,381 @@
+# Flat timing of the top and its slices
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+set label $::env(FLAT_LABEL)
+set unannotated_allowed $::env(FLAT_UNANNOTATED_MAX)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $reports
+puts "flat: $mode at $corner, $label"
+
+set failures {}
+set figures [dict create label $label mode $mode corner $corner]
+proc fail {message} {
+  lappend ::failures $message
+  puts "flat: FAIL $message"
+}
+
+set started [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::started}] s:"
+}
+
+# Write the figures and failures so far for the driver, and stop.
+proc finish {} {
+  set summary [open $::reports/summary.txt w]
+  dict for {key value} $::figures {
+    puts $summary "$key $value"
+  }
+  foreach message $::failures {
+    puts $summary "failure $message"
+  }
+  close $summary
+  puts "flat: [elapsed] $::mode at $::corner done, [llength $::failures] failures"
+  exit [expr {[llength $::failures] ? 1 : 0}]
+}
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc partition {name} {
+  if {[regexp {^(u_slice_[0-9]+)/} $name -> slice]} {
+    return $slice
+  }
+  return top
+}
+
+# check the inputs
+set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_SPEF) \
+  $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) scripts/timing_rules.tcl]
+foreach input $inputs {
+  if {![file readable $input]} {
+    fail "missing input $input"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+
+# kit views at one corner
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+  }
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+}
+
+# The SRAMs have one typical view, which serves both corners.
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# The two clocks are asynchronous and their crossing is bounded by
+# set_max_delay, so the missing common period is expected.
+suppress_msg 1010
+
+# netlists of both levels
+# Black boxes are counted below rather than warned about one by one.
+suppress_msg 198
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rse_top
+
+# Every leaf must have a Liberty cell, except the kit's physical-only
+# cells, which have no signal pins.
+set black_boxes {}
+foreach instance [sta::network_leaf_instances] {
+  if {[$instance liberty_cell] eq "NULL"} {
+    set cell [get_name [$instance cell]]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+      dict incr black_boxes $cell
+    }
+  }
+}
+dict for {cell count} $black_boxes {
+  fail "link: $count instances of $cell have no timing view"
+}
+
+# each slice instance holds the whole slice
+set slices {}
+foreach cell [get_cells -quiet -filter "ref_name == rse_slice" *] {
+  lappend slices [get_full_name $cell]
+}
+set slices [lsort $slices]
+if {[llength $slices] != 4} {
+  fail "link: [llength $slices] instances of rse_slice, 4 expected"
+}
+set leaf_counts {}
+foreach instance [sta::network_leaf_instances] {
+  dict incr leaf_counts [partition [get_full_name $instance]]
+}
+foreach slice $slices {
+  if {![get_property [get_cells $slice] is_hierarchical] || ![dict exists $leaf_counts $slice]} {
+    fail "link: $slice is a black box, module rse_slice is missing from the slice netlist"
+  }
+}
+puts "flat: [elapsed] leaf cells per partition: $leaf_counts"
+dict set figures slices [llength $slices]
+if {[llength $failures]} {
+  finish
+}
+
+# parasitics, the slice's once for each instance
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+# Count unannotated drivers that have loads. CTS dummy loads and unused
+# outputs drive nothing, so they need no parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [sta::find_pin $name]
+  }
+  if {$pin in {"" NULL}} {
+    fail "annotation: unknown driver $name in the annotation report"
+    continue
+  }
+  set loads 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [$other is_load]} {
+      incr loads
+    }
+  }
+  $connected finish
+  if {$loads} {
+    lappend unannotated $name
+  }
+}
+set report [open $reports/annotation.txt w]
+puts $report $annotation
+puts $report "Unannotated drivers with loads: [llength $unannotated]"
+foreach name $unannotated {
+  puts $report "  $name"
+}
+close $report
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
+  fail "annotation: report_parasitic_annotation gave no count"
+}
+puts "flat: [elapsed] [llength $unannotated] unannotated drivers with loads (at most $unannotated_allowed allowed)"
+dict set figures unannotated [llength $unannotated]
+if {[llength $unannotated] > $unannotated_allowed} {
+  fail "annotation: [llength $unannotated] loaded nets without parasitics, for example [lrange $unannotated 0 4]"
+}
+if {[llength $failures]} {
+  finish
+}
+
+# constraints of the top, as sign-off reads them, on the built tree
+set ::SIGNOFF_MODE 1
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The top's constraints derate only the tracker macros, since its own
+# flow never loads the bank view. Give the banks inside the slices the
+# slice constraints' 10% on top, for the same typical-only Liberty.
+set_timing_derate -late -cell_delay 1.21 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram_256x64]
+
+# slack and total negative slack
+puts "flat: [elapsed] timing the block"
+set setup_ends [find_timing_paths -path_delay max -group_path_count 1]
+set hold_ends [find_timing_paths -path_delay min -group_path_count 1]
+if {![llength $setup_ends] || ![llength $hold_ends]} {
+  fail "timing: no constrained paths found"
+  finish
+}
+dict set figures setup_wns [format %.1f [ps [sta::worst_slack_cmd max]]]
+dict set figures setup_tns [format %.1f [ps [sta::total_negative_slack_cmd max]]]
+dict set figures hold_wns [format %.1f [ps [sta::worst_slack_cmd min]]]
+dict set figures hold_tns [format %.1f [ps [sta::total_negative_slack_cmd min]]]
+puts "flat: setup [dict get $figures setup_wns] ps (TNS [dict get $figures setup_tns] ps),\
+  hold [dict get $figures hold_wns] ps (TNS [dict get $figures hold_tns] ps)"
+
+# worst paths of the block
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.txt
+
+# Paths across the slice boundaries, found through the slice instances'
+# own pins, each sorted by the partitions where it starts and ends. The
+# clock pin carries no data path.
+set boundary [get_pins -filter "direction != input || name != clk" [lmap slice $slices {string cat $slice /*}]]
+set crossings [open $reports/crossings.txt w]
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  puts "flat: [elapsed] $check paths across the slice boundaries"
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -through $boundary -group_path_count 100000 -endpoint_path_count 1] {
+    set start_pin [[[$end path] start_path] pin]
+    set end_pin [$end pin]
+    set from [partition [get_full_name $start_pin]]
+    set to [partition [get_full_name $end_pin]]
+    set keys {}
+    if {$from ne "top"} {
+      lappend keys out_of_$from
+    }
+    if {$to ne "top"} {
+      lappend keys into_$to
+    }
+    foreach key $keys {
+      if {![dict exists $worst $key] || [$end slack] < [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list [$end slack] $start_pin $end_pin]
+      }
+    }
+  }
+
+  # Path ends last only until the next search, so keep their pins.
+  foreach slice $slices {
+    foreach key [list into_$slice out_of_$slice] {
+      if {![dict exists $worst $key]} {
+        fail "timing: no $check path $key"
+        dict set figures ${key}_$side none
+        continue
+      }
+      lassign [dict get $worst $key] slack start_pin end_pin
+      dict set figures ${key}_$side [format "%.1f %s %s" [ps $slack] [get_full_name $start_pin] [get_full_name $end_pin]]
+      puts $crossings "==== $key, $check"
+      sta::redirect_string_begin
+      report_checks -path_delay $side -through $start_pin -through $boundary -to $end_pin \
+        -fields {slew cap fanout} -digits 1
+      puts $crossings [sta::redirect_string_end]
+    }
+  }
+}
+close $crossings
+
+# Clock arrival at every flop and SRAM clock pin from the top's clk
+# port: the latest rising arrival of clk, with derates. Clock gates are
+# tree cells rather than sinks.
+puts "flat: [elapsed] clock arrivals"
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell]} {
+    continue
+  }
+  lappend sinks $pin
+}
+set arrivals {}
+set other_clocks 0
+set unclocked {}
+set tree_pins {}
+foreach pin $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set latest_path ""
+  set rising {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> name]} {
+      continue
+    }
+    dict set rising $name $path
+    if {$name eq "clk" && ($latest eq "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+      set latest_path $path
+    }
+  }
+  $paths finish
+  dict for {name path} $rising {
+    foreach tree_pin [$path pins] {
+      dict set tree_pins [get_full_name $tree_pin] $tree_pin
+    }
+  }
+  if {$latest ne ""} {
+    lappend arrivals [list [ps $latest] [get_full_name $pin]]
+  } elseif {[dict size $rising]} {
+    incr other_clocks
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
+# A sink that no rising clock edge reaches has no setup or hold check.
+if {[llength $unclocked]} {
+  fail "clock: no rising clock edge at [llength $unclocked] of [llength $sinks] sinks, for example [lrange $unclocked 0 4]"
+}
+if {![llength $arrivals]} {
+  fail "clock: clk reaches no sink"
+  finish
+}
+puts "flat: [elapsed] [llength $arrivals] sinks on clk, $other_clocks on other clocks"
+
+# insertion, spread and percentiles
+set arrivals [lsort -real -index 0 $arrivals]
+set count [llength $arrivals]
+set first [lindex $arrivals 0]
+set last [lindex $arrivals end]
+set low [lindex $arrivals [expr {int(0.01 * ($count - 1))}] 0]
+set high [lindex $arrivals [expr {int(0.99 * ($count - 1))}] 0]
+dict set figures clock_sinks $count
+dict set figures insertion [format "%.1f %s" [lindex $last 0] [lindex $last 1]]
+dict set figures earliest [format "%.1f %s" [lindex $first 0] [lindex $first 1]]
+dict set figures skew [format %.1f [expr {[lindex $last 0] - [lindex $first 0]}]]
+dict set figures skew_1_99 [format %.1f [expr {$high - $low}]]
+
+# clock slew on every pin of the paths to the sinks, of either clock
+set slew_max 0.0
+set slew_pin ""
+dict for {name pin} $tree_pins {
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [ps [$vertex slew $rf max]]
+      if {$slew > $slew_max} {
+        set slew_max $slew
+        set slew_pin $name
+      }
+    }
+  }
+}
+dict set figures clock_pins [dict size $tree_pins]
+dict set figures clock_slew [format "%.1f %s" $slew_max $slew_pin]
+
+# per partition
+set report [open $reports/clock.txt w]
+puts $report "Latest rising clk arrival at $count flop and SRAM clock pins, $mode at $corner with derates"
+puts $report "Skew is the spread of these arrivals, the latest less the earliest."
+puts $report ""
+puts $report [format "%-10s %7s %10s %10s %10s" partition sinks earliest latest spread]
+set groups {}
+foreach arrival $arrivals {
+  dict lappend groups [partition [lindex $arrival 1]] [lindex $arrival 0]
+}
+foreach group [lsort [dict keys $groups]] {
+  set times [dict get $groups $group]
+  puts $report [format "%-10s %7d %10.1f %10.1f %10.1f" $group [llength $times] \
+    [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+puts $report ""
+puts $report "latest    [dict get $figures insertion]"
+puts $report "earliest  [dict get $figures earliest]"
+puts $report "1st to 99th percentile: [format %.1f $low] to [format %.1f $high] ps"
+puts $report "worst clock slew on [dict size $tree_pins] clock path pins: [dict get $figures clock_slew]"
+close $report
+puts [format "flat: insertion %.1f ps at %s, skew %s ps (1st to 99th percentile %s ps), clock slew %.1f ps at %s" \
+  [lindex $last 0] [lindex $last 1] [dict get $figures skew] [dict get $figures skew_1_99] $slew_max $slew_pin]
+
+# aging derate and transition limits in force
+puts "flat: [elapsed] aging derate and transition limits"
+source scripts/timing_rules.tcl
+set rules [check_timing_rules $reports/rules.txt]
+foreach rule $rules {
+  fail "rules: $rule"
+}
+dict set figures rules [expr {[llength $rules] ? "FAIL" : "PASS"}]
+
+finish
