@@ -6,7 +6,9 @@ file mkdir $reports
 
 # Route signals on M2 up to the level's top layer and the trunk nets on
 # the clock layers. The router keeps leaf clock nets on the signal layers.
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # global route
