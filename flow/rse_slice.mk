@@ -74,7 +74,7 @@ SLICE_ROUTE := $(SLICE_CTS) \
   ROUTE_ADJUSTMENTS='M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2' \
   ROUTE_ITERATIONS=64 \
   FLOW_THREADS=8 \
-  FILL_CELLS='FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R'
+  FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL'
 
 # final database and stream-out
 # The banks have no layout in the kit and stay black boxes in the GDS.

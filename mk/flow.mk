@@ -12,8 +12,8 @@ STAGE := python3 flow/scripts/stage.py
 LOAD := flow/scripts/load.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
-.PHONY: slice-cts slice-route slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-flow
+.PHONY: slice-cts slice-route slice-fill slice-final slice-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds top-flow
 .PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images
 
 # slice
@@ -75,14 +75,21 @@ slice-route: slice-cts
 	  --output $(SLICE_BUILD)/5_route.odb \
 	  --run 'STAGE_INPUT=$(SLICE_BUILD)/4_cts.odb $(OPENROAD) flow/scripts/route.tcl'
 
+# filler in every row
+slice-fill: slice-route
+	@$(STAGE) --stage $(SLICE_BUILD)/5_fill --settings "$(SLICE_ROUTE)" \
+	  --input $(SLICE_BUILD)/5_route.odb flow/scripts/load_corners.tcl flow/scripts/fill.tcl \
+	  --output $(SLICE_BUILD)/5_fill.odb \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_route.odb $(OPENROAD) flow/scripts/fill.tcl'
+
 # final database, DEF, netlist, parasitics, timing and clock wire by layer
-slice-final: slice-route
+slice-final: slice-fill
 	@$(STAGE) --stage $(SLICE_BUILD)/6_final --settings "$(SLICE_FINAL)" \
-	  --input $(SLICE_BUILD)/5_route.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
+	  --input $(SLICE_BUILD)/5_fill.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
 	    flow/scripts/clock_wires.py \
 	  --output $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.spef \
 	    $(SLICE_BUILD)/reports/6_final/clock_wires.txt \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_route.odb $(OPENROAD) flow/scripts/final.tcl' \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/final.tcl' \
 	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/6_final/clock_wires.txt'
 
 # GDS from the final DEF with the kit's cell layouts
@@ -144,13 +151,19 @@ top-route: top-cts
 	  --output $(TOP_BUILD)/5_route.odb \
 	  --run 'STAGE_INPUT=$(TOP_BUILD)/4_cts.odb $(OPENROAD) flow/scripts/route.tcl'
 
-top-final: top-route
+top-fill: top-route
+	@$(STAGE) --stage $(TOP_BUILD)/5_fill --settings "$(TOP_ROUTE)" \
+	  --input $(TOP_BUILD)/5_route.odb flow/scripts/load_corners.tcl flow/scripts/fill.tcl \
+	  --output $(TOP_BUILD)/5_fill.odb \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_route.odb $(OPENROAD) flow/scripts/fill.tcl'
+
+top-final: top-fill
 	@$(STAGE) --stage $(TOP_BUILD)/6_final --settings "$(TOP_FINAL)" \
-	  --input $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
+	  --input $(TOP_BUILD)/5_fill.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
 	    flow/scripts/clock_wires.py $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
 	  --output $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef \
 	    $(TOP_BUILD)/reports/6_final/clock_wires.txt \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_route.odb $(OPENROAD) flow/scripts/final.tcl' \
+	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/final.tcl' \
 	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/6_final/clock_wires.txt'
 
 # GDS of the top with the slice's GDS merged in

@@ -1,13 +1,21 @@
 #!/usr/bin/env python3
 """Clock wire by layer"""
 
+import os
 import sys
 from collections import defaultdict
 
 import odb
 from openroad import Design, Tech
 
-TRUNK_LAYERS = {"M5", "M6"}
+
+def layer_range(text):
+    """M5-M6 gives {"M5", "M6"}"""
+    low, high = (int(name[1:]) for name in text.split("-"))
+    return {f"M{index}" for index in range(low, high + 1)}
+
+
+TRUNK_LAYERS = layer_range(os.environ.get("CLOCK_LAYERS", "M5-M6"))
 
 
 def is_trunk(net):
@@ -36,14 +44,17 @@ def main():
             continue
         kind = "trunk" if is_trunk(net) else "leaf"
         nets[kind] += 1
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            if shape.isVia():
-                continue
-            layer = shape.getTechLayer().getName()
-            box = shape.getBox()
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        segments = []
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if not shape.isVia():
+                    segments.append((shape.getTechLayer().getName(), shape.getBox()))
+        for layer, box in segments:
             length = (max(box.dx(), box.dy()) - min(box.dx(), box.dy())) / dbu
             lengths[kind][layer] += length
             if kind == "trunk" and layer not in TRUNK_LAYERS:
@@ -60,8 +71,9 @@ def main():
     lines.append(f"{'total':<6} {trunk_total:>10.1f} {sum(lengths['leaf'].values()):>10.1f}")
     lines.append("")
     share = 100.0 * trunk_on / trunk_total if trunk_total else 0.0
-    lines.append(f"trunk wire on M5 and M6: {trunk_on:.1f} of {trunk_total:.1f} um ({share:.1f}%)")
-    lines.append(f"trunk segments off M5 and M6: {len(off_layer)}")
+    assigned = " and ".join(sorted(TRUNK_LAYERS, key=lambda name: int(name[1:])))
+    lines.append(f"trunk wire on {assigned}: {trunk_on:.1f} of {trunk_total:.1f} um ({share:.1f}%)")
+    lines.append(f"trunk segments off {assigned}: {len(off_layer)}")
     for name, layer, length, x, y in sorted(off_layer, key=lambda item: -item[2]):
         lines.append(f"  {name} {layer} {length:.2f} um at ({x:.2f}, {y:.2f})")
     text = "\n".join(lines) + "\n"

@@ -38,13 +38,5 @@ check_antennas -report_file $reports/antenna_global.txt
 
 # detailed route
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-write_db $::env(STAGE_DIR)/5_2_detail.odb
-
 check_antennas -report_file $reports/antenna.txt
-
-# fill every row
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 write_db $::env(STAGE_DIR)/5_route.odb
