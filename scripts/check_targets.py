@@ -16,10 +16,10 @@ BANK_PIN_HALO_UM = 5.0
 BANK = "fakeram_256x64"
 PARTITION = "rse_slice"
 
-# The outline is set in whole microns, and one micron of slice width
-# moves the figure by about 0.6 points, so the routed figure is held to
-# within one point of the target.
-UTILIZATION_BAND = 1.0
+# The target is a ceiling for the routed slice. The outline is set in
+# whole microns, and one micron of slice width moves the figure by about
+# 0.6 points, so the slice may lie up to two points below it.
+UTILIZATION_BELOW = 2.0
 
 # A trunk segment below its assigned layers is a pin stub when it lies
 # within this distance of a pin of its own net. One micron is about two
@@ -170,8 +170,8 @@ def check_utilization(level, block):
     if target is None:
         report(True, key, f"{figure:.1f}% ({detail}), reported only: the slice row sets the top's outline")
         return
-    report(abs(round(figure, 1) - target) <= UTILIZATION_BAND, key,
-           f"{figure:.1f}% ({detail}), target {target:.0f}% +/- {UTILIZATION_BAND}")
+    report(target - UTILIZATION_BELOW <= round(figure, 1) <= target, key,
+           f"{figure:.1f}% ({detail}), target {target - UTILIZATION_BELOW:.0f}% to {target:.0f}%")
 
 
 # channels between slices
