@@ -36,7 +36,7 @@ foreach corner {SS FF} {
 # arrivals and so adds the OCV derates into its skew.
 set arrivals {}
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-  if {[string match */u_icg/CLK [get_full_name $pin]]} {
+  if {[string match ICG* [get_property [$pin instance] ref_name]]} {
     continue
   }
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
