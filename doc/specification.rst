@@ -300,11 +300,19 @@ in the south centre next to the L2 ports, and the walker and the issue
 logic in the north centre next to the top's ports. The summary vectors
 sit between the columns.
 
-The first placement gave 4,551 um2 of cell area, so the free core at
-52% is 4,551 / 0.52 = 8,752 um2. The keep-outs of the four banks take
-3,823 um2, which gives a core of about 12,575 um2. The outline is
-106 x 124 um with a 1.08 um core margin (12,652 um2 of core), and the
-placed slice measures 51.3% (run records in ``runs/``).
+The target counts the clock tree and the hold buffers, so the outline
+is derived from the cell area after the clock tree and hold repair. At
+the first outline of 106 x 124 um that area was 5,061 um2, about 57%.
+Hold repair at the bank inputs now uses the kit's delay cells, and the
+placed slice of RTL 988f716 grows from 4,512 um2 of cells to 4,983 um2
+after its tree (flow 22b7343). At 52% that area needs 4,983 / 0.52 =
+9,583 um2 of free core. The keep-outs of the four banks take 3,833 um2,
+so the core must be at least 13,416 um2, which with the 1.08 um core
+margin and the height of 124 um gives a die of 112.2 x 124 um
+(13,913 um2). The outline is set in whole microns, one micron of width
+moves the figure by about 0.6 points, and the routed slice is held to
+50% to 52%. The die is 114 x 124 um (14,136 um2, die_area_um2 14136),
+and the routed slice measures 50.9%.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +320,7 @@ placed slice measures 51.3% (run records in ``runs/``).
    * - Item
      - Value
    * - Die
-     - 106 x 124 um (13,144 um2)
+     - 114 x 124 um (14,136 um2)
    * - Banks
      - 4 x ``fakeram_256x64``, 16.72 x 42.0 um, MY on the west side and
        R0 on the east, pins facing the centre
@@ -327,18 +335,20 @@ Top
 
 The slices stand in a row along the south edge, 4 um above it to leave
 room for the port buffers, with 10 um channels between them. The row is
-4 x 106 + 3 x 10 = 454 um long. The strip along the north edge holds the
+4 x 114 + 3 x 10 = 486 um long. The strip along the north edge holds the
 top's logic and the two tracker macros. ASAP7 is a FinFET process, so
 the trackers stand upright (never turned by 90 degrees). Standing, they
 are 33.6 um tall, and with their halos and rows the strip is 38 um deep.
 The trackers sit under the fabric port at the centre of the north edge,
 pins facing each other across a 24 um gap. The ring, fence and scan
-ports are on the west edge. The die is 464.16 x 168.16 um, 2.76 times as
-long as it is deep.
+ports are on the west edge. The die is 496.16 x 168.16 um
+(83,434 um2, die_area_um2 83434), 2.95 times as long as it is deep.
 
-The top's own utilization by the measure above is 18.9%, because the
-slice row sets the outline. The strip holds the top's logic at a
-density close to a slice's.
+The slice row sets the top's outline. The top's own cells take 17.9% of
+its free core by the measure above (placed top of flow 22b7343). At 52%
+they would need about a third of that free core. The row of slices fixes
+the die, so the top's logic is kept in the strip at a density close to a
+slice's instead.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -386,6 +386,80 @@ The surviving mutants and why no test answers them:
        rates. They cost throughput or act only where another path gives
        the same result.
 
+Scan shift simulation
+---------------------
+
+``make scan-shift`` checks every scan chain of the final slice and top
+netlists, with the top simulated together with the slice netlist
+beneath it. ``scripts/scan_shift.py`` traces each chain from
+``scan_out`` back to ``scan_in`` and prints its length, its inversion
+parity (SDFH cells have only QN, so every flop inverts) and its clock.
+It also checks that every scan flop is on exactly one chain and takes
+SE from ``scan_en``, that no chain mixes clocks or ends on a
+synchronizer's first stage, and that the only flops outside scan are
+the reset synchronizers' clear flops (DR-7). Icarus then shifts a
+pseudo-random pattern, 256 bits longer than the longest chain, into
+every chain, with ``scan_en`` and both resets held high and both clocks
+at 10 ns. Each output must show the pattern after exactly the traced
+length, with the traced parity and no unknown bit. The cell models are
+written at run time from the kit's Liberty with zero delay, so the run
+shows connectivity and shift function, not shift timing, which stays
+with the shift mode of static timing.
+
+On the routed slice of flow 22b7343 all eight chains (558 flops each,
+555 in chain 7) shifted with 0 wrong bits. On the placed top with the
+slice netlists beneath it, all twelve chains passed as well (2,232
+flops in each pass-through chain, 1,332 to 1,334 in the top's three
+``clk`` chains and 292 in its ``ring_clk`` chain). ``make
+scan-shift-bad`` moves one scan input of the slice to ``scan_en`` and
+passes only if the check then fails, which it does on the trace and on
+the simulation. In the top, the slices' reset comes from the reset
+pipeline's scan flops, so it toggles while the chains shift. Every reset
+behind it is synchronous, so the shift is not disturbed, but a pattern
+generator must know it.
+
+Flat timing and clock figures
+-----------------------------
+
+``make flat-timing`` reads the routed netlist and extracted parasitics
+of the top and of each slice instance (``read_spef -path u_slice_N``)
+into OpenSTA, one process per mode and corner, and times the whole
+block with the top's constraints as sign-off reads them. It gives setup
+and hold slack, the worst paths into and out of each slice, and a
+comparison with the top's own final run. At SS in the functional mode it
+measures the latest rising ``clk`` arrival at every flop and SRAM clock
+pin of all five partitions (insertion, target 600 ps), their spread
+(skew, target 100 ps, with the 1st to 99th percentile) and the worst
+transition on the clock paths (60 ps). In shift mode the scan flops'
+enables are held at 1 rather than the port, since a clock gate whose SE
+is held at 1 passes no rising edge in OpenSTA and its registers would
+go untimed. ``make timing-rules`` measures in every level, mode and
+corner that the 1.11 late and 0.95 early cell derates, the 1.05 and
+0.95 net derates, and the 100 ps and 60 ps transition limits are in
+force. OpenSTA 3.1.0 reads ``set_max_transition -clock_path`` but
+applies no limit to clock pins, so the 60 ps clock limit is checked
+only by measurement, here and by ``signoff``. ``make flat-timing-bad``
+and ``make timing-rules-bad`` show both checks failing on the bad
+inputs in ``tests/cases/``.
+
+Target checks
+-------------
+
+``make targets`` checks the routed levels against the targets that
+``signoff`` does not measure, and prints each figure with PASS or FAIL:
+the SLVT share of every standard cell (at most 35%) for each level and
+the whole block, the slice's utilization by the specification's measure
+(50% to 52%), the channels between slices (at most 12 um, each slice at
+least 4 um above the core's south edge), and every clock trunk wire on
+M5 and M6 in the slice and M6 and M7 in the top. A trunk net drives only
+buffers, clock-gate clock pins or a slice's clock pin, and a shape below
+the assigned layers within 1 um of a pin of its net counts as a pin
+stub. The routed slice of flow 22b7343 measured 3.6% SLVT (7.5% without
+fill and taps) and 50.9% utilization, and failed the trunk layers, with
+5,028 um on M5 and M6 and 166 shapes (231 um) on M2 to M4 beyond the pin
+stubs, which the global router had already put there. ``make
+targets-bad`` shows each fault of a faulty copy named.
+
 Four-state reset simulation
 ---------------------------
 
