@@ -1027,7 +1027,9 @@ module rse_tb;
           end
         end
       end
-      last_ring_valid <= ring_out_valid;
+      // No handshake is pending across the ring reset, whose assertion
+      // reaches the station's output a few edges after the pin falls.
+      last_ring_valid <= ring_rst_n && ring_out_valid;
       last_ring_ready <= ring_out_ready;
       last_ring_data <= ring_out_data;
 
