@@ -85,7 +85,9 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - Those flops stay out of scan, and both resets are held inactive
        in shift.
      - Floorplan and scan check; scan shift simulation.
-     - open: scan swap leaves the synchronizers out; scan shift simulation not written
+     - covered: ``make scan-shift`` traces every chain of the routed slice
+       and the placed top and finds only the reset synchronizers' clear
+       flops outside scan; every chain shifts with 0 wrong bits
    * - DR-8
      - A refusal that rewrites the retry count in the tracker competes
        with the grant's write.
@@ -117,7 +119,10 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - Leaf-level gates, gated and free taps balanced before repair, the
        top balanced to the routed slices' Liberty, 50 ps per level.
      - Flat insertion and skew script on the routed design.
-     - open: no clock tree at the top yet
+     - open: the routed slice measures 43.9 ps of skew at its registers and
+       banks (``signoff``, flow 22b7343), and the top's tree is balanced
+       to the routed slice's mean of 292.9 ps; the flat script has not run
+       on a routed top
    * - DR-12
      - Tracker macros in a 20 um strip.
      - serious
@@ -130,13 +135,15 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - 0.5% in a slice and 2.0% in the top, with the chip's feed points
        at most 40 um apart per rail.
      - ``signoff`` ir at both levels.
-     - open: ir not run
+     - open: the slice drops 0.39% (2.7 mV) against 0.5% in ``signoff``
+       ir (flow 22b7343); the top's ir has not run
    * - DR-14
      - The utilization measure and the halos were unstated.
      - minor
      - Defined in the specification (floorplan).
      - Floorplan check in CI.
-     - covered: floorplan check measures 51.3%
+     - covered: floorplan check in CI, and ``make targets`` measures the
+       routed slice at 50.9%
    * - DR-15
      - With all tags in flight and a flush port stalled, a queue of
        refused lines fills, and a full queue either drops a refusal or

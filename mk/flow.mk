@@ -12,7 +12,7 @@ STAGE := python3 flow/scripts/stage.py
 LOAD := flow/scripts/load.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
-.PHONY: slice-cts slice-route slice-fill slice-final slice-gds
+.PHONY: slice-cts slice-route slice-fill slice-eco slice-final slice-gds
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds top-flow
 .PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images
 
@@ -82,14 +82,22 @@ slice-fill: slice-route
 	  --output $(SLICE_BUILD)/5_fill.odb \
 	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_route.odb $(OPENROAD) flow/scripts/fill.tcl'
 
+# slew and setup repair on the routed, extracted slice, and its nets
+# routed again
+slice-eco: slice-fill
+	@$(STAGE) --stage $(SLICE_BUILD)/5_eco --settings "$(SLICE_ECO)" \
+	  --input $(SLICE_BUILD)/5_fill.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/eco.tcl \
+	  --output $(SLICE_BUILD)/5_eco.odb \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/eco.tcl'
+
 # final database, DEF, netlist, parasitics, timing and clock wire by layer
-slice-final: slice-fill
+slice-final: slice-eco
 	@$(STAGE) --stage $(SLICE_BUILD)/6_final --settings "$(SLICE_FINAL)" \
-	  --input $(SLICE_BUILD)/5_fill.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
+	  --input $(SLICE_BUILD)/5_eco.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
 	    flow/scripts/clock_wires.py \
 	  --output $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.spef \
 	    $(SLICE_BUILD)/reports/6_final/clock_wires.txt \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/final.tcl' \
+	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_eco.odb $(OPENROAD) flow/scripts/final.tcl' \
 	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/6_final/clock_wires.txt'
 
 # GDS from the final DEF with the kit's cell layouts
@@ -225,3 +233,8 @@ flow-images: slice-place top-place
 	$(PYTHON_EXE) flow/scripts/image.py $(SLICE_BUILD)/3_place.boxes runs/rse_slice_placed.png 400
 	$(OPENROAD_PY) flow/scripts/image_boxes.py $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.boxes
 	$(PYTHON_EXE) flow/scripts/image.py $(TOP_BUILD)/3_place.boxes runs/rse_top_placed.png 900
+
+# picture of the routed slice
+flow-images-routed: slice-final
+	$(OPENROAD_PY) flow/scripts/image_boxes.py $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.boxes
+	$(PYTHON_EXE) flow/scripts/image.py $(SLICE_BUILD)/6_final.boxes runs/rse_slice_routed.png 400

@@ -137,6 +137,66 @@ does not build them.
      - 0
      - not run
      - 5,061 (about 57%)
+   * - 22b7343
+     - ee97ab0
+     - top, 496.16 x 168.16
+     - placed (views of the placed slice)
+     - -96.1
+     - -403.7
+     - not run
+     - not kept
+     - not run
+     - not kept
+   * - 22b7343
+     - 988f716
+     - top, 496.16 x 168.16
+     - placed (views of the placed slice)
+     - -49.0
+     - -226.3
+     - not run
+     - not kept
+     - not run
+     - not kept
+   * - 22b7343
+     - 988f716
+     - slice, 114 x 124
+     - placed
+     - -11.7
+     - -103.4
+     - not run
+     - not kept
+     - not run
+     - 4,512 (46.1%)
+   * - 22b7343
+     - 988f716
+     - slice, 114 x 124
+     - clock tree
+     - 9.2
+     - 0.0
+     - 8.7
+     - not run
+     - not run
+     - 4,983 (50.9%)
+   * - 22b7343
+     - 988f716
+     - slice, 114 x 124
+     - global route
+     - -15.6
+     - -35.8
+     - 5.8
+     - 0
+     - not run
+     - 4,983 (50.9%)
+   * - 22b7343 (fill 70c3469)
+     - 988f716
+     - slice, 114 x 124
+     - routed, extracted, ``signoff``
+     - -11.3
+     - -17.8
+     - 1.4
+     - 0
+     - 0 (router and deck)
+     - 4,983 (50.9%)
 
 Records of the runs that decided something:
 
@@ -150,6 +210,12 @@ Records of the runs that decided something:
 - ``slice_clock_tree.rst``: the banks on the register tree, trunk
   buffering, SLVT tree and tap balancing.
 - ``slice_first_route.rst``: the slice's global and detailed route.
+- ``top_config_decode.rst``: the configuration decode at the top's
+  capture.
+- ``slice_route_layers.rst``: per-layer capacity reductions in global
+  routing.
+- ``slice_routed.rst``: the slice's first complete route, its fill, its
+  sign-off run and the repair on the routed database.
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show run 7830507's
 placed databases (logic blue, flops green, macros grey, pins red). They
