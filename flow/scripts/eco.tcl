@@ -34,7 +34,24 @@ set before [cell_states $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+
+# Lock the cells that the repair left alone, so that legalizing the new
+# and resized ones moves nothing else. Unlocked, the legalizer moved
+# enough neighbours that 2,672 nets had to be routed again, and the
+# incremental global route had not ended after 35 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
