@@ -197,6 +197,36 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,983 (50.9%)
+   * - 22b7343
+     - 988f716
+     - top, 496.16 x 168.16
+     - placed (views of the routed slice)
+     - -41.1
+     - -290.3
+     - not run
+     - not kept
+     - not run
+     - not kept
+   * - 22b7343
+     - 988f716
+     - top, 496.16 x 168.16
+     - clock tree
+     - 37.4
+     - 0.0
+     - 7.9
+     - not run
+     - not run
+     - not kept
+   * - 22b7343
+     - 988f716
+     - top, 496.16 x 168.16
+     - global route, stopped unconverged
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not run
+     - not kept
 
 Records of the runs that decided something:
 
@@ -216,10 +246,13 @@ Records of the runs that decided something:
   routing.
 - ``slice_routed.rst``: the slice's first complete route, its fill, its
   sign-off run and the repair on the routed database.
+- ``top_first_route.rst``: the top's clock tree on the routed slice's
+  views, and its global route that did not converge.
 
-``rse_slice_placed.png`` and ``rse_top_placed.png`` show run 7830507's
-placed databases (logic blue, flops green, macros grey, pins red). They
-are made by ``make flow-images`` with ``flow/scripts/image_boxes.py``
+``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
+placed databases (RTL 988f716), and ``rse_slice_routed.png`` its routed
+slice (logic blue, flops green, macros grey, pins red, fill left out). They
+are made by ``make flow-images`` and ``make flow-images-routed`` with ``flow/scripts/image_boxes.py``
 and ``flow/scripts/image.py``.
 
 Run times of 7830507 on 4 threads, each stage from its inputs:

@@ -64,3 +64,31 @@ The project's own checks on the routed slice: ``make scan-shift-slice``
 passed (8 chains, 0 wrong bits); ``make targets-slice`` measured 3.6%
 SLVT and 50.9% utilization and failed the trunk layers, with 231 um of
 trunk wire on M2 to M4 beyond the pin stubs.
+
+Repair on the routed database
+-----------------------------
+
+The ``slice-eco`` stage (``flow/scripts/eco.tcl``) extracts the routed
+slice, repairs slew and setup on it, and routes the changed nets again
+(``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). On flow 22b7343 the repair inserted 179 buffers in
+175 nets and resized 19 cells, and it found the three setup endpoints::
+
+    flow: before the repair worst slack max -11.35, worst slack min 1.38, 1318 slew violations
+    [INFO RSZ-0038] Inserted 179 buffers in 175 nets.
+
+Left free, the legalizer moved enough neighbours that 2,672 nets lost
+their wires, and the incremental global route had not ended after 35
+minutes, so the run was stopped. With the untouched cells locked, 212
+nets were routed again, but the detailed router then reported::
+
+    Completing 30% with 423824 violations.
+
+and was stopped, since a patch of 212 nets cannot cause that many. The
+likely cause is that the database read from disk carries the detailed
+wires but no global route guides for the untouched nets, which the
+router then treats as unguided. The final stage therefore still takes
+the filled database without the repair, and the slice's slack and slew
+misses stand. The next attempt writes the guides with the routed
+database, or repairs before detailed routing on the global routes'
+parasitics with the margins that the routed figures call for.

@@ -1,0 +1,41 @@
+Top first route
+===============
+
+The top of RTL 988f716 was placed on the routed slice's views (LEF and
+Liberty of flow 22b7343, one corner a session) and given its clock tree
+(``make top-cts``). The slices hang on a feed of their own from the
+clock pin, one buffer at the row's centre, one between each pair and
+one beside each slice's pin, and the top's registers are delayed at the
+root of their tree to the slices' mean insertion::
+
+    flow: slice pins at 148.6 148.4 148.3 148.0 ps, 292.9 ps inside, top registers at 270.7 ps, 7 root delay buffers
+    flow: balance round 0, tap means 388.7 to 436.2 ps against 439.0, 39 delay buffers added
+    flow: after repair worst slack max 37.40, worst slack min 7.93
+
+So the slices' registers are clocked about 440 ps after the top's
+``clk`` pin at SS on placement estimates, within the 600 ps target, and
+the top's taps lie between 431.9 and 455.1 ps.
+
+Global routing did not converge. After the first pass it ran 57 extra
+iterations to remove overflow in about 75 minutes on one thread, and
+was stopped without a final report. The slices block M1 to M6 under
+them, so every horizontal wire of the top must run in the 38 um strip
+along the north edge, in the 4 um margin under the slices or in the
+10 um channels; M7 above the slices runs vertically only. With the
+flow's capacity reductions of 50% on M2 and 40% on M3, the derated
+resources were::
+
+    M2         Horizontal    1031927        493899          52.14%
+    M3         Vertical      1248900        710742          43.09%
+    M4         Horizontal     958647        718593          25.04%
+
+The placed top (``runs/rse_top_placed.png``) shows the cause more
+plainly than the figures: the top's cells fill the strip densely from
+the west edge, where the ring, fence and scan ports are, to the
+trackers at the centre, and the strip east of the trackers is nearly
+empty. The placer packed the cells to its target density of 0.55 near
+their ports and left half of the strip unused, so the strip's west half
+carries most of the top's wiring in the few horizontal layers that it
+has. The next run spreads the top's cells over the whole strip (a lower
+target density) and reads the congestion map of the first global
+routing pass before anything else is changed.
