@@ -228,6 +228,9 @@ does not build them.
      - not run
      - not kept
 
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote
+for each level's last recorded run, as the command generated them.
+
 Records of the runs that decided something:
 
 - ``first_synthesis.rst``: cell counts of both levels after their first

@@ -53,7 +53,14 @@ mutants among them, and failed four:
      - no row in ``runs/signoff.csv``
      - the run was made without ``--record``
 
-Other figures of that run: clock latency 279.9 ps and skew 43.9 ps at
+A second full run with ``--record`` on the same database, after the
+bench fix, passed 25 checks (gatesim 22 of 22 among them) and left
+slack and electrical open on the pending list. It wrote the slice's
+figures into ``runs/signoff.csv``, which ``signoff`` generates and which
+is committed as it wrote it. Its only failure was the pending row for
+the missing record, which that run itself settled, so the row is gone.
+
+Other figures of the first run: clock latency 279.9 ps and skew 43.9 ps at
 SS, clock slew 44.8 ps, IR drop 0.39% (2.7 mV, limit 0.5%), power
 29.2 mW with 26.2 mW in the banks, 0 DRC violations beyond the 17,215
 markers of the rules that stock blocks break too, line and branch
