@@ -352,6 +352,15 @@ netlist existed yet.
 The lines and branches not reached are the default arms of two state
 machines (re-issue search and ring station), which no input reaches.
 
+The slice's first full sign-off run (flow 22b7343) failed the
+``random_start`` run on the slice's synthesized and routed netlists,
+with random initial values: the ring monitor had kept a ``ring_out_valid``
+sampled while the ring reset was still on its way to the station's
+output, which the interface lets hold any value, and reported it as
+dropped when the reset pin rose. The monitor now takes no handshake as
+pending across the ring reset, and the second run passed all 22
+gate-level runs of the slice.
+
 The surviving mutants and why no test answers them:
 
 .. list-table::
