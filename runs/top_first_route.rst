@@ -39,3 +39,43 @@ carries most of the top's wiring in the few horizontal layers that it
 has. The next run spreads the top's cells over the whole strip (a lower
 target density) and reads the congestion map of the first global
 routing pass before anything else is changed.
+
+A second look at global routing alone, without the clock tree, 20
+congestion iterations each and overflow allowed, compared the placed top
+with a placement at a target density of 0.35 (``global_placement``
+only, no repair, so its cells differ a little):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Total overflow
+     - M2 / M3 / M4 overflow
+     - Overflow gcells in the slice row
+     - Overflow gcells in the strip
+   * - density 0.55, repaired
+     - 114,276
+     - 50,794 / 28,637 / 16,739
+     - 19,666
+     - 334
+   * - density 0.35
+     - 59,322
+     - 24,175 / 17,394 / 10,007
+     - 17,073
+     - 120
+
+Spreading halved the overflow but left most of it. Nearly every
+overflowing gcell lies in the slice row at zero capacity, under the
+slices' obstructions between x = 150 and 300 um, and very few lie in
+the strip itself. The nets with the most overflow gcells are strip
+nets between x = 165 and 293 um that reach the slices' north-edge pins
+at y = 129 um, such as ``u_slice_2/cfg_req_addr[3]`` and
+``u_slice_1/rei_line[36]``, with timing-driven placement buffers on
+them. The router spilled these horizontal runs into the blocked slice
+area, so the strip's horizontal capacity over the centre of the row is
+what runs out, where the buses from the trackers and the configuration
+logic fan out to all four slices. A lower density is therefore not the
+fix on its own. The next step reduces the horizontal demand over the
+centre (the shared configuration and re-issue buses to the four slices)
+or adds horizontal capacity there (a deeper strip), judged at global
+route before the clock tree is built.
