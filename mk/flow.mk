@@ -14,7 +14,7 @@ LOAD := flow/scripts/load.tcl
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
 .PHONY: slice-cts slice-route slice-fill slice-eco slice-final slice-gds
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds top-flow
-.PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images
+.PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images flow-images-routed
 
 # slice
 slice-synth:

@@ -20,15 +20,18 @@ puts "flow: before the repair [exec cat $reports/wns_before.txt], [exec cat $rep
 
 # Note each cell's master and place, so that the nets of every cell
 # that the repair adds, resizes or moves can be routed again.
-proc cell_states {block} {
-  set states [dict create]
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc unchanged {states inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $states $name] && [dict get $states $name] eq [cell_state $inst]}]
 }
 remove_fillers
-set before [cell_states $block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
 
 # repair on the global routes of the changed nets
 global_route -start_incremental
@@ -41,9 +44,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 # incremental global route had not ended after 35 minutes.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $before $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -54,8 +55,7 @@ foreach inst $locked {
 }
 set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[unchanged $before $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
