@@ -197,7 +197,7 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,983 (50.9%)
-   * - 22b7343
+   * - 688fd27
      - 988f716
      - top, 496.16 x 168.16
      - placed (views of the routed slice)
@@ -207,7 +207,7 @@ does not build them.
      - not kept
      - not run
      - not kept
-   * - 22b7343
+   * - 688fd27
      - 988f716
      - top, 496.16 x 168.16
      - clock tree
@@ -217,7 +217,7 @@ does not build them.
      - not run
      - not run
      - not kept
-   * - 22b7343
+   * - 688fd27
      - 988f716
      - top, 496.16 x 168.16
      - global route, stopped unconverged
