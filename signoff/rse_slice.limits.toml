@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 4.0 }
+
+# outline at RTL freeze: 114 x 121 um, the 52% partition utilization of
+# the finished slice's cell area (specification, Floorplan, Slice)
+[[goal]]
+figure = "die_area_um2"
+max = 13794

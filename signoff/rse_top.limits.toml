@@ -50,10 +50,12 @@ output_ns = [0.0, 0.500]
 name = "ring_in_*"
 modes = ["func"]
 input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
+input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
@@ -79,3 +81,9 @@ min = 950
 [[goal]]
 figure = "bench_flush_permille"
 min = 900
+
+# outline at RTL freeze: 496.256 x 185.16 um, set by the row of slices
+# and the strip above it (specification, Floorplan, Top)
+[[goal]]
+figure = "die_area_um2"
+max = 91887

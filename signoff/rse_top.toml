@@ -68,18 +68,8 @@ from = ["core_read_data", "core_error"]
 to = ["u_ring_station.response_data", "u_ring_station.response_error"]
 reason = "core response, held while the request stays up, taken when the acknowledge synchronizer is high"
 
-# Port budgets that the specification leaves to the project: the ring's
-# own ready signals, the scan chains and every port in shift.
-[[timing.port]]
-name = "ring_out_ready"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "ring_in_ready"
-modes = ["func"]
-output_ns = [0.0, 4.5]
-
+# Port budgets that the specification leaves to the project: the scan
+# chains and every port in shift.
 [[timing.port]]
 name = "scan_in[11]"
 modes = ["func"]
