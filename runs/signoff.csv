@@ -15,16 +15,16 @@ rse_slice,timed_endpoints,19103
 rse_slice,wire_length_um,209395
 rse_top,bench_flush_permille,1000
 rse_top,bench_write_permille,1000
-rse_top,cell_area_um2,4464.16
+rse_top,cell_area_um2,4538.32
 rse_top,core_area_um2,90306.7
 rse_top,die_area_um2,91886.8
 rse_top,excepted_endpoints,324
 rse_top,exceptions,13
-rse_top,hold_slack_ns,0.004566
+rse_top,hold_slack_ns,0.00343
 rse_top,max_delays_ns,1.111
 rse_top,period_ns,1.111
-rse_top,power_mw,138.599
-rse_top,setup_slack_ns,0.017641
+rse_top,power_mw,138.712
+rse_top,setup_slack_ns,0.014139
 rse_top,synth_cells,19482
 rse_top,timed_endpoints,19344
-rse_top,wire_length_um,255553
+rse_top,wire_length_um,255865
