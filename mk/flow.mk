@@ -1,4 +1,4 @@
-# Physical flow: synthesis, floorplan and placement of each level
+# Physical flow of the slice and the top
 
 SLICE_BUILD := $(BUILD)/rse_slice
 TOP_BUILD := $(BUILD)/rse_top
@@ -9,39 +9,127 @@ include flow/rse_top.mk
 OPENROAD := openroad -no_init -threads 4 -exit
 OPENROAD_PY := openroad -python -exit
 STAGE := python3 flow/scripts/stage.py
-LOAD := flow/scripts/load.tcl
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views slice-flow
 .PHONY: slice-cts slice-route slice-fill slice-eco slice-final slice-gds
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-fill top-final top-gds top-flow
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-fill top-eco top-final top-gds top-flow
 .PHONY: flow-ci check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad flow-early flow-images flow-images-routed
 
-# slice
-slice-synth:
-	@$(STAGE) --stage $(SLICE_BUILD)/1_synth --settings "$(SLICE_SYNTH)" --design $(SLICE_DESIGN) \
+# Level differences
+# Each level lists its loader scripts with the views that they read. The
+# top reads the slice's abstract and timing views in every stage after
+# synthesis, balances its tree to the slice's clock arrival, and routes
+# its clock nets without the tree's spacing rules
+# (flow/scripts/clock_rules.py), which the slice keeps. The slice's GDS
+# is merged into the top's.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_LOAD := flow/scripts/load.tcl flow/scripts/read_lefs.tcl
+SLICE_LOAD_CORNERS := flow/scripts/load_corners.tcl flow/scripts/read_lefs.tcl
+SLICE_ROUTE_START := 4_cts
+SLICE_MACRO_LEF := $(ASAP7)/lef/fakeram_256x64.lef
+
+TOP_LOAD := $(SLICE_LOAD) $(SLICE_VIEWS)/rse_slice.lef $(SLICE_VIEWS)/rse_slice_SS.lib
+TOP_LOAD_CORNERS := $(SLICE_LOAD_CORNERS) $(SLICE_VIEWS)/rse_slice.lef $(SLICE_VIEWS)/rse_slice_SS.lib \
+  $(SLICE_VIEWS)/rse_slice_FF.lib
+TOP_CTS_INPUTS := flow/scripts/slice_feed.tcl $(SLICE_VIEWS)/rse_slice_SS_clock.txt
+TOP_CLOCK_RULES := --input flow/scripts/clock_rules.py \
+  --run '$(OPENROAD_PY) flow/scripts/clock_rules.py $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_0_rules.odb'
+TOP_ROUTE_START := 5_0_rules
+TOP_MACRO_LEF := $(ASAP7)/lef/fakeregfile_128x64.lef
+TOP_BLOCK_LEF := $(SLICE_VIEWS)/rse_slice.lef
+TOP_BLOCK_GDS := $(SLICE_BUILD)/6_final.gds
+
+# stages LEVEL,PREFIX: the recipes that both levels share
+define level_stages
+$(1)-synth:
+	@$(STAGE) --stage $($(2)_BUILD)/1_synth --settings "$($(2)_SYNTH)" --design $($(2)_DESIGN) \
 	  --input flow/synth/synth.tcl flow/synth/abc_speed.script flow/cells/rse_clock_gate.v \
-	  --output $(SLICE_BUILD)/1_synth.v \
+	  --output $($(2)_BUILD)/1_synth.v \
 	  --run 'yosys -c flow/synth/synth.tcl' \
-	  --run 'python3 flow/scripts/cell_count.py $(SLICE_BUILD)/synth_stat.json'
+	  --run 'python3 flow/scripts/cell_count.py $($(2)_BUILD)/synth_stat.json'
 
-slice-floorplan: slice-synth
-	@$(STAGE) --stage $(SLICE_BUILD)/2_floorplan --settings "$(SLICE_FLOORPLAN)" \
-	  --input $(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(LOAD) flow/scripts/floorplan.tcl \
-	    flow/scripts/slice_floorplan.py flow/scripts/scan_swap.py flow/scripts/power.tcl flow/scripts/pdn_slice.tcl \
-	  --output $(SLICE_BUILD)/2_floorplan.odb \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/1_synth.v $(OPENROAD) flow/scripts/floorplan.tcl' \
-	  --run '$(OPENROAD_PY) flow/scripts/slice_floorplan.py $(SLICE_BUILD)/2_1_outline.odb $(SLICE_BUILD)/2_2_macros.odb' \
-	  --run '$(OPENROAD_PY) flow/scripts/scan_swap.py $(SLICE_BUILD)/2_2_macros.odb $(SLICE_BUILD)/2_3_scan.odb' \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/2_3_scan.odb $(OPENROAD) flow/scripts/power.tcl'
+$(1)-floorplan: $(1)-synth
+	@$(STAGE) --stage $($(2)_BUILD)/2_floorplan --settings "$($(2)_FLOORPLAN)" \
+	  --input $($(2)_BUILD)/1_synth.v $($(2)_SDC) $($(2)_LOAD) flow/scripts/floorplan.tcl \
+	    flow/scripts/$(1)_floorplan.py flow/scripts/scan_swap.py flow/scripts/power.tcl flow/scripts/pdn_$(1).tcl \
+	  --output $($(2)_BUILD)/2_floorplan.odb \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/1_synth.v $(OPENROAD) flow/scripts/floorplan.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/$(1)_floorplan.py $($(2)_BUILD)/2_1_outline.odb $($(2)_BUILD)/2_2_macros.odb' \
+	  --run '$(OPENROAD_PY) flow/scripts/scan_swap.py $($(2)_BUILD)/2_2_macros.odb $($(2)_BUILD)/2_3_scan.odb' \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/2_3_scan.odb $(OPENROAD) flow/scripts/power.tcl'
 
-slice-place: slice-floorplan
-	@$(STAGE) --stage $(SLICE_BUILD)/3_place --settings "$(SLICE_PLACE)" \
-	  --input $(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC) $(LOAD) flow/scripts/global_place.tcl \
+$(1)-place: $(1)-floorplan
+	@$(STAGE) --stage $($(2)_BUILD)/3_place --settings "$($(2)_PLACE)" \
+	  --input $($(2)_BUILD)/2_floorplan.odb $($(2)_SDC) $($(2)_LOAD) flow/scripts/global_place.tcl \
 	    flow/scripts/scan_stitch.py flow/scripts/repair.tcl \
-	  --output $(SLICE_BUILD)/3_place.odb \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/2_floorplan.odb $(OPENROAD) flow/scripts/global_place.tcl' \
-	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(SLICE_BUILD)/3_1_global.odb $(SLICE_BUILD)/3_2_scan.odb' \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
+	  --output $($(2)_BUILD)/3_place.odb \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/2_floorplan.odb $(OPENROAD) flow/scripts/global_place.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $($(2)_BUILD)/3_1_global.odb $($(2)_BUILD)/3_2_scan.odb' \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
+
+# clock tree with setup and hold repair at SS and FF
+$(1)-cts: $(1)-place
+	@$(STAGE) --stage $($(2)_BUILD)/4_cts --settings "$($(2)_CTS)" \
+	  --input $($(2)_BUILD)/3_place.odb $($(2)_SDC) $($(2)_LOAD_CORNERS) flow/scripts/clock_procs.tcl flow/scripts/clock_split.tcl flow/scripts/cts.tcl \
+	    $($(2)_CTS_INPUTS) \
+	  --output $($(2)_BUILD)/4_cts.odb \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/3_place.odb $(OPENROAD) flow/scripts/cts.tcl'
+
+# global and detailed routing
+$(1)-route: $(1)-cts
+	@$(STAGE) --stage $($(2)_BUILD)/5_route --settings "$($(2)_ROUTE)" \
+	  --input $($(2)_BUILD)/4_cts.odb $($(2)_SDC) $($(2)_LOAD_CORNERS) flow/scripts/cell_lock.tcl flow/scripts/route.tcl \
+	  --output $($(2)_BUILD)/5_route.odb \
+	  $($(2)_CLOCK_RULES) \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/$($(2)_ROUTE_START).odb $(OPENROAD) flow/scripts/route.tcl'
+
+# filler in every row
+$(1)-fill: $(1)-route
+	@$(STAGE) --stage $($(2)_BUILD)/5_fill --settings "$($(2)_ROUTE)" \
+	  --input $($(2)_BUILD)/5_route.odb $($(2)_LOAD_CORNERS) flow/scripts/fill.tcl \
+	  --output $($(2)_BUILD)/5_fill.odb \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/5_route.odb $(OPENROAD) flow/scripts/fill.tcl'
+
+# repair on the routed and extracted database
+$(1)-eco: $(1)-fill
+	@$(STAGE) --stage $($(2)_BUILD)/5_eco --settings "$($(2)_ECO)" \
+	  --input $($(2)_BUILD)/5_fill.odb $($(2)_SDC) $($(2)_LOAD_CORNERS) flow/scripts/cell_lock.tcl \
+	    flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  --output $($(2)_BUILD)/5_eco.odb \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/eco.tcl'
+
+# final database, DEF, netlist, parasitics, timing and clock wire by layer
+$(1)-final: $(1)-eco
+	@$(STAGE) --stage $($(2)_BUILD)/6_final --settings "$($(2)_FINAL)" \
+	  --input $($(2)_BUILD)/5_eco.odb $($(2)_SDC) $($(2)_LOAD_CORNERS) flow/scripts/extract.tcl flow/scripts/clock_procs.tcl flow/scripts/final.tcl \
+	    flow/scripts/clock_wires.py \
+	  --output $($(2)_BUILD)/6_final.odb $($(2)_BUILD)/6_final.def $($(2)_BUILD)/6_final.spef \
+	    $($(2)_BUILD)/reports/6_final/clock_wires.txt \
+	  --run 'STAGE_INPUT=$($(2)_BUILD)/5_eco.odb $(OPENROAD) flow/scripts/final.tcl' \
+	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $($(2)_BUILD)/6_final.odb $($(2)_BUILD)/reports/6_final/clock_wires.txt'
+
+# GDS from the final DEF with the kit's cell layouts
+$(1)-gds: $(1)-final
+	@$(STAGE) --stage $($(2)_BUILD)/7_gds --settings "GDS_ALLOW_EMPTY=$($(2)_GDS_EMPTY)" \
+	  --input $($(2)_BUILD)/6_final.def flow/scripts/gds.py $($(2)_BLOCK_GDS) $($(2)_BLOCK_LEF) \
+	  --output $($(2)_BUILD)/6_final.gds \
+	  --run '$(PYTHON_EXE) flow/scripts/gds.py --def $($(2)_BUILD)/6_final.def --top rse_$(1) \
+	    --tech $(ASAP7)/KLayout/asap7.lyt \
+	    --lef $(CELL_LEFS) $($(2)_MACRO_LEF) $($(2)_BLOCK_LEF) \
+	    --gds $(CELL_GDS) $($(2)_BLOCK_GDS) \
+	    --allow-empty "$$$$GDS_ALLOW_EMPTY" --out $($(2)_BUILD)/6_final.gds'
+endef
+
+$(eval $(call level_stages,slice,SLICE))
+$(eval $(call level_stages,top,TOP))
+
+# The top is placed and its tree built on the slice's views, and the
+# slice's GDS is merged into the top's.
+top-floorplan top-cts: slice-views
+top-gds: slice-gds
 
 # Timing views and abstract of the slice, one corner a session. They
 # come from the routed slice; SLICE_VIEW_SOURCE=3_place gives early views
@@ -53,152 +141,15 @@ SLICE_VIEW_SPEF := $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),,$(SLICE_BUILD)/6
 SLICE_VIEW_INPUT := $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
 slice-views: $(SLICE_VIEW_STAGE)
 	@$(STAGE) --stage $(SLICE_BUILD)/4_views --settings "$(SLICE_PLACE) VIEW_SPEF=$(SLICE_VIEW_SPEF)" \
-	  --input $(SLICE_VIEW_INPUT) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(LOAD) flow/scripts/views.tcl \
-	  --output $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
-	    $(SLICE_BUILD)/views/rse_slice_TT.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
-	    $(if $(SLICE_VIEW_SPEF),$(SLICE_BUILD)/views/rse_slice_SS_clock.txt) \
+	  --input $(SLICE_VIEW_INPUT) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(SLICE_LOAD) flow/scripts/views.tcl \
+	  --output $(SLICE_VIEWS)/rse_slice.lef $(SLICE_VIEWS)/rse_slice_SS.lib \
+	    $(SLICE_VIEWS)/rse_slice_TT.lib $(SLICE_VIEWS)/rse_slice_FF.lib \
+	    $(if $(SLICE_VIEW_SPEF),$(SLICE_VIEWS)/rse_slice_SS_clock.txt) \
 	  --run 'FLOW_CORNER=SS STAGE_INPUT=$(SLICE_VIEW_INPUT) $(OPENROAD) flow/scripts/views.tcl' \
 	  --run 'FLOW_CORNER=TT STAGE_INPUT=$(SLICE_VIEW_INPUT) $(OPENROAD) flow/scripts/views.tcl' \
 	  --run 'FLOW_CORNER=FF STAGE_INPUT=$(SLICE_VIEW_INPUT) $(OPENROAD) flow/scripts/views.tcl'
 
-# clock tree with setup and hold repair at SS and FF
-slice-cts: slice-place
-	@$(STAGE) --stage $(SLICE_BUILD)/4_cts --settings "$(SLICE_CTS)" \
-	  --input $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/clock_procs.tcl flow/scripts/cts.tcl \
-	  --output $(SLICE_BUILD)/4_cts.odb \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/3_place.odb $(OPENROAD) flow/scripts/cts.tcl'
-
-# global and detailed routing, then filler
-slice-route: slice-cts
-	@$(STAGE) --stage $(SLICE_BUILD)/5_route --settings "$(SLICE_ROUTE)" \
-	  --input $(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/cell_lock.tcl flow/scripts/route.tcl \
-	  --output $(SLICE_BUILD)/5_route.odb \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/4_cts.odb $(OPENROAD) flow/scripts/route.tcl'
-
-# filler in every row
-slice-fill: slice-route
-	@$(STAGE) --stage $(SLICE_BUILD)/5_fill --settings "$(SLICE_ROUTE)" \
-	  --input $(SLICE_BUILD)/5_route.odb flow/scripts/load_corners.tcl flow/scripts/fill.tcl \
-	  --output $(SLICE_BUILD)/5_fill.odb \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_route.odb $(OPENROAD) flow/scripts/fill.tcl'
-
-# Slew and setup repair on the routed, extracted slice, its changed nets
-# routed again and the rows filled again. The unchanged cells stay
-# locked while the new ones are legalized (flow/scripts/cell_lock.tcl).
-slice-eco: slice-fill
-	@$(STAGE) --stage $(SLICE_BUILD)/5_eco --settings "$(SLICE_ECO)" \
-	  --input $(SLICE_BUILD)/5_fill.odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/cell_lock.tcl flow/scripts/eco.tcl \
-	  --output $(SLICE_BUILD)/5_eco.odb \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/eco.tcl'
-
-# final database, DEF, netlist, parasitics, timing and clock wire by layer
-# The final stage takes the filled database (SLICE_FINAL_SOURCE=5_fill)
-# or the repaired one (5_eco). The repair's detailed route on the slice
-# of 66973c5 rerouted the whole slice (417,974 violations halfway through
-# its first pass) and then stopped with a segmentation fault after
-# "checkConnectivity break, net rei_line[3]", so it stays out of the chain.
-SLICE_FINAL_SOURCE ?= 5_fill
-SLICE_FINAL_STAGE := $(if $(filter 5_fill,$(SLICE_FINAL_SOURCE)),slice-fill,slice-eco)
-slice-final: $(SLICE_FINAL_STAGE)
-	@$(STAGE) --stage $(SLICE_BUILD)/6_final --settings "$(SLICE_FINAL)" \
-	  --input $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb $(SLICE_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
-	    flow/scripts/clock_wires.py \
-	  --output $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.spef \
-	    $(SLICE_BUILD)/reports/6_final/clock_wires.txt \
-	  --run 'STAGE_INPUT=$(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb $(OPENROAD) flow/scripts/final.tcl' \
-	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/6_final/clock_wires.txt'
-
-# GDS from the final DEF with the kit's cell layouts
-ASAP7 := $(FLOW_HOME)/platforms/asap7
-slice-gds: slice-final
-	@$(STAGE) --stage $(SLICE_BUILD)/7_gds --settings "GDS_ALLOW_EMPTY=$(SLICE_GDS_EMPTY)" \
-	  --input $(SLICE_BUILD)/6_final.def flow/scripts/gds.py \
-	  --output $(SLICE_BUILD)/6_final.gds \
-	  --run '$(PYTHON_EXE) flow/scripts/gds.py --def $(SLICE_BUILD)/6_final.def --top rse_slice \
-	    --tech $(ASAP7)/KLayout/asap7.lyt \
-	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	      $(ASAP7)/lef/fakeram_256x64.lef \
-	    --gds $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --allow-empty "$$GDS_ALLOW_EMPTY" --out $(SLICE_BUILD)/6_final.gds'
-
 slice-flow: slice-gds slice-views
-
-# top
-top-synth:
-	@$(STAGE) --stage $(TOP_BUILD)/1_synth --settings "$(TOP_SYNTH)" --design $(TOP_DESIGN) \
-	  --input flow/synth/synth.tcl flow/synth/abc_speed.script flow/cells/rse_clock_gate.v \
-	  --output $(TOP_BUILD)/1_synth.v \
-	  --run 'yosys -c flow/synth/synth.tcl' \
-	  --run 'python3 flow/scripts/cell_count.py $(TOP_BUILD)/synth_stat.json'
-
-top-floorplan: top-synth slice-views
-	@$(STAGE) --stage $(TOP_BUILD)/2_floorplan --settings "$(TOP_FLOORPLAN)" \
-	  --input $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(LOAD) flow/scripts/floorplan.tcl \
-	    flow/scripts/top_floorplan.py flow/scripts/scan_swap.py flow/scripts/power.tcl flow/scripts/pdn_top.tcl \
-	    $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
-	  --output $(TOP_BUILD)/2_floorplan.odb \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/1_synth.v $(OPENROAD) flow/scripts/floorplan.tcl' \
-	  --run '$(OPENROAD_PY) flow/scripts/top_floorplan.py $(TOP_BUILD)/2_1_outline.odb $(TOP_BUILD)/2_2_macros.odb' \
-	  --run '$(OPENROAD_PY) flow/scripts/scan_swap.py $(TOP_BUILD)/2_2_macros.odb $(TOP_BUILD)/2_3_scan.odb' \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/2_3_scan.odb $(OPENROAD) flow/scripts/power.tcl'
-
-top-place: top-floorplan
-	@$(STAGE) --stage $(TOP_BUILD)/3_place --settings "$(TOP_PLACE)" \
-	  --input $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(LOAD) flow/scripts/global_place.tcl \
-	    flow/scripts/scan_stitch.py flow/scripts/repair.tcl $(SLICE_BUILD)/views/rse_slice_SS.lib \
-	  --output $(TOP_BUILD)/3_place.odb \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/2_floorplan.odb $(OPENROAD) flow/scripts/global_place.tcl' \
-	  --run '$(OPENROAD_PY) flow/scripts/scan_stitch.py $(TOP_BUILD)/3_1_global.odb $(TOP_BUILD)/3_2_scan.odb' \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/3_2_scan.odb $(OPENROAD) flow/scripts/repair.tcl'
-
-# clock tree, balanced to the routed slices' views
-top-cts: top-place slice-views
-	@$(STAGE) --stage $(TOP_BUILD)/4_cts --settings "$(TOP_CTS)" \
-	  --input $(TOP_BUILD)/3_place.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/clock_procs.tcl \
-	    flow/scripts/cts.tcl flow/scripts/slice_feed.tcl flow/scripts/clock_split.tcl \
-	    $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib \
-	    $(SLICE_BUILD)/views/rse_slice_FF.lib $(SLICE_BUILD)/views/rse_slice_SS_clock.txt \
-	  --output $(TOP_BUILD)/4_cts.odb \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/3_place.odb $(OPENROAD) flow/scripts/cts.tcl'
-
-# The top's clock nets are routed without the tree's spacing rules
-# (flow/scripts/clock_rules.py); the slice keeps them.
-top-route: top-cts
-	@$(STAGE) --stage $(TOP_BUILD)/5_route --settings "$(TOP_ROUTE)" \
-	  --input $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/clock_rules.py \
-	    flow/scripts/cell_lock.tcl flow/scripts/route.tcl \
-	    $(SLICE_BUILD)/views/rse_slice.lef $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
-	  --output $(TOP_BUILD)/5_route.odb \
-	  --run '$(OPENROAD_PY) flow/scripts/clock_rules.py $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_0_rules.odb' \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_0_rules.odb $(OPENROAD) flow/scripts/route.tcl'
-
-top-fill: top-route
-	@$(STAGE) --stage $(TOP_BUILD)/5_fill --settings "$(TOP_ROUTE)" \
-	  --input $(TOP_BUILD)/5_route.odb flow/scripts/load_corners.tcl flow/scripts/fill.tcl \
-	  --output $(TOP_BUILD)/5_fill.odb \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_route.odb $(OPENROAD) flow/scripts/fill.tcl'
-
-top-final: top-fill
-	@$(STAGE) --stage $(TOP_BUILD)/6_final --settings "$(TOP_FINAL)" \
-	  --input $(TOP_BUILD)/5_fill.odb $(TOP_SDC) flow/scripts/load_corners.tcl flow/scripts/final.tcl \
-	    flow/scripts/clock_wires.py $(SLICE_BUILD)/views/rse_slice_SS.lib $(SLICE_BUILD)/views/rse_slice_FF.lib \
-	  --output $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef \
-	    $(TOP_BUILD)/reports/6_final/clock_wires.txt \
-	  --run 'STAGE_INPUT=$(TOP_BUILD)/5_fill.odb $(OPENROAD) flow/scripts/final.tcl' \
-	  --run '$(OPENROAD_PY) flow/scripts/clock_wires.py $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/6_final/clock_wires.txt'
-
-# GDS of the top with the slice's GDS merged in
-top-gds: top-final slice-gds
-	@$(STAGE) --stage $(TOP_BUILD)/7_gds --settings "GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)" \
-	  --input $(TOP_BUILD)/6_final.def flow/scripts/gds.py $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/views/rse_slice.lef \
-	  --output $(TOP_BUILD)/6_final.gds \
-	  --run '$(PYTHON_EXE) flow/scripts/gds.py --def $(TOP_BUILD)/6_final.def --top rse_top \
-	    --tech $(ASAP7)/KLayout/asap7.lyt \
-	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	      $(ASAP7)/lef/fakeregfile_128x64.lef $(SLICE_BUILD)/views/rse_slice.lef \
-	    --gds $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_BUILD)/6_final.gds \
-	    --allow-empty "$$GDS_ALLOW_EMPTY" --out $(TOP_BUILD)/6_final.gds'
-
 top-flow: top-gds
 
 # checks for CI, against each level's own flow settings

@@ -9,16 +9,9 @@ write_db $::env(STAGE_DIR)/6_final.odb
 write_def $::env(STAGE_DIR)/6_final.def
 write_verilog $::env(STAGE_DIR)/6_final.v
 
-# Extract once and annotate both corners. The kit has one set of rules.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
-}
-
-# constraints again on the extracted tree
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# extracted parasitics at both corners
+set spef_file $::env(STAGE_DIR)/6_final.spef
+source flow/scripts/extract.tcl
 
 # timing at both corners
 report_worst_slack -max > $reports/wns.txt
@@ -30,6 +23,11 @@ foreach corner {SS FF} {
   report_clock_skew -scenes $corner > $reports/skew_$corner.txt
   report_clock_latency -scenes $corner > $reports/latency_$corner.txt
 }
+
+# clock slew, worst pins and the count over the limit
+source flow/scripts/clock_procs.tcl
+report_clock_slews [ord::get_db_block] 60 30 $reports/clock_slew.txt
+puts "flow: [lindex [split [exec cat $reports/clock_slew.txt] \n] 0]"
 # Late rising arrival at every register and bank clock pin, which is
 # the insertion delay, and its spread, which is the skew. Clock gates'
 # own pins are left out. report_clock_latency sets early against late

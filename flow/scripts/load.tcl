@@ -1,22 +1,10 @@
 # Kit views
 
 set_thread_count 4
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 
 # physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $platform/lef/$macro.lef
-}
-if {[info exists ::env(BLOCK_LEFS)]} {
-  foreach lef $::env(BLOCK_LEFS) {
-    read_lef $lef
-  }
-}
+source flow/scripts/read_lefs.tcl
 
 # timing views at one corner
 suppress_message STA 1212

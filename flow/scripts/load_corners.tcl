@@ -3,21 +3,9 @@
 # Runs repeat exactly only at a fixed thread count, so each stage pins
 # its own (FLOW_THREADS in the stage's settings, 4 where unset).
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 # physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $platform/lef/$macro.lef
-}
-if {[info exists ::env(BLOCK_LEFS)]} {
-  foreach lef $::env(BLOCK_LEFS) {
-    read_lef $lef
-  }
-}
+source flow/scripts/read_lefs.tcl
 
 # timing views, SS first so that it is the default corner of reports
 define_corners SS FF
