@@ -76,11 +76,10 @@ TOP_PLACE := $(TOP_COMMON) \
 # from the clock pin, and the top's registers are delayed at the root of
 # their tree to the mean arrival inside the slices, read from the routed
 # slice's views. A BUFx4 stage at the root measured about 22 ps at SS.
-# Leaf nets over 80 um and upper nets over 150 um of half perimeter are
-# split in two (flow/scripts/clock_split.tcl): in the top of b5a4ca1 a
-# leaf net of 111 um and an upper net of 235 um broke the clock slew
-# limits, while leaf nets up to 69 um and upper nets up to 124 um kept
-# them.
+# Clock nets over 80 um of half perimeter, or with more than six loads
+# on an upper net, are split in two (flow/scripts/clock_split.tcl). On
+# the top of 6a10eb3 an upper net of 105 um with three loads, left
+# whole under the old 150 um limit, read 64.1 ps at SS.
 TOP_CTS := $(TOP_PLACE) \
   CLOCK_LAYERS=M6-M7 \
   CTS_VT=SL \
@@ -96,7 +95,9 @@ TOP_CTS := $(TOP_PLACE) \
   CTS_ROOT_DELAY_STEP=22 \
   SLICE_MASTER=rse_slice \
   SLICE_CLOCK_FILE=$(SLICE_BUILD)/views/rse_slice_SS_clock.txt \
-  CLOCK_SPLIT_UM='80 150' \
+  CLOCK_SPLIT_UM='80 80' \
+  CLOCK_SPLIT_FANOUT=6 \
+  ROUTE_ADJUSTMENTS='M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2' \
   SETUP_MARGIN=40 \
   HOLD_MARGIN=10
 
@@ -105,11 +106,15 @@ TOP_CTS := $(TOP_PLACE) \
 # fit side by side on the machine's fifteen cores.
 TOP_ROUTE := $(TOP_CTS) \
   CLOCK_TREE_BUILT=1 \
-  ROUTE_ADJUSTMENTS='M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2' \
   ROUTE_ITERATIONS=64 \
   ROUTE_HOLD_MARGIN=15 \
   FLOW_THREADS=6 \
   FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL'
+
+# repair on the routed database, with the slice's setup margin and the
+# route stage's six threads
+TOP_ECO := $(TOP_ROUTE) \
+  ECO_SETUP_MARGIN=10
 
 # final database and stream-out
 # The SRAMs have no layout in the kit and stay black boxes in the GDS.

@@ -97,3 +97,41 @@ proc delay_tap {block pin_name stages} {
   }
   $pin connect $net
 }
+
+# Clock slew at SS on every clock pin: the worst pins and the count
+# over the limit.
+proc report_clock_slews {block limit count file} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [$net getName]]]
+    }
+  }
+  set slews {}
+  foreach pin $pins {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+      }
+    }
+    lappend slews [list $worst [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > $limit} {
+      incr over
+    }
+  }
+  set fh [open $file w]
+  puts $fh [format "clock pins %d, slew at SS over %.0f ps: %d" [llength $slews] $limit $over]
+  puts $fh ""
+  puts $fh [format "%-64s %8s  %s" pin "slew ps" net]
+  foreach entry [lrange $slews 0 [expr {$count - 1}]] {
+    lassign $entry slew name net_name
+    puts $fh [format "%-64s %8.1f  %s" $name $slew $net_name]
+  }
+  close $fh
+  puts "flow: [llength $slews] clock pins, $over over $limit ps at SS, worst [format %.1f [lindex $slews 0 0]] ps at [lindex $slews 0 1]"
+}

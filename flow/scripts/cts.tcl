@@ -55,10 +55,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -branching_point_buffers_distance $::env(CTS_BRANCH_DISTANCE)
 
 # Split the tree's long nets where the level asks for it
-# (clock_split.tcl), before the delays are balanced.
-if {[info exists ::env(CLOCK_SPLIT_UM)]} {
-  source flow/scripts/clock_split.tcl
-}
+# (CLOCK_SPLIT_UM), before the delays are balanced.
+source flow/scripts/clock_split.tcl
 
 # Drive the trunk from a buffer at the clock pin. The port's own driver
 # would otherwise pull the whole wire to the slice centre, far over the
@@ -76,6 +74,33 @@ foreach load [$clock_net getITerms] {
 }
 [$pin_buffer findITerm A] connect $clock_net
 [$pin_buffer findITerm Y] connect $trunk_net
+
+# Buffer every other clock port the same way. The ring clock's port
+# drove its root and delay buffers directly, 63 ps at SS on the routed
+# top of 6a10eb3 from the port's driving cell.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [[$port getNet] getName] eq "clk"} {
+      continue
+    }
+    set port_net [$port getNet]
+    set port_box [$port getBBox]
+    set name [$port_net getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_pin_$name]
+    $buffer setLocation [$port_box xMin] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_trunk [odb::dbNet_create $block ${name}_trunk]
+    $port_trunk setSigType CLOCK
+    foreach load [$port_net getITerms] {
+      $load disconnect
+      $load connect $port_trunk
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $port_trunk
+    puts "flow: clock port $name buffered by clkbuf_pin_$name"
+  }
+}
 
 # Give each SRAM clock pin a buffer of its own beside it, fed from the
 # same net as the nearest leaf buffer of the ungated tree. The SRAM then
@@ -283,5 +308,22 @@ foreach corner {SS FF} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
 puts "flow: after repair [exec cat $reports/wns.txt], [exec cat $reports/hold.txt]"
+
+# Route the repaired tree globally and report the clock slew on the
+# global routes, which the placement estimate does not show: on the
+# slice of d1bcf71 it gave a trunk net of the clock gates' tree 24 ps at
+# SS, and its global and final routes 61 and 58 ps. The guides are then
+# cleared, since the route stage routes from scratch.
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+report_clock_slews $block 60 30 $reports/clock_slew_global.txt
+foreach net [$block getNets] {
+  $net clearGuides
+}
 
 write_db $::env(STAGE_DIR)/4_cts.odb
