@@ -38,7 +38,7 @@ FLAT_RUN = $(FLAT_TIMING) run --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLA
   --slice-netlist $(FLAT_SLICE_NETLIST) --top-reports $(TOP_BUILD)/reports/6_final \
   --label "$(FLAT_LABEL)" $(FLAT_LIMITS)
 
-.PHONY: flat-timing flat-timing-bad timing-rules timing-rules-bad
+.PHONY: flat-timing flat-timing-bad timing-rules timing-rules-bad timing-rules-case
 
 # netlists and estimated parasitics of the placed databases
 $(TIMING_BUILD)/dev/rse_slice.v: $(SLICE_BUILD)/4_cts.odb
@@ -118,3 +118,15 @@ timing-rules-bad:
 	@grep -q 'late cell derate, data is 1.05' $(TIMING_BUILD)/rules/bad-no-aging.log || \
 	  { echo "missing failure: late cell derate, data is 1.05"; exit 1; }
 	@echo "timing_rules.tcl failed the constraints without the aging derate as expected"
+
+# This OpenSTA reads set_max_transition -clock_path but gives the clock
+# pins only the design's data limit, and takes no limit on pins. The
+# case shows both on three cells, and fails once the timer changes, so
+# that the clock limit can then be put in force.
+timing-rules-case:
+	@mkdir -p $(TIMING_BUILD)/rules
+	@echo "rules: clock slew case started"
+	@status=0; sta -no_init -no_splash -exit tests/cases/clock_slew.tcl > $(TIMING_BUILD)/rules/clock_slew_case.log 2>&1 || status=$$?; \
+	grep '^clock slew case' $(TIMING_BUILD)/rules/clock_slew_case.log; \
+	grep -q '^clock slew case: PASS' $(TIMING_BUILD)/rules/clock_slew_case.log || status=1; \
+	echo "rules: clock slew case log $(TIMING_BUILD)/rules/clock_slew_case.log"; exit $$status

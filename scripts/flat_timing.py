@@ -169,6 +169,8 @@ def run(args):
     say()
     say("Slack, ps")
     for (mode, corner), figures in results.items():
+        if "reference" in figures:
+            say(f"{mode} {corner}: port budgets count from {figures['reference']}")
         for check in ("setup", "hold"):
             wns = float(figures[f"{check}_wns"])
             tns = float(figures[f"{check}_tns"])

@@ -181,8 +181,26 @@ if {[llength $failures]} {
 # constraints of the top, as sign-off reads them, on the built tree
 set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
+
+# The port budgets count from the mean clock arrival of the top's own
+# registers, which is all that the top's run sees beside the slices'
+# views. Stop the clock at each slice's root buffer while the SDC picks
+# its reference register, or the slices' 18,000 registers move the
+# reference 16 ps later at FF in func and hide a hold miss at the L2
+# write port.
+set slice_roots [get_pins -quiet [lmap slice $slices {string cat $slice /clkbuf_pin/A}]]
+if {[llength $slice_roots] != [llength $slices]} {
+  fail "constraints: [llength $slice_roots] slice clock root buffers found, [llength $slices] expected"
+  finish
+}
+set_case_analysis 0 $slice_roots
 read_sdc $::env(FLAT_SDC)
+unset_case_analysis $slice_roots
 set_propagated_clock [all_clocks]
+if {[info exists ::core] && [llength $::core] == 4} {
+  dict set figures reference [get_full_name [lindex $::core 3]]
+  puts "flat: [elapsed] port budgets count from [dict get $figures reference]"
+}
 
 # The top's constraints derate only the tracker macros, since its own
 # flow never loads the bank view. Give the banks inside the slices the
