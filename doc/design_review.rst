@@ -70,7 +70,10 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - The summary bit defines a row's content. A row with a clear
        summary bit is never read.
      - Bench reset runs; gate-level runs from random start states.
-     - bench ``random_start`` passes; gate-level runs not run
+     - covered: bench ``random_start`` passes, and sign-off's gate-level
+       runs of every bench test from three random start states and from
+       all ones pass on the synthesized and routed netlists of both
+       levels (``signoff run`` with ``--record``, slice of flow d1bcf71)
    * - DR-6
      - Re-issues bypass the rate limit, so up to four commands leave in
        a cycle.
@@ -184,16 +187,17 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - Tracker macros turned by 90 degrees put their gates across the
        fins, which the process cannot print.
      - serious
-     - The trackers stand upright. The strip depth, the die and the
-       slice row are derived from that. The floorplan check rejects any
-       turned macro.
+     - The trackers stand upright in a strip 58 um deep, with a 20 um
+       lane under them for the nets that cross their columns. The die
+       and the slice row are derived from that. The floorplan check
+       rejects any turned macro.
      - Floorplan check in CI; first top placement.
-     - top placed with upright trackers; floorplan check fails a turned
-       bank. In a 38 um strip global routing did not converge: the
-       trackers block M1 to M4 over the strip's depth and about 1,060
-       nets cross each one's column. The strip is 58 um deep, with a
-       20 um lane under the trackers, and the placed top then routed
-       globally with no overflow (``runs/top_first_route.rst``)
+     - covered: the floorplan check fails a turned bank. A first strip
+       of 38 um did not converge in global routing, since the trackers
+       block M1 to M4 over its depth and about 1,060 nets cross each
+       one's column. In the 58 um strip the placed top routed globally
+       with no overflow (``runs/top_first_route.rst``), and every top
+       since has routed on it
    * - DR-18
      - An asynchronous reset assertion reaches synchronous logic untimed,
        so a ring request can cross with its address already cleared.
@@ -202,7 +206,11 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
        domain, and only the second resets the logic.
      - Bench reset runs in each cycle of a ring transfer; timing of the
        reset flops in sign-off.
-     - bench reset runs pass; reset timing not run
+     - covered: bench reset runs pass. The reset flops are
+       synchronous, so their paths are timed as ordinary setup and
+       hold paths in sign-off's slack check, which passes in both modes
+       at SS, TT and FF (slice of flow d1bcf71, ``signoff run`` with
+       ``--record``)
    * - DR-19
      - The ring had no flow control, so a second request or a forwarded
        word arriving while the station is busy is lost.

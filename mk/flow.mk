@@ -141,7 +141,7 @@ SLICE_VIEW_SPEF := $(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),,$(SLICE_BUILD)/6
 SLICE_VIEW_INPUT := $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
 slice-views: $(SLICE_VIEW_STAGE)
 	@$(STAGE) --stage $(SLICE_BUILD)/4_views --settings "$(SLICE_PLACE) VIEW_SPEF=$(SLICE_VIEW_SPEF)" \
-	  --input $(SLICE_VIEW_INPUT) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(SLICE_LOAD) flow/scripts/views.tcl \
+	  --input $(SLICE_VIEW_INPUT) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(SLICE_LOAD) flow/scripts/views.tcl flow/scripts/view_constraints.tcl \
 	  --output $(SLICE_VIEWS)/rse_slice.lef $(SLICE_VIEWS)/rse_slice_SS.lib \
 	    $(SLICE_VIEWS)/rse_slice_TT.lib $(SLICE_VIEWS)/rse_slice_FF.lib \
 	    $(if $(SLICE_VIEW_SPEF),$(SLICE_VIEWS)/rse_slice_SS_clock.txt) \

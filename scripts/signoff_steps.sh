@@ -24,13 +24,14 @@ step() {
 step slice-layout make slice-gds slice-views
 step top-layout make top-gds
 
-# the sign-off command, slice then top
-step slice-signoff signoff run signoff/rse_slice.toml --out "$out/slice"
-step top-signoff signoff run signoff/rse_top.toml --out "$out/top"
+# the sign-off command, slice then top, with the figures recorded in
+# runs/signoff.csv
+step slice-signoff signoff run signoff/rse_slice.toml --out "$out/slice" --record
+step top-signoff signoff run signoff/rse_top.toml --out "$out/top" --record
 
 # the project's own scripts
 for target in check-floorplan targets targets-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    flat-timing flat-timing-bad timing-rules timing-rules-bad; do
+    flat-timing flat-timing-bad timing-rules timing-rules-bad timing-rules-case clock-wires clock-wires-bad handoff; do
   step "$target" make "$target"
 done
 
