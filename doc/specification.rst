@@ -252,6 +252,15 @@ strip.
      - 60 ps
      - BUFx12f-class trunk buffers, short leaf nets
 
+A clock trunk net is a clock net whose loads are all buffers, inverters,
+clock gates' clock pins or a slice's clock pin. Its wires must lie on M5
+and M6 in the slice and on M6 and M7 in the top. The one exception is a
+pin stub: a wire below the trunk layers that lies wholly inside one of
+the net's pins grown by 1 um on every side. ``make clock-wires`` reports
+the clock wire of both levels by layer, with trunk, stub and leaf wire
+apart and every trunk net on its own line, and fails on any other trunk
+shape off its layers.
+
 Clock gates sit at leaf level, each driving a local register group, with
 their test enable tied to ``scan_en``.
 

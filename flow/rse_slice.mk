@@ -83,11 +83,10 @@ SLICE_ROUTE := $(SLICE_CTS) \
   FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL'
 
 # repair on the routed database
-# The routed slice had 1,318 pins over the 100 ps data slew limit at SS
-# (no violation at the clock tree stage) and three setup misses of up to
-# 11 ps, on extracted parasitics.
 SLICE_ECO := $(SLICE_ROUTE) \
-  ECO_SETUP_MARGIN=10
+  ECO_SLEW_MARGIN=20 \
+  ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_MARGIN=5
 
 # final database and stream-out
 # The banks have no layout in the kit and stay black boxes in the GDS.

@@ -114,7 +114,9 @@ TOP_ROUTE := $(TOP_CTS) \
 # repair on the routed database, with the slice's setup margin and the
 # route stage's six threads
 TOP_ECO := $(TOP_ROUTE) \
-  ECO_SETUP_MARGIN=10
+  ECO_SLEW_MARGIN=20 \
+  ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_MARGIN=5
 
 # final database and stream-out
 # The SRAMs have no layout in the kit and stay black boxes in the GDS.

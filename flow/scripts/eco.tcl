@@ -1,60 +1,209 @@
-# Timing and slew repair on the routed database
+# Repair on the routed database
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/cell_lock.tcl
 set reports $::env(STAGE_DIR)/reports/5_eco
 file mkdir $reports
 set block [ord::get_db_block]
+set start [clock seconds]
 
-# extracted parasitics of the routed design, at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/5_eco_routed.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_eco_routed.spef
+# extract and annotate both corners
+proc extract_corners {spef} {
+  set spef_file $spef
+  source flow/scripts/extract.tcl
 }
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-report_check_types -max_slew -violators > $reports/slew_before.txt
-report_worst_slack -max > $reports/wns_before.txt
-report_worst_slack -min > $reports/hold_before.txt
-puts "flow: before the repair [exec cat $reports/wns_before.txt], [exec cat $reports/hold_before.txt], [regexp -all VIOLATED [exec cat $reports/slew_before.txt]] slew violations"
 
-# Note each cell's master and place, so that the nets of every cell
-# that the repair adds, resizes or moves can be routed again.
-source flow/scripts/cell_lock.tcl
-remove_fillers
-set before [cell_states $block]
+# Report slew, capacitance and fanout violators and the worst setup and
+# hold slack at each corner, and return the figures as a dict.
+proc check_design {reports name} {
+  set figures [dict create]
+  foreach {check flag} {slew -max_slew cap -max_capacitance fanout -max_fanout} {
+    with_output_to_variable text [list report_check_types $flag -violators]
+    set fh [open $reports/${check}_$name.txt w]
+    puts $fh $text
+    close $fh
+    dict set figures ${check}_pins [regexp -all {\(VIOLATED\)} $text]
+  }
+  with_output_to_variable text {report_check_types -max_slew}
+  set worst 0
+  regexp {\n\S+\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \((?:MET|VIOLATED)\)} $text -> worst
+  dict set figures worst_slew $worst
+  foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 1 > $reports/setup_paths_${corner}_$name.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $reports/hold_paths_${corner}_$name.txt
+    dict set figures setup_$corner [format %.1f [worst_slack -max -scene $corner]]
+    dict set figures hold_$corner [format %.1f [worst_slack -min -scene $corner]]
+  }
+  set fh [open $reports/figures_$name.txt w]
+  dict for {key value} $figures {
+    puts $fh "$key $value"
+  }
+  close $fh
+  puts "flow: $name, [dict get $figures slew_pins] pins over the slew limit (worst [dict get $figures worst_slew] ps),\
+    [dict get $figures cap_pins] over capacitance, [dict get $figures fanout_pins] over fanout,\
+    setup SS [dict get $figures setup_SS] ps, FF [dict get $figures setup_FF] ps,\
+    hold SS [dict get $figures hold_SS] ps, FF [dict get $figures hold_FF] ps"
+  return $figures
+}
 
-# repair on the global routes of the changed nets
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+# count the misses in a set of figures
+proc misses {figures} {
+  set count [expr {[dict get $figures slew_pins] + [dict get $figures cap_pins] + [dict get $figures fanout_pins]}]
+  foreach key {setup_SS setup_FF hold_SS hold_FF} {
+    if {[dict get $figures $key] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
 
-# Lock the cells that the repair left alone, so that legalizing the new
-# and resized ones moves nothing else. Unlocked, the legalizer moved
-# enough neighbours that 2,672 nets had to be routed again, and the
-# incremental global route had not ended after 35 minutes.
-set locked [lock_unchanged $block $before]
-detailed_placement
-unlock_cells $locked
-set changed 0
-foreach inst [$block getInsts] {
-  if {[unchanged $before $inst]} {
+# Extraction rewrites every wire in path order and drops the router's
+# patches, after which the incremental detailed route found the whole
+# block in violation. Each net's routed wire is therefore set aside, and
+# the net gets a copy to extract.
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
     continue
   }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  $wire detach
+  $copy attach $net
+  lappend held $net $wire
+}
+
+# check the routed design
+extract_corners $::env(STAGE_DIR)/5_eco_before.spef
+set before [check_design $reports before]
+
+# Copy the input when there is nothing to repair. The extracted wires in
+# memory are no longer the routed ones, so the database is not written.
+if {[misses $before] == 0} {
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_DIR)/5_eco.odb
+  puts "flow: nothing to repair, 5_eco.odb is the input database unchanged ([expr {[clock seconds] - $start}] s)"
+  exit
+}
+
+# put the routed wires back and drop the extracted RC
+foreach {net wire} $held {
+  $wire attach $net
+}
+$block destroyParasitics [$block getNets]
+
+# note each cell's master, place and nets
+proc cell_nets {inst} {
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+set cells [cell_states $block]
+set connections [dict create]
+foreach inst [$block getInsts] {
+  dict set connections [$inst getName] [cell_nets $inst]
+}
+
+# Estimate every net from its Steiner tree, then annotate the extracted
+# parasitics over them, so that the repair times the routed nets as
+# extracted and the nets it changes from their trees. Without the
+# estimates the new nets counted no wire, so the repair sized its own
+# buffers for their pins alone, and on the top it left BUFx2 cells
+# driving 63 um and 11 slew misses of up to 136 ps. The fillers go
+# first, since removing them later leaves the estimates out of date
+# (EST-0104). The incremental global route starts last, since the
+# repair otherwise builds its buffer trees from the stored guides, some
+# of which reach only part of their pins (RSZ-0074).
+remove_fillers
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(STAGE_DIR)/5_eco_before.spef
+}
+global_route -start_incremental
+
+# Repair slew and capacitance with the level's margin, which also
+# covers the router's detours, then setup and hold.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+set hold_cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 80
+set_dont_use $hold_cells
+global_connect
+
+# legalize the new and resized cells only
+set locked [lock_unchanged $block $cells]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# Take the wires off every net that gained or lost a pin, or that
+# reaches a cell which was added, moved or resized. A change of
+# threshold voltage alone keeps the wires, since the kit's three flavours
+# share every pin shape.
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [cell_nets $inst]
+  set old {}
+  set moved 1
+  if {[dict exists $cells $name]} {
+    lassign [dict get $cells $name] master location
+    set old [dict get $connections $name]
+    set old_cell [regsub {_(L|R|SL)$} $master {}]
+    set new_cell [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    set moved [expr {$old_cell ne $new_cell || [$inst getLocation] ne $location}]
+  }
+  set blank [dict create]
+  foreach pin [dict keys [dict merge $old $new]] {
+    dict set blank $pin {}
+  }
+  set old [dict merge $blank $old]
+  dict for {pin new_net} [dict merge $blank $new] {
+    set old_net [dict get $old $pin]
+    if {$moved || $old_net ne $new_net} {
+      dict set reroute $old_net 1
+      dict set reroute $new_net 1
     }
   }
 }
-puts "flow: wires of $changed nets taken off for routing again"
-global_route -end_incremental
+dict for {name nets} $connections {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach {pin net} $nets {
+      dict set reroute $net 1
+    }
+  }
+}
+dict unset reroute {}
+set unrouted 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "flow: [dict size $reroute] nets changed, wires of $unrouted taken off"
 
-# route the changed nets, then fill again
+# route the changed nets on their new guides
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set fh [open $reports/drc.rpt]
+set drc [regexp -all {violation type} [read $fh]]
+close $fh
+
+# fill again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_DIR)/5_eco.odb
+
+# check the repaired design
+extract_corners $::env(STAGE_DIR)/5_eco_after.spef
+set after [check_design $reports after]
+puts "flow: repaired in [expr {[clock seconds] - $start}] s, [misses $after] misses and $drc routing violations left"
