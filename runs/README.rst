@@ -469,6 +469,16 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,862 (51.8%)
+   * - d1bcf71
+     - 988f716
+     - top
+     - routed, extracted, ``signoff`` (record)
+     - 14.1
+     - 0.0
+     - 3.4
+     - 0
+     - 0 (router and deck)
+     - 4,538
 
 The rows of 6a10eb3 are one run of ``make signoff`` in this
 repository's build folder, which began empty. The slice took 67
@@ -489,6 +499,16 @@ levels), ``make flat-timing`` (hold at shift FF, flat clock slew and
 the clock transition rule) and ``make timing-rules``. The slice's
 ``signoff`` ended open on electrical only. The floorplan check, scan
 shift, reset and bad-input cases passed.
+
+The top row of d1bcf71 is ``make top-gds`` on the slice of d1bcf71 and
+its views, from floorplan to GDS in 45 minutes, then ``signoff run
+--record`` (build/signoff-top5, after the slice's own run into
+build/signoff-run/slice, which ended SIGNOFF PASS rse_slice with 29
+checks passed). Every check of the top passed. Electrical and levels
+failed only because their pending rows had nothing left under them,
+and the rows were then removed. The slew repair on the global routes
+left no slew miss at the top's global routes, and none at any corner
+after routing, where the top of 6a10eb3 had 20.
 
 The rows marked ``make signoff`` are one run of ``make signoff`` in a
 clean checkout, which rebuilt both levels from RTL to GDS and ran the
@@ -535,6 +555,13 @@ Records of the runs that decided something:
   locked legalization after the repair on the global routes.
 - ``slew_after_routing.rst``: the scan enable's wire estimate, the data
   slew left after routing, and the repair on the routed database.
+- ``flat_vs_views.rst``: the slice's timing views and flat timing at the
+  L2 write port, and the derated view constraints.
+- ``eco_routed.rst``: the repair stage on the routed database.
+- ``clock_slew_ss.rst``: clock slew at SS and the split of long or
+  heavily loaded clock nets.
+- ``trunk_layers.rst``: trunk segments off their layers in the global
+  and detailed routes.
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and

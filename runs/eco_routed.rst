@@ -1,0 +1,88 @@
+Repair on the routed database
+=============================
+
+The repair stage (``flow/scripts/eco.tcl``, ``make slice-eco`` and
+``make top-eco``) runs between fill and the final stage at both levels.
+Its first form extracted the routed database, repaired it, and routed
+the changed nets incrementally. On the slice of 66973c5 the detailed
+router then found the whole block in violation (417,974 violations
+halfway through its first pass) and stopped with a segmentation fault
+after ``checkConnectivity break, net rei_line[3]``. A full reroute in a
+scratch copy left 21 slew pins, setup -5.3 ps and hold -21.1 ps.
+
+Cause
+-----
+
+``extract_parasitics`` rewrites every routed wire in path order and
+drops the router's patch rectangles. A DEF written from the slice after
+extraction differs from one written before it on about 878,000 lines.
+The incremental route therefore started from damaged wires.
+
+The global-route guides are kept in the database in this OpenROAD
+(every one of the slice's 33,358 nets and 32,630 of the top's routed
+nets hold guides in ``5_fill.odb``), so no guide file is needed.
+
+Fix
+---
+
+Each net's routed wire is set aside during extraction, and the net
+gets a copy to extract. The routed wires go back afterwards, and a DEF
+written then is identical to the input's. When no pin is over a slew,
+capacitance or fanout limit and setup and hold are met at SS and FF,
+the stage copies its input unchanged. Otherwise it repairs on the
+extracted parasitics over Steiner estimates (without the estimates the
+new nets counted no wire, and the repair left BUFx2 cells driving 63 um
+and 11 slew misses of up to 136 ps), legalizes only the new and resized
+cells, takes the wires off the nets whose pins or cells changed, and
+routes them again on their guides. A swap of threshold voltage keeps
+its wires, since the three flavours share every pin shape.
+
+Runs
+----
+
+Both runs used the committed settings (``ECO_SLEW_MARGIN=20``,
+``ECO_SETUP_MARGIN=10``, ``ECO_HOLD_MARGIN=5``) on three threads, in a
+scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Slew pins
+     - Worst slew (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Routing violations
+   * - top of 6a10eb3, before
+     - 20
+     - 112.9
+     - 17.6
+     - 4.6
+     - 0
+   * - top of 6a10eb3, after
+     - 0
+     - 85.4
+     - 3.4
+     - 4.1
+     - 0
+   * - slice of d1bcf71
+     - 0
+     - 96.3
+     - 15.2
+     - 2.7
+     - copied unchanged
+
+On the top the repair resized 17 cells, put 162 buffers on 99 nets and
+2 hold buffers, and legalized 181 cells (largest move 8.9 um). 310 nets
+changed, 146 lost their wires, and the detailed router cleared 1,312
+violations to none in four passes (20 min). The stage took 27.7 minutes
+and 17.4 GB. Setup fell from 17.6 to 3.4 ps through a new slew buffer
+(50 ps) on the ``lookup_tag[0]`` to ``u_ack_pipe.a3_retry[1]`` path.
+The slice run printed that nothing was to be repaired, in 61 s.
+
+Not run here: sign-off, the final stage and the DRC deck on the
+repaired top; the router's own count is the only routing figure. The
+repair path has run only on the top. When misses remain after one
+round, the stage reports them and exits normally, and sign-off judges
+the result. The workaround for DRT-1231 (a pin without access on an
+untouched net) is not scripted, since the error did not occur.
