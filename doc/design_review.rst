@@ -248,3 +248,76 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - ``make model`` variants ``bitmap_pipe_w3_stall`` and
        ``bitmap_pipe_no_hold``; bench ``walk_race`` walker hold case.
      - covered: both variants fail as expected, the run passes
+   * - DR-23
+     - Found in flat timing. A trunk net of the top's clock-gate tree (a
+       BUFx12f driving a leaf buffer 77 um away) and the ``ring_clk``
+       port's own driver reach 64.1 ps of clock slew at SS, over the
+       60 ps target, while sign-off judges clock slew at TT only.
+     - serious
+     - Every clock port gets a pin buffer, and upper clock nets are
+       split by fanout as well as span. Clock slew at SS is reported
+       on the tree's global routes and in the final stage.
+     - ``reports/4_cts/clock_slew_global.txt``,
+       ``reports/6_final/clock_slew.txt``, ``make flat-timing``
+       (``runs/clock_slew_ss.rst``).
+     - STATUS_DR23
+   * - DR-24
+     - OpenSTA 3.1.0 reads ``set_max_transition -clock_path 60`` but
+       gives clock pins only the design's 100 ps data limit, so neither
+       repair nor ``report_check_types`` aims at 60 ps.
+     - serious
+     - No form of the limit that this timer applies to clock pins alone
+       was found (pins, nets and cells are refused, and ``-data_path``
+       binds every data pin of the domain). Clock slew at SS is
+       measured instead (DR-23).
+     - ``make timing-rules-case`` on ``tests/cases/clock_slew.v``;
+       ``make timing-rules``.
+     - open: the case shows the behaviour, and ``make timing-rules``
+       fails on the clock rule (listed in ``signoff/pending``)
+   * - DR-25
+     - Found in flat timing. Trunk segments of both levels lie below
+       their layers, already in the global routes: the router lowers a
+       whole net's layer range when one edge finds no room on the
+       trunk layers, and the detailed router adds pin pieces of up to
+       2.2 um.
+     - moderate
+     - The pin stub rule is stated (a wire inside a pin grown by 1 um).
+       ``make clock-wires`` reports the clock wire by layer and fails
+       on any other trunk shape. Global-route fixes were measured
+       (``runs/trunk_layers.rst``).
+     - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
+     - STATUS_DR25
+   * - DR-26
+     - Found in flat timing. ``write_timing_model`` sets the derates
+       aside while it times the inputs, so the slice's views held its
+       setup and hold constraints underated, and the top read hold at
+       the L2 write port about 20 ps better than flat timing at FF.
+       Flat timing also counted the port budgets from a reference
+       register moved by the slices' own registers.
+     - serious
+     - Each setup and hold constraint of a view is measured again with
+       the derates in force and written into it. Flat timing picks the
+       reference register with the slices' clocks stopped.
+     - ``make flat-timing`` against the top's own run
+       (``runs/flat_vs_views.rst``); sign-off of the top on the new
+       views.
+     - STATUS_DR26
+   * - DR-27
+     - The slice's own clock arrival spread was 66.9 ps against the
+       plan's 50 ps share per level, with flat skew at 83.5 ps.
+     - moderate
+     - The split of heavily loaded upper nets takes the slice's late
+       tail out (41.6 ps on the global routes).
+     - ``reports/6_final/clock_arrival.txt`` of the slice; ``make
+       flat-timing``.
+     - STATUS_DR27
+   * - DR-28
+     - The repair stage on the routed database crashed in incremental
+       detailed routing, so the last slew misses of the top stayed.
+     - serious
+     - The routed wires are set aside during extraction, and only nets
+       whose pins or cells changed are routed again on their guides.
+       With nothing to repair the stage copies its input.
+     - ``make slice-eco`` and ``make top-eco`` in ``make signoff``
+       (``runs/eco_routed.rst``).
+     - STATUS_DR28

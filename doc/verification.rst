@@ -497,10 +497,25 @@ go untimed. ``make timing-rules`` measures in every level, mode and
 corner that the 1.11 late and 0.95 early cell derates, the 1.05 and
 0.95 net derates, and the 100 ps and 60 ps transition limits are in
 force. OpenSTA 3.1.0 reads ``set_max_transition -clock_path`` but
-applies no limit to clock pins, so the 60 ps clock limit is checked
-only by measurement, here and by ``signoff``. ``make flat-timing-bad``
-and ``make timing-rules-bad`` show both checks failing on the bad
-inputs in ``tests/cases/``.
+gives the clock pins only the design's 100 ps limit, so the 60 ps clock
+limit is checked by measurement: here, in the clock slew reports of the
+tree and final stages, and by ``signoff``. ``make timing-rules-case``
+shows this on three cells (``tests/cases/clock_slew.v``). A limit on
+pins, nets or cells is refused, and ``-data_path 60`` on the clock does
+reach the clock pins but also binds every data pin of the domain at
+60 ps. ``repair_design`` ignores a limit set on a clock, so no form of
+the limit steers the flow's repair. The case fails once the timer
+changes, so that the limit can then be put in force. ``make
+flat-timing-bad`` and ``make timing-rules-bad`` show both checks
+failing on the bad inputs in ``tests/cases/``.
+
+Flat timing takes the top's reference register for the port budgets
+with the slices' clocks stopped, so that it counts from the top's own
+registers as the top's run does. The slice's timing views carry their
+setup and hold constraints measured with the derates in force, since
+``write_timing_model`` writes them underated. With both, the top's run
+on the views and flat timing agree within 0.5 ps at the L2 write port
+(``runs/flat_vs_views.rst``).
 
 Target checks
 -------------
