@@ -260,7 +260,8 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - ``reports/4_cts/clock_slew_global.txt``,
        ``reports/6_final/clock_slew.txt``, ``make flat-timing``
        (``runs/clock_slew_ss.rst``).
-     - STATUS_DR23
+     - open: on the global routes the slice has no clock pin over
+       60 ps at SS (44.2 ps), the top 3 (66.1 ps)
    * - DR-24
      - OpenSTA 3.1.0 reads ``set_max_transition -clock_path 60`` but
        gives clock pins only the design's 100 ps data limit, so neither
@@ -286,7 +287,8 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
        on any other trunk shape. Global-route fixes were measured
        (``runs/trunk_layers.rst``).
      - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
-     - STATUS_DR25
+     - open: ``make clock-wires`` fails at both levels (slice of
+       d1bcf71 165 shapes, top 154)
    * - DR-26
      - Found in flat timing. ``write_timing_model`` sets the derates
        aside while it times the inputs, so the slice's views held its
@@ -301,7 +303,8 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - ``make flat-timing`` against the top's own run
        (``runs/flat_vs_views.rst``); sign-off of the top on the new
        views.
-     - STATUS_DR26
+     - open: the top rebuilt on the derated views has not yet been
+       signed off
    * - DR-27
      - The slice's own clock arrival spread was 66.9 ps against the
        plan's 50 ps share per level, with flat skew at 83.5 ps.
@@ -310,7 +313,7 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
        tail out (41.6 ps on the global routes).
      - ``reports/6_final/clock_arrival.txt`` of the slice; ``make
        flat-timing``.
-     - STATUS_DR27
+     - open: 41.6 ps on the slice's global routes, not yet routed
    * - DR-28
      - The repair stage on the routed database crashed in incremental
        detailed routing, so the last slew misses of the top stayed.
@@ -320,4 +323,5 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
        With nothing to repair the stage copies its input.
      - ``make slice-eco`` and ``make top-eco`` in ``make signoff``
        (``runs/eco_routed.rst``).
-     - STATUS_DR28
+     - open: the stage cleared the top of 6a10eb3 in a scratch
+       run, and has not yet run in ``make signoff``
