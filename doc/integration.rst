@@ -4,7 +4,15 @@ Integration notes
 Shiel-RSE is delivered as one hard block, ``rse_top``, that contains
 four hardened ``rse_slice`` partitions. You place it between the GPU L2
 channels (south edge) and the CPU fabric (north edge), with the ring and
-the fence handshake coming in on the west edge.
+the fence handshake coming in on the west edge. The die is
+496.256 x 185.16 um. The slices stand in a row along its south edge,
+each under its own L2 ports, and the top's logic and its two tracker
+macros lie in a strip along the north edge.
+
+The figures below were read from the routed top of flow d1bcf71, which
+was built on the routed slice of the same flow (RTL 988f716). Each table
+names the database or report that it comes from. Figures that depend on
+the SRAM macros are estimates, as explained under Estimates.
 
 Requirements on the chip
 ------------------------
@@ -25,9 +33,7 @@ Requirements on the chip
        command, within 2048 ``clk`` cycles (2.27 us). A later one can be
        taken for a new injection after a core reset.
    * - Register ring
-     - Valid and ready on both sides. Keep ``ring_rst_n`` low for at
-       least 40 ns and ``rst_n`` low for at least 50 ns, with both clocks
-       running.
+     - Valid and ready on both sides.
    * - Region windows
      - Program an entry with its enable clear. Bitmap windows of enabled
        entries must not overlap.
@@ -35,6 +41,13 @@ Requirements on the chip
      - ``clk`` arrives at the centre of the north edge. The block's
        insertion delay is at most 600 ps and its skew at most 100 ps at
        SS with the aging derate.
+   * - Resets
+     - Hold each reset low for at least its minimum length (see Resets),
+       with both clocks running.
+   * - Port drive and load
+     - Drive every input at least as strongly as a
+       ``BUFx2_ASAP7_75t_R`` and load every output with at most 4 fF.
+       The port budgets were met with this driver and load.
    * - Power feed
      - The chip's grid lands on the block's M9 mesh at feed points at
        most 40 um apart on each rail, spread across each landing. The
@@ -43,11 +56,145 @@ Requirements on the chip
      - Hold ``rst_n`` and ``ring_rst_n`` high and ``scan_en`` high while
        shifting. Both clocks run at 10 ns in shift.
 
+Pins
+----
+
+Signal pins are on M4 and M5 at the die edge, and the supplies are M9
+straps over the whole die. The table was read from the DEF of the
+routed top of flow d1bcf71 (``6_final.def``). Positions are pin centres
+in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 8 28
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position
+   * - South
+     - M5
+     - ``l2_wr_*`` and ``l2_fl_*`` of slice 0
+     - 100
+     - x 50.2 to 74.0
+   * - South
+     - M5
+     - ``l2_wr_*`` and ``l2_fl_*`` of slice 1
+     - 100
+     - x 174.3 to 198.0
+   * - South
+     - M5
+     - ``l2_wr_*`` and ``l2_fl_*`` of slice 2
+     - 100
+     - x 298.3 to 322.0
+   * - South
+     - M5
+     - ``l2_wr_*`` and ``l2_fl_*`` of slice 3
+     - 100
+     - x 422.3 to 446.1
+   * - North
+     - M5
+     - ``clk``
+     - 1
+     - x 248.1
+   * - North
+     - M5
+     - ``fab_ack_valid``, ``fab_ack_ready``, ``fab_ack_data[15:0]``
+     - 18
+     - x 250.2 to 254.3
+   * - West
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 102
+     - y 138.3 to 162.5
+   * - West
+     - M4
+     - ``fence_req_*``, ``fence_done_*``
+     - 12
+     - y 162.8 to 165.4
+   * - West
+     - M4
+     - ``rst_n``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 26
+     - y 165.7 to 171.7
+   * - Die
+     - M9
+     - ``VDD``, ``VSS``
+     - 23 straps each
+     - see Power
+
+Each slice's L2 group is centred under its slice, with the 50 write
+pins west of the 50 flush pins. Slice ``s`` spans x = 5.088 + 124.032
+``s`` to 119.088 + 124.032 ``s``. The east edge has no pins.
+
+Clocks
+------
+
+``clk`` enters on M5 at the centre of the north edge and ``ring_clk`` on
+M4 at the west edge. The two clocks are asynchronous. The block's tree
+is built and balanced against the slices' own trees. You connect each
+clock pin as a single sink with the arrivals below.
+
+The table gives the late rising arrival from the clock pin, with the
+aging and OCV derates in force. It was read by a timing session on the
+routed top of flow d1bcf71 (``6_final.odb`` with ``6_final.spef``, the
+top's functional constraints and the slice's timing views). The arrival
+inside a slice comes from the slice's views of the same flow
+(``rse_slice_SS_clock.txt`` and ``rse_slice_FF_clock.txt``). The arrival
+at the slices' registers from the top pin is the sum of the two and is
+an estimate. Flat timing of the whole block has not been run on this
+pair of databases. The mean rows, from which the port budgets are
+counted, take each register midway between its early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``, the top's registers (4,001)
+     - 425.8 to 481.7
+     - 277.2 to 310.5
+   * - ``clk``, tracker macros
+     - 436.8 to 451.9
+     - 285.1 to 297.5
+   * - ``clk``, slice clock pins
+     - 170.3 to 178.2
+     - 114.9 to 121.7
+   * - ``clk``, slice registers and banks from the slice pin
+     - 259.1 to 326.8
+     - 173.4 to 221.5
+   * - ``clk``, slice registers and banks from the top pin
+     - 429.4 to 505.0
+     - 288.3 to 343.2
+   * - ``clk``, mean over the top's registers (budget reference)
+     - 413.1
+     - 269.7
+   * - ``ring_clk``, registers (294)
+     - 133.8 to 143.2
+     - 80.6 to 85.9
+   * - ``ring_clk``, mean over its registers (budget reference)
+     - 125.6
+     - 76.3
+
+By this sum the insertion delay of ``clk`` at SS is 505.0 ps against
+the limit of 600 ps, and its sinks spread over 79.2 ps (425.8 to
+505.0 ps) against the limit of 100 ps.
+
 Port timing
 -----------
 
-Budgets are the external delay at each side, counted from the mean
-clock arrival at the port registers.
+Budgets are the external delay at each side. Each one is counted from
+the mean clock arrival over the top's registers of its clock, the
+budget reference under Clocks (413.1 ps for ``clk`` and 125.6 ps for
+``ring_clk`` at SS). The constraints take as reference the register
+whose arrival lies nearest that mean at every corner. An input budget
+of 445 ps means that the data can reach the pin up to 445 ps after the
+clock edge at that reference register. An output budget of 445 ps
+leaves that much of the cycle to the logic beyond the pin. The hold
+budget is 0 ps on every port.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +219,252 @@ clock arrival at the port registers.
      - ``ring_clk``
      - 4.5 ns
      - 4.5 ns
+   * - Scan chains 0 to 10, functional mode
+     - ``clk``
+     - 300 ps
+     - 300 ps
+   * - Scan chain 11, functional mode
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - Every port, shift mode
+     - ``clk`` or ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+
+The L2 ports are captured and driven by registers inside the slices,
+behind a port buffer in the top. Every other port has its register in
+the top strip. The arrivals at these port registers, from the clock pin,
+are given below. They were read by the same timing sessions as the
+clock table, and the L2 rows add the slice pins' arrival to the arrival
+inside the slice, read from the routed slice of flow d1bcf71 without a
+port driver, as its views are written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Port registers
+     - SS (ps)
+     - FF (ps)
+   * - L2 write (``l2_wr_valid``, ``l2_wr_data``, ``l2_wr_ready``)
+     - 444.1 to 456.3
+     - 295.1 to 307.6
+   * - L2 flush (``l2_fl_valid``, ``l2_fl_data``, ``l2_fl_ready``)
+     - 431.4 to 467.3
+     - 290.5 to 313.9
+   * - Fabric acknowledgment
+     - 428.9 to 443.5
+     - 280.9 to 293.1
+   * - Fence handshake
+     - 447.5 to 453.5
+     - 293.3 to 295.8
+   * - Register ring
+     - 136.0 to 140.6
+     - 82.7 to 85.9
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is
+released through a synchronizer in its own domain, and the slices take
+the core reset through a further register pipeline. A slice leaves
+reset seven ``clk`` cycles after ``rst_n`` rises. Both clocks must run
+while either reset is low. What each reset clears is given in
+:doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low
+   * - ``rst_n``
+     - ``clk``, the top's core and the slices
+     - 50 ns (45 ``clk`` and 5 ``ring_clk`` cycles)
+   * - ``ring_rst_n``
+     - ``ring_clk``, the ring station
+     - 40 ns (4 ``ring_clk`` cycles)
+   * - both together
+     -
+     - 50 ns
+
+Every port is ready within 16 cycles of its clock after its reset pin
+rises.
+
+Scan
+----
+
+Every flop except the four asynchronous-clear flops of the two reset
+synchronizers is a scan flop. In shift mode ``scan_en`` is 1, both
+resets are held high and both clocks run at 10 ns. The clock gates take
+``scan_en`` as their test enable, and every register clocks while you
+shift.
+
+The chains were traced from ``scan_out`` back to ``scan_in`` in the
+netlist of the routed top of flow d1bcf71 with the slice netlist of the
+same flow beneath it. All 22,135 scan flops are on a chain, and no chain
+mixes clocks or ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops
+     - Path
+     - Data at ``scan_out``
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 2,232 each
+     - 558 flops in each of slices 0 to 3 in turn
+     - as shifted in
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 2,220
+     - 555 flops in each of slices 0 to 3 in turn
+     - as shifted in
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``
+     - 1,333
+     - top
+     - inverted
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - 1,334
+     - top
+     - as shifted in
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk``
+     - 1,332
+     - top
+     - as shifted in
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``ring_clk``
+     - 292
+     - ring station
+     - as shifted in
+
+The ASAP7 scan flop (``SDFH``) has only an inverted output, so the data
+inverts at every flop. A chain with an odd number of flops delivers the
+complement of what was shifted in, which in the block is chain 8 alone.
+Tested on its own, a slice's chain 7 (555 flops) inverts too.
+
+After its synchronizer, each reset passes two ordinary flops in the top,
+and the slices' reset passes further flops in the top and in each slice.
+Because these are scan flops, the synchronous reset of every domain
+follows the shifted data and toggles while the chains shift. Every reset
+behind them is synchronous and every flop takes its scan input while
+``scan_en`` is high, so the shift is not disturbed. Your pattern
+generator must still treat these flops as scan cells whose loaded value
+resets the logic behind them in the capture cycle.
+
+Power
+-----
+
+The block has 23 ``VDD`` and 23 ``VSS`` straps on M9, each 1.6 um wide
+and running the full height of the die (y 1.07 to 183.88 um). Straps of
+one rail are 21.6 um apart. ``VSS`` straps are centred at
+x = 5.08 + 21.6 ``k`` um and ``VDD`` straps at x = 8.28 + 21.6 ``k`` um,
+for ``k`` from 0 to 22. Your grid must land on this mesh with feed
+points at most 40 um apart on each rail, spread across each landing.
+
+The IR-drop limit of 2.5% is shared between the levels, since their
+drops add. The static analysis fed the mesh on every strap at six
+points 30.5 um apart along it (138 points on each rail), and counted
+4 mW for each 256x64 bank and 3 mW for each 128x64 tracker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst drop
+     - Run
+   * - Top
+     - 2.0%
+     - 1.50% (10.5 mV, ``VSS``)
+     - sign-off record of the top of flow d1bcf71
+   * - Each slice
+     - 0.5%
+     - 0.41% (2.9 mV)
+     - sign-off record of the slice of flow d1bcf71
+
+The same top record gives 138.7 mW for the whole block at TT on the
+testbench's workload, counting each slice with the 29.2 mW of its own
+run. This figure is an estimate.
+
+Estimates
+---------
+
+The banks (``fakeram_256x64``) and trackers (``fakeregfile_128x64``)
+have typical timing views only, which serve both SS and FF with 10% more
+derate. The following figures rest on those views or on the fixed
+macro power, and are therefore estimates:
+
+* setup and hold slack on every path into or out of a bank or tracker,
+  and the arcs of the hand-off Liberty that contain such paths,
+* clock arrival at the banks' and trackers' clock pins,
+* the block's power and the IR drop of both levels.
+
+The kit has no layout for either macro. They are empty cells in the
+GDS, and nothing inside them has been checked by DRC or LVS.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off folder ``build/handoff/`` from the
+final databases of both levels, and then reads every view back in the
+tool that loads it. It also times the top from its own hand-off netlist
+and parasitics, and fails if a figure moves by more than 1.0 ps from the
+final stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``rse_top.gds``, ``rse_slice.gds``
+     - Routed layouts. The top's GDS contains the slice layout. The
+       SRAM macros are empty cells.
+   * - ``rse_top.lef``, ``rse_slice.lef``
+     - Abstracts of the routed levels.
+   * - ``rse_top_SS.lib``, ``rse_top_TT.lib``, ``rse_top_FF.lib`` and
+       the same for ``rse_slice``
+     - Timing models of the routed levels, one corner each, written
+       without a port driver. The header states the corner, the sources
+       and the derates in force. The top's models time the slices by
+       the slice models.
+   * - ``rse_top.v``, ``rse_slice.v``
+     - Netlists without fill, tap and other physical-only cells.
+   * - ``rse_top_physical.v``, ``rse_slice_physical.v``
+     - Netlists with every placed cell.
+   * - ``rse_top.spef``, ``rse_slice.spef``
+     - Extracted parasitics. ASAP7 has one set of extraction rules, so
+       one file serves every corner.
+   * - ``rse_top_func.sdc``, ``rse_top_shift.sdc``,
+       ``rse_slice_func.sdc``, ``rse_slice_shift.sdc``
+     - Constraints by mode. They source the sign-off command's
+       ``sdc.tcl`` for the port budgets. Set ``SIGNOFF_MODE`` to time
+       the functional mode as it was signed off, with ``scan_en`` held
+       low.
+   * - ``manifest.json``
+     - Every file with its size, SHA-256, source, the database behind
+       it and the make target that built it, the commit of the checkout,
+       and the stages that fed each database.
+
+``make clock-wires`` writes the clock wire of both routed levels by
+layer into ``build/clock_wires/``, with trunk, pin stub and leaf wire
+apart and every trunk net on its own line. It fails on any trunk shape
+off its layers (M5 and M6 in the slice, M6 and M7 in the top). On the
+routed top of flow d1bcf71, 3,547.6 um of its 3,837.3 um of trunk wire
+lie on M6 and M7, and 154 trunk shapes lie off them beyond a pin stub
+(``reports/6_final/clock_wires.txt``). The report fails on them.

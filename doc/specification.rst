@@ -299,6 +299,82 @@ tree and taps, no fill) over the core area less the macros and their
 halos. A halo is 2 um, and 5 um on a bank's pin edge to leave room for
 the hold buffers of its inputs. The target is 52% for each slice.
 
+Cell counts
+~~~~~~~~~~~
+
+The outlines were first sized from estimates of about 24,000 cells in
+each slice and 14,000 in the top. The table sets them against the
+frozen RTL (988f716). Synthesis counts standard cells without the
+macros (``1_synth.cells.json`` of each level). The routed counts are
+those of the final databases of flow d1bcf71, with buffers, hold cells
+and the clock tree included and fill, taps and macros left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Flops
+     - Clock gates
+     - Routed
+   * - Slice (``REGIONS`` = 16)
+     - 24,000
+     - 22,767
+     - 4,461
+     - 191
+     - 33,165
+   * - Top
+     - 19,500 (first 14,000)
+     - 19,482
+     - 4,295
+     - 37
+     - 32,210
+   * - Block, four slices and the top
+     - 115,500 (first 110,000)
+     - 110,550
+     - 22,139
+     - 801
+     - 164,870
+
+The slice lies 5% under its estimate. Placement, clock tree and repair
+add about 10,400 cells to the slice and 12,700 to the top, most of them
+slew and wire buffers and hold cells.
+
+The top's estimate is raised to about 19,500 cells, the count of the
+frozen RTL. The estimate assumed about 3,000 flops, and the RTL holds
+4,295. Most of the difference is state kept in flops for each of the
+256 tags: the busy bit and two-bit retry count of the tag allocator, a
+reserved bit that holds a tag from the free-tag search until its grant
+is recorded, and the refused mark that waits for the re-issue. Each of
+these 1,280 flops has its own set and clear decode of the tag, and two
+searches run over all 256 tags, one for a free tag and one for a
+refused tag. The estimate gave the tag allocator 1,500 cells and counted
+neither the reserved bits nor the refused marks. Counting each logic
+cell of the synthesized top with the registers that it feeds, the tag
+allocator and the re-issue unit take about 7,500 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top state
+     - Flops
+   * - Per tag (256): busy, reserved, retry count and refused mark
+     - 1,280
+   * - Request queues, four of eight entries of line and region
+     - 1,408
+   * - Fence control, 16 regions
+     - 284
+   * - Search, port, pipeline, ring station, configuration and counter
+       registers
+     - 1,323
+   * - Total
+     - 4,295
+
+``REGIONS`` cannot bring the top back to 14,000. It changes the top only
+in the fence control, by about 18 flops for each region. It stays at
+16, which leaves the slice 5% under its own estimate.
+
 Slice
 ~~~~~
 
