@@ -192,7 +192,39 @@ puts "flow: [dict size $reroute] nets changed, wires of $unrouted taken off"
 
 # route the changed nets on their new guides
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# The detailed router can stop on a pin of a net that kept its wires
+# when a new cell takes that pin's access (DRT-1231 on the slice of
+# 2cb06d1). Take the wires off the nets of the pins that it names and
+# route again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route failed at $pin, an instance not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "flow: wires of [$net getName] taken off for $pin, which had no access point"
+  }
+}
 set fh [open $reports/drc.rpt]
 set drc [regexp -all {violation type} [read $fh]]
 close $fh
