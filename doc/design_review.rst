@@ -260,8 +260,10 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
      - ``reports/4_cts/clock_slew_global.txt``,
        ``reports/6_final/clock_slew.txt``, ``make flat-timing``
        (``runs/clock_slew_ss.rst``).
-     - open: on the global routes the slice has no clock pin over
-       60 ps at SS (44.2 ps), the top 3 (66.1 ps)
+     - open: the slice routed in ``make signoff`` at 2cb06d1 has no
+       clock pin over 60 ps at SS (44.6 ps, final stage); the top's
+       global routes have 3 (66.1 ps), and no top has been routed with
+       the new tree
    * - DR-24
      - OpenSTA 3.1.0 reads ``set_max_transition -clock_path 60`` but
        gives clock pins only the design's 100 ps data limit, so neither
@@ -313,7 +315,9 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
        tail out (41.6 ps on the global routes).
      - ``reports/6_final/clock_arrival.txt`` of the slice; ``make
        flat-timing``.
-     - open: 41.6 ps on the slice's global routes, not yet routed
+     - slice: 42.3 ps of late arrival spread at SS on the slice routed
+       in ``make signoff`` at 2cb06d1, inside the 50 ps share; open for
+       the flat figure, since no top has been routed with the new tree
    * - DR-28
      - The repair stage on the routed database crashed in incremental
        detailed routing, so the last slew misses of the top stayed.
@@ -323,5 +327,9 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
        With nothing to repair the stage copies its input.
      - ``make slice-eco`` and ``make top-eco`` in ``make signoff``
        (``runs/eco_routed.rst``).
-     - open: the stage cleared the top of 6a10eb3 in a scratch
-       run, and has not yet run in ``make signoff``
+     - open: the stage cleared the top of 6a10eb3 in a scratch run.
+       In ``make signoff`` at 2cb06d1 it stopped on the slice with
+       DRT-1231, and after the retry left 602 spacing violations, 566
+       on clock nets with the tree's spacing rule
+       (``runs/eco_routed.rst``). The stage now keeps its input when
+       not routed clean, which has not run yet

@@ -479,6 +479,16 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,538
+   * - 2cb06d1 / 87e15b3
+     - 988f716
+     - slice, 114 x 121
+     - routed, repaired on the routed database (make signoff, stopped)
+     - 15.3
+     - 0.0
+     - 5.9
+     - 0
+     - 602 (router, after the repair)
+     - not kept
 
 The rows of 6a10eb3 are one run of ``make signoff`` in this
 repository's build folder, which began empty. The slice took 67
@@ -509,6 +519,21 @@ failed only because their pending rows had nothing left under them,
 and the rows were then removed. The slew repair on the global routes
 left no slew miss at the top's global routes, and none at any corner
 after routing, where the top of 6a10eb3 had 20.
+
+The row of 2cb06d1 is ``make signoff`` in a clean checkout, started at
+2cb06d1. The slice's clock tree with the fanout split routed globally
+with no clock pin over 60 ps at SS (44.2 ps) and repaired on the
+global routes to setup +5.7 ps and hold +5.8 ps; detail-routed, it had
+setup +16.2 ps, hold +2.9 ps at FF and 2 pins over the data slew
+(104.3 ps). The repair stage on the routed database stopped with
+DRT-1231, and the run was restarted at 87e15b3 from that stage (every
+stage before it was up to date by content). The repair then cleared
+both slew pins, setup +15.3 ps and hold +5.9 ps, and the final stage
+read no clock pin over 60 ps at SS (44.6 ps) and a late arrival spread
+of 42.3 ps. The router left 602 violations in the repair's route
+(``runs/eco_routed.rst``), so the slice could not pass, and the run
+was stopped at the start of the top's layout. The slice took 99
+minutes to its routed database and the repair stage 89 minutes.
 
 The rows marked ``make signoff`` are one run of ``make signoff`` in a
 clean checkout, which rebuilt both levels from RTL to GDS and ran the

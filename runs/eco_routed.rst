@@ -80,9 +80,31 @@ and 17.4 GB. Setup fell from 17.6 to 3.4 ps through a new slew buffer
 (50 ps) on the ``lookup_tag[0]`` to ``u_ack_pipe.a3_retry[1]`` path.
 The slice run printed that nothing was to be repaired, in 61 s.
 
-Not run here: sign-off, the final stage and the DRC deck on the
-repaired top; the router's own count is the only routing figure. The
-repair path has run only on the top. When misses remain after one
-round, the stage reports them and exits normally, and sign-off judges
-the result. The workaround for DRT-1231 (a pin without access on an
-untouched net) is not scripted, since the error did not occur.
+In ``make signoff``
+------------------
+
+The run of ``make signoff`` in a clean checkout of 2cb06d1 routed the
+slice with its new clock tree to 2 pins over the data slew (worst
+104.3 ps), setup +16.2 ps and hold +2.9 ps at FF. The repair stage took
+both slew pins away (worst 91.3 ps, setup +15.3 ps, hold +5.9 ps at
+FF), but its detailed route stopped in its third pass with::
+
+  [ERROR DRT-1231] Pin u_commands.command_line\[181\]$_DFF_P_/D does not have access point
+
+The pin's net was one that the repair had made. The stage now catches
+the error and routes again after taking the wires off the nets around
+the named pin (87e15b3, then every net of the cells within 2 um). In
+the restarted run the second attempt routed through, but the router
+stopped with 602 violations left: 474 on M2 and 103 on M1, 566 of them
+metal spacing between clock nets that carry the tree's double-spacing
+rule and VSS or neighbouring cells. The top, whose clock nets have no
+spacing rule, routed clean in the scratch run. The cause was not found.
+The stage reported the violations and exited normally, and the run was
+stopped during the top's layout. The stage now keeps its input
+database when the repair is not routed clean, and says so; that path
+and the retry around the named pin's cells have not run.
+
+Not run: sign-off, the final stage and the DRC deck on the repaired
+top of the scratch run, where the router's own count is the only
+routing figure. When timing or slew misses remain after one round, the
+stage reports them and exits normally, and sign-off judges the result.

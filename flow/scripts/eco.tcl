@@ -193,41 +193,73 @@ puts "flow: [dict size $reroute] nets changed, wires of $unrouted taken off"
 # route the changed nets on their new guides
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
 
-# The detailed router can stop on a pin of a net that kept its wires
-# when a new cell takes that pin's access (DRT-1231 on the slice of
-# 2cb06d1). Take the wires off the nets of the pins that it names and
-# route again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
+# The detailed router can stop on a pin that has no access point next
+# to a new cell (DRT-1231 on the slice of 2cb06d1, on a net that the
+# repair had made). Take the wires off every net of the cells within
+# 2 um of that pin's cell, so that the router can reach the pin around
+# them, and route again, at most three times.
+proc clear_pin_area {block pin} {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "detailed route failed at $pin, an instance not in the block"
+  }
+  set margin [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {2 * $margin}]
+  set box [$inst getBBox]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "flow: wires of $cleared nets around $pin taken off, since the pin had no access point"
+}
+
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
+    set routed 1
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempt == 3 || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     error "detailed route failed: $message"
   }
   foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed route failed at $pin, an instance not in the block"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "flow: wires of [$net getName] taken off for $pin, which had no access point"
+    clear_pin_area $block $pin
   }
 }
-set fh [open $reports/drc.rpt]
-set drc [regexp -all {violation type} [read $fh]]
-close $fh
+
+set drc "no"
+if {$routed} {
+  set fh [open $reports/drc.rpt]
+  set drc [regexp -all {violation type} [read $fh]]
+  close $fh
+}
+
+# Keep the routed input when the repair cannot be routed clean, and say
+# so. On the slice of 2cb06d1 the router left 602 spacing violations,
+# 566 of them on clock nets that carry the tree's spacing rule. Sign-off
+# then judges the misses that were to be repaired.
+if {!$routed || $drc != 0} {
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_DIR)/5_eco.odb
+  set reason [expr {$routed ? "left $drc routing violations" : "could not be routed in three attempts"}]
+  puts "flow: the repair $reason, so 5_eco.odb is the input database unchanged with [misses $before] misses"
+  exit
+}
 
 # fill again
 filler_placement $::env(FILL_CELLS)
