@@ -532,8 +532,9 @@ both slew pins, setup +15.3 ps and hold +5.9 ps, and the final stage
 read no clock pin over 60 ps at SS (44.6 ps) and a late arrival spread
 of 42.3 ps. The router left 602 violations in the repair's route
 (``runs/eco_routed.rst``), so the slice could not pass, and the run
-was stopped at the start of the top's layout. The slice took 99
-minutes to its routed database and the repair stage 89 minutes.
+was stopped at the start of the top's layout. The slice took about 72
+minutes from RTL to its filled database, and the repair stage with its
+retry 85 minutes.
 
 The rows marked ``make signoff`` are one run of ``make signoff`` in a
 clean checkout, which rebuilt both levels from RTL to GDS and ran the
