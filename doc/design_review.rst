@@ -4,11 +4,12 @@ Design review
 The plan was reviewed against the requirements before design work
 began, by working concrete cases through it. A second set of cases
 (DR-15 to DR-20) came from a later reading of the plan, and two more
-(DR-21 and DR-22) from model checking and RTL design. Each row gives
+(DR-21 and DR-22) from model checking and RTL design, and DR-23 to
+DR-28 from layout, flat timing and the repair on the routed database. Each row gives
 the failing case, its severity, the fix now in the specification and
 the test or run that covers it. The status column says whether that
 cover has run and what it showed, on the RTL of commit ee97ab0 with the
-testbench of commit 86c8a88 and ``make model`` of commit 4134eb2.
+testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status names a flow commit or a run, it is of that run.
 
 .. list-table::
    :header-rows: 1
