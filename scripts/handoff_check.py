@@ -2,7 +2,6 @@
 """Hand-off read-back check"""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -13,7 +12,9 @@ import time
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
 from handoff_liberty import derates  # noqa: E402
+from stage import digest  # noqa: E402
 
 LEVELS = ("rse_slice", "rse_top")
 CORNERS = ("SS", "TT", "FF")
@@ -30,14 +31,6 @@ def say(text):
 def fail(text):
     failures.append(text)
     say(f"FAIL {text}")
-
-
-def digest(path):
-    sha = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()
 
 
 def read_summary(path):
