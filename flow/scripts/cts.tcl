@@ -58,22 +58,30 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # (CLOCK_SPLIT_UM), before the delays are balanced.
 source flow/scripts/clock_split.tcl
 
+# Put a buffer at a clock port and move the port's loads behind it
+proc buffer_clock_port {block port buffer_name x y} {
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block [$port_net getName]_trunk]
+  $trunk setSigType CLOCK
+  foreach load [$port_net getITerms] {
+    $load disconnect
+    $load connect $trunk
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $trunk
+  puts "flow: clock port [$port_net getName] buffered by $buffer_name"
+}
+
 # Drive the trunk from a buffer at the clock pin. The port's own driver
 # would otherwise pull the whole wire to the slice centre, far over the
 # clock slew limit.
 set clock_net [$block findNet clk]
-set pin_box [[lindex [$clock_net getBTerms] 0] getBBox]
-set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_pin]
-$pin_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
-$pin_buffer setPlacementStatus PLACED
-set trunk_net [odb::dbNet_create $block clk_trunk]
-$trunk_net setSigType CLOCK
-foreach load [$clock_net getITerms] {
-  $load disconnect
-  $load connect $trunk_net
-}
-[$pin_buffer findITerm A] connect $clock_net
-[$pin_buffer findITerm Y] connect $trunk_net
+set clock_port [lindex [$clock_net getBTerms] 0]
+set pin_box [$clock_port getBBox]
+buffer_clock_port $block $clock_port clkbuf_pin [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
 
 # Buffer every other clock port the same way. The ring clock's port
 # drove its root and delay buffers directly, 63 ps at SS on the routed
@@ -84,21 +92,8 @@ foreach clock [all_clocks] {
     if {$port eq "NULL" || [[$port getNet] getName] eq "clk"} {
       continue
     }
-    set port_net [$port getNet]
     set port_box [$port getBBox]
-    set name [$port_net getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_pin_$name]
-    $buffer setLocation [$port_box xMin] [$port_box yMin]
-    $buffer setPlacementStatus PLACED
-    set port_trunk [odb::dbNet_create $block ${name}_trunk]
-    $port_trunk setSigType CLOCK
-    foreach load [$port_net getITerms] {
-      $load disconnect
-      $load connect $port_trunk
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $port_trunk
-    puts "flow: clock port $name buffered by clkbuf_pin_$name"
+    buffer_clock_port $block $port clkbuf_pin_[[$port getNet] getName] [$port_box xMin] [$port_box yMin]
   }
 }
 
