@@ -162,22 +162,26 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
 
-    # The tree builder's dummy loads (buffers whose output drives
-    # nothing) count with either kind. Nets that feed both registers
+    # The tree builder's dummy loads (buffers or inverters whose output
+    # drives nothing) count with either kind. In the top of d1bcf71 two
+    # leaf nets of the u_config capture gate, 88 and 85 um long, each
+    # had an inverter as a dummy load, were left whole, and read up to
+    # 66.1 ps at SS on the global routes. Nets that feed both registers
     # and tree cells are left as they are.
     set registers 0
     set buffers 0
     set dummies 0
     foreach load $loads {
       set load_inst [$load getInst]
+      set load_cell [[$load_inst getMaster] getName]
       if {[split_is_register $load]} {
         incr registers
-      } elseif {[string match ICG* [[$load_inst getMaster] getName]]} {
+      } elseif {[string match ICG* $load_cell]} {
         incr buffers
-      } elseif {[string match BUF* [[$load_inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV)} $load_cell]} {
         if {[[$load_inst findITerm Y] getNet] eq "NULL"} {
           incr dummies
-        } else {
+        } elseif {[string match BUF* $load_cell]} {
           incr buffers
         }
       }
