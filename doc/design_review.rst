@@ -2,14 +2,16 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work
-began, by working concrete cases through it. A second set of cases
-(DR-15 to DR-20) came from a later reading of the plan, and two more
-(DR-21 and DR-22) from model checking and RTL design, and DR-23 to
-DR-28 from layout, flat timing and the repair on the routed database. Each row gives
-the failing case, its severity, the fix now in the specification and
-the test or run that covers it. The status column says whether that
-cover has run and what it showed, on the RTL of commit ee97ab0 with the
-testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status names a flow commit or a run, it is of that run.
+began, by working concrete cases through it. DR-1 to DR-14 come from
+that review and DR-15 to DR-20 from a later reading of the plan. DR-21
+and DR-22 were found in model checking and RTL design, and DR-23 to
+DR-28 in layout, flat timing and the repair on the routed database. The
+fix of each case is now in the specification.
+
+The status column says whether the cover has run and what it showed. A
+status refers to the RTL of commit ee97ab0, the testbench of commit
+86c8a88 and ``make model`` of commit 4134eb2, unless it names a flow
+commit or a run.
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +91,12 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
      - Those flops stay out of scan, and both resets are held inactive
        in shift.
      - Floorplan and scan check; scan shift simulation.
-     - covered: ``make scan-shift`` traces every chain of the routed slice
-       (8 chains) and of the routed top with the slices beneath it (12
-       chains) and finds only the reset synchronizers' clear flops
-       outside scan; every chain shifts with 0 wrong bits (``make
-       signoff`` on flow 6a10eb3, and before it from a clean checkout
-       at b5a4ca1)
+     - covered: ``make scan-shift`` traces all chains of the routed
+       slice (8 chains) and of the routed top with the slices beneath it
+       (12 chains). It finds only the clear flops of the reset
+       synchronizers outside scan, and each chain shifts with 0 wrong
+       bits (``make signoff`` on flow 6a10eb3, and before it from a
+       clean checkout at b5a4ca1)
    * - DR-8
      - A refusal that rewrites the retry count in the tracker competes
        with the grant's write.
@@ -129,11 +131,11 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
      - covered: ``make flat-timing`` on the routed top and slices of
        flow 6a10eb3 (``make signoff``) measures 513.8 ps of insertion
        against 600 ps and 83.5 ps of skew against 100 ps at func SS over
-       21,863 flops and SRAMs, and 64.1 ps of clock slew against 60 ps
-       at a leaf buffer of the top (``signoff`` clocks passes at TT on
-       both levels, 40.3 ps and 45.6 ps). The slice's share of 50 ps is
-       not met alone: its late arrivals at SS spread over 66.9 ps in
-       the flow's final report
+       21,863 flops and SRAMs. It measures 64.1 ps of clock slew against
+       60 ps at a leaf buffer of the top. ``signoff`` clocks passes at
+       TT on both levels (40.3 ps and 45.6 ps). The slice alone does not
+       meet its share of 50 ps, because its late arrivals at SS spread
+       over 66.9 ps in the final report of the flow
    * - DR-12
      - Tracker macros in a 20 um strip.
      - serious
@@ -148,20 +150,20 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
      - ``signoff`` ir at both levels.
      - covered: ``signoff`` ir in ``make signoff`` on flow 6a10eb3 reads
        0.41% (2.9 mV) in the slice against 0.5%, and 1.49% on VDD and
-       1.50% on VSS in the top against 2.0%, at the slices, with the
-       chip's feed points 21.6 um apart across and 30.5 um along the
-       M9 straps. The trackers now stand under M9 strap pairs with
-       twice the M5 straps; at b5a4ca1, before that, the top dropped
-       3.16% at a tracker
+       1.50% on VSS in the top against 2.0%, at the slices. The chip's
+       feed points were 21.6 um apart across and 30.5 um along the M9
+       straps. The trackers now stand under M9 strap pairs with twice
+       the M5 straps. Before that, at b5a4ca1, the top dropped 3.16% at
+       a tracker
    * - DR-14
      - The utilization measure and the halos were unstated.
      - minor
      - Defined in the specification (floorplan).
      - Floorplan check in CI.
-     - covered: floorplan check in CI; ``make targets`` measured the
+     - covered: floorplan check in CI. ``make targets`` measured the
        routed slice of b5a4ca1 at 49.4%, below the 50% to 52% band, and
-       the slice was resized to 114 x 121 um; there the routed slice of
-       flow 6a10eb3 measures 51.4% (45.3% placed)
+       the slice was resized to 114 x 121 um. At that size the routed
+       slice of flow 6a10eb3 measures 51.4% (45.3% placed)
    * - DR-15
      - With all tags in flight and a flush port stalled, a queue of
        refused lines fills, and a full queue either drops a refusal or
@@ -182,8 +184,8 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
      - The specification requires that ``fence_req_valid`` rises only
        after every record of the kernel has been accepted on all four
        write ports.
-     - Integration notes; bench assertion on its own drivers.
-     - covered: bench assertion on its own fence driver
+     - *Integration notes*; bench assertion on its fence driver.
+     - covered: bench assertion on its fence driver
    * - DR-17
      - Tracker macros turned by 90 degrees put their gates across the
        fins, which the process cannot print.
@@ -194,11 +196,11 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
        rejects any turned macro.
      - Floorplan check in CI; first top placement.
      - covered: the floorplan check fails a turned bank. A first strip
-       of 38 um did not converge in global routing, since the trackers
-       block M1 to M4 over its depth and about 1,060 nets cross each
-       one's column. In the 58 um strip the placed top routed globally
-       with no overflow (``runs/top_first_route.rst``), and every top
-       since has routed on it
+       of 38 um did not converge in global routing, because the trackers
+       block M1 to M4 over its depth and about 1,060 nets cross the
+       column of each. In the 58 um strip the placed top routed globally
+       with no overflow (run record *Top first route*), and all tops
+       since have routed on it
    * - DR-18
      - An asynchronous reset assertion reaches synchronous logic untimed,
        so a ring request can cross with its address already cleared.
@@ -251,18 +253,18 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
      - covered: both variants fail as expected, the run passes
    * - DR-23
      - Found in flat timing. A trunk net of the top's clock-gate tree (a
-       BUFx12f driving a leaf buffer 77 um away) and the ``ring_clk``
-       port's own driver reach 64.1 ps of clock slew at SS, over the
-       60 ps target, while sign-off judges clock slew at TT only.
+       BUFx12f driving a leaf buffer 77 um away) and the driver of the
+       ``ring_clk`` port reach 64.1 ps of clock slew at SS, over the
+       60 ps target. Sign-off judges clock slew at TT only.
      - serious
-     - Every clock port gets a pin buffer, and upper clock nets are
+     - Each clock port gets a pin buffer, and upper clock nets are
        split by fanout as well as span. Clock slew at SS is reported
        on the tree's global routes and in the final stage.
      - ``reports/4_cts/clock_slew_global.txt``,
        ``reports/6_final/clock_slew.txt``, ``make flat-timing``
-       (``runs/clock_slew_ss.rst``).
+       (run record *Clock slew at SS*).
      - open: the slice routed in ``make signoff`` at 2cb06d1 has no
-       clock pin over 60 ps at SS (44.6 ps, final stage); the top's
+       clock pin over 60 ps at SS (44.6 ps, final stage). The top's
        global routes have 3 (66.1 ps), and no top has been routed with
        the new tree
    * - DR-24
@@ -280,15 +282,15 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
        fails on the clock rule (listed in ``signoff/pending``)
    * - DR-25
      - Found in flat timing. Trunk segments of both levels lie below
-       their layers, already in the global routes: the router lowers a
-       whole net's layer range when one edge finds no room on the
-       trunk layers, and the detailed router adds pin pieces of up to
-       2.2 um.
+       their layers, already in the global routes. The router lowers
+       the layer range of a whole net when one edge finds no room on
+       the trunk layers, and the detailed router adds pin pieces of up
+       to 2.2 um.
      - moderate
      - The pin stub rule is stated (a wire inside a pin grown by 1 um).
        ``make clock-wires`` reports the clock wire by layer and fails
        on any other trunk shape. Global-route fixes were measured
-       (``runs/trunk_layers.rst``).
+       (run record *Clock trunk layers*).
      - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
      - open: ``make clock-wires`` fails at both levels (slice of
        d1bcf71 165 shapes, top 154)
@@ -298,27 +300,28 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
        setup and hold constraints underated, and the top read hold at
        the L2 write port about 20 ps better than flat timing at FF.
        Flat timing also counted the port budgets from a reference
-       register moved by the slices' own registers.
+       register moved by the registers of the slices.
      - serious
      - Each setup and hold constraint of a view is measured again with
        the derates in force and written into it. Flat timing picks the
        reference register with the slices' clocks stopped.
-     - ``make flat-timing`` against the top's own run
-       (``runs/flat_vs_views.rst``); sign-off of the top on the new
-       views.
+     - ``make flat-timing`` against the run of the top (run record
+       *Flat timing against the slice's views*); sign-off of the top on
+       the new views.
      - open: the top rebuilt on the derated views has not yet been
        signed off
    * - DR-27
-     - The slice's own clock arrival spread was 66.9 ps against the
-       plan's 50 ps share per level, with flat skew at 83.5 ps.
+     - The clock arrival spread inside the slice was 66.9 ps against
+       the 50 ps share per level, with flat skew at 83.5 ps.
      - moderate
      - The split of heavily loaded upper nets takes the slice's late
        tail out (41.6 ps on the global routes).
      - ``reports/6_final/clock_arrival.txt`` of the slice; ``make
        flat-timing``.
      - slice: 42.3 ps of late arrival spread at SS on the slice routed
-       in ``make signoff`` at 2cb06d1, inside the 50 ps share; open for
-       the flat figure, since no top has been routed with the new tree
+       in ``make signoff`` at 2cb06d1, inside the 50 ps share. Open for
+       the flat figure, because no top has been routed with the new
+       tree
    * - DR-28
      - The repair stage on the routed database crashed in incremental
        detailed routing, so the last slew misses of the top stayed.
@@ -327,10 +330,9 @@ testbench of commit 86c8a88 and ``make model`` of commit 4134eb2. Where a status
        whose pins or cells changed are routed again on their guides.
        With nothing to repair the stage copies its input.
      - ``make slice-eco`` and ``make top-eco`` in ``make signoff``
-       (``runs/eco_routed.rst``).
+       (run record *Repair on the routed database*).
      - open: the stage cleared the top of 6a10eb3 in a scratch run.
        In ``make signoff`` at 2cb06d1 it stopped on the slice with
-       DRT-1231, and after the retry left 602 spacing violations, 566
-       on clock nets with the tree's spacing rule
-       (``runs/eco_routed.rst``). The stage now keeps its input when
-       not routed clean, which has not run yet
+       DRT-1231. After the retry it left 602 spacing violations, 566 of
+       them on clock nets with the tree's spacing rule. The stage now
+       keeps its input when not routed clean, which has not run yet

@@ -6,8 +6,8 @@ four hardened ``rse_slice`` partitions. You place it between the GPU L2
 channels (south edge) and the CPU fabric (north edge), with the ring and
 the fence handshake coming in on the west edge. The die is
 496.256 x 185.16 um. The slices stand in a row along its south edge,
-each under its own L2 ports, and the top's logic and its two tracker
-macros lie in a strip along the north edge.
+each under its L2 ports, and the top's logic and its two tracker macros
+lie in a strip along the north edge.
 
 The figures below were read from the routed top of flow d1bcf71, which
 was built on the routed slice of the same flow (RTL 988f716). Each table
@@ -29,11 +29,13 @@ Requirements on the chip
        ports. A record still waiting on a port is not covered by the
        fence.
    * - Acknowledgments
-     - The fabric sends exactly one acknowledgment for every flush
-       command, within 2048 ``clk`` cycles (2.27 us). A later one can be
-       taken for a new injection after a core reset.
+     - The fabric must send exactly one acknowledgment for each flush
+       command, within 2048 ``clk`` cycles (2.27 us). An acknowledgment
+       later than that can be taken for a new injection after a core
+       reset.
    * - Register ring
-     - Valid and ready on both sides.
+     - Connect ``ring_in_*`` and ``ring_out_*`` with valid and ready on
+       both sides.
    * - Region windows
      - Program an entry with its enable clear. Bitmap windows of enabled
        entries must not overlap.
@@ -45,13 +47,13 @@ Requirements on the chip
      - Hold each reset low for at least its minimum length (see Resets),
        with both clocks running.
    * - Port drive and load
-     - Drive every input at least as strongly as a
-       ``BUFx2_ASAP7_75t_R`` and load every output with at most 4 fF.
+     - Drive each input at least as strongly as a
+       ``BUFx2_ASAP7_75t_R`` and load each output with at most 4 fF.
        The port budgets were met with this driver and load.
    * - Power feed
-     - The chip's grid lands on the block's M9 mesh at feed points at
+     - Land the chip's grid on the block's M9 mesh at feed points at
        most 40 um apart on each rail, spread across each landing. The
-       block's IR-drop share is 2.0% in the top and 0.5% in each slice.
+       IR-drop shares of the block are given under Power.
    * - Scan
      - Hold ``rst_n`` and ``ring_rst_n`` high and ``scan_en`` high while
        shifting. Both clocks run at 10 ns in shift.
@@ -133,11 +135,11 @@ Clocks
 
 ``clk`` enters on M5 at the centre of the north edge and ``ring_clk`` on
 M4 at the west edge. The two clocks are asynchronous. The block's tree
-is built and balanced against the slices' own trees. You connect each
-clock pin as a single sink with the arrivals below.
+is balanced against the trees inside the slices. Connect each clock pin
+as a single sink with the arrivals below.
 
 The table gives the late rising arrival from the clock pin, with the
-aging and OCV derates in force. It was read by a timing session on the
+aging and OCV derates in force. It was read by static timing of the
 routed top of flow d1bcf71 (``6_final.odb`` with ``6_final.spef``, the
 top's functional constraints and the slice's timing views). The arrival
 inside a slice comes from the slice's views of the same flow
@@ -179,22 +181,32 @@ counted, take each register midway between its early and late arrival.
      - 125.6
      - 76.3
 
-By this sum the insertion delay of ``clk`` at SS is 505.0 ps against
-the limit of 600 ps, and its sinks spread over 79.2 ps (425.8 to
-505.0 ps) against the limit of 100 ps.
+By this sum, ``clk`` at SS meets its limits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Sum at SS
+   * - Insertion delay
+     - 600 ps
+     - 505.0 ps
+   * - Spread of the sinks
+     - 100 ps
+     - 79.2 ps (425.8 to 505.0 ps)
 
 Port timing
 -----------
 
-Budgets are the external delay at each side. Each one is counted from
-the mean clock arrival over the top's registers of its clock, the
-budget reference under Clocks (413.1 ps for ``clk`` and 125.6 ps for
-``ring_clk`` at SS). The constraints take as reference the register
-whose arrival lies nearest that mean at every corner. An input budget
-of 445 ps means that the data can reach the pin up to 445 ps after the
-clock edge at that reference register. An output budget of 445 ps
-leaves that much of the cycle to the logic beyond the pin. The hold
-budget is 0 ps on every port.
+Budgets are the external delay at each side. Each budget is counted
+from the mean clock arrival over the top's registers of its clock, which
+is the budget reference row of the table under Clocks. The constraints
+take as reference the register whose arrival lies nearest that mean at
+each corner. An input budget of 445 ps means that the data can reach
+the pin up to 445 ps after the clock edge at that reference register.
+An output budget of 445 ps leaves that much of the cycle to the logic
+beyond the pin. The hold budget is 0 ps on all ports.
 
 .. list-table::
    :header-rows: 1
@@ -233,12 +245,12 @@ budget is 0 ps on every port.
      - 4.0 ns
 
 The L2 ports are captured and driven by registers inside the slices,
-behind a port buffer in the top. Every other port has its register in
-the top strip. The arrivals at these port registers, from the clock pin,
-are given below. They were read by the same timing sessions as the
-clock table, and the L2 rows add the slice pins' arrival to the arrival
-inside the slice, read from the routed slice of flow d1bcf71 without a
-port driver, as its views are written.
+behind a port buffer in the top. All other ports have their register
+in the top strip. The table gives the arrivals at these port registers
+from the clock pin. They were read by the same static timing as the
+clock table. The L2 rows add the arrival at the slice pins to the
+arrival inside the slice, which was read from the routed slice of flow
+d1bcf71 without a port driver, as its views are written.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +279,11 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously. Each is
-released through a synchronizer in its own domain, and the slices take
-the core reset through a further register pipeline. A slice leaves
-reset seven ``clk`` cycles after ``rst_n`` rises. Both clocks must run
-while either reset is low. What each reset clears is given in
-:doc:`interface`.
+released through a synchronizer in its domain, and the slices take the
+core reset through a further register pipeline. Both clocks must run
+while either reset is low. Hold each reset low for at least the minimum
+length in the table. What each reset clears, and when the ports follow
+it, is given in *Interface*, Resets.
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +301,13 @@ while either reset is low. What each reset clears is given in
      -
      - 50 ns
 
-Every port is ready within 16 cycles of its clock after its reset pin
-rises.
-
 Scan
 ----
 
-Every flop except the four asynchronous-clear flops of the two reset
-synchronizers is a scan flop. In shift mode ``scan_en`` is 1, both
-resets are held high and both clocks run at 10 ns. The clock gates take
-``scan_en`` as their test enable, and every register clocks while you
-shift.
+All flops except the four asynchronous-clear flops of the two reset
+synchronizers are scan flops. The shift conditions are listed under
+Requirements on the chip. The clock gates take ``scan_en`` as their test
+enable, and all registers are clocked while you shift.
 
 The chains were traced from ``scan_out`` back to ``scan_in`` in the
 netlist of the routed top of flow d1bcf71 with the slice netlist of the
@@ -352,34 +360,50 @@ mixes clocks or ends on a synchronizer's first stage.
      - ring station
      - as shifted in
 
-The ASAP7 scan flop (``SDFH``) has only an inverted output, so the data
-inverts at every flop. A chain with an odd number of flops delivers the
-complement of what was shifted in, which in the block is chain 8 alone.
-Tested on its own, a slice's chain 7 (555 flops) inverts too.
+The ASAP7 scan flop (``SDFH``) has only an inverted output. A chain with
+an odd number of flops therefore delivers the complement of what was
+shifted in. In the block this is true of chain 8 only. When a slice is
+tested alone, its chain 7 (555 flops) inverts as well.
 
 After its synchronizer, each reset passes two ordinary flops in the top,
 and the slices' reset passes further flops in the top and in each slice.
-Because these are scan flops, the synchronous reset of every domain
-follows the shifted data and toggles while the chains shift. Every reset
-behind them is synchronous and every flop takes its scan input while
-``scan_en`` is high, so the shift is not disturbed. Your pattern
+These are scan flops, and the synchronous reset of each domain follows
+the shifted data and toggles while the chains shift. The shift is not
+disturbed, because all resets behind these flops are synchronous and
+each flop takes its scan input while ``scan_en`` is high. Your pattern
 generator must still treat these flops as scan cells whose loaded value
 resets the logic behind them in the capture cycle.
 
 Power
 -----
 
-The block has 23 ``VDD`` and 23 ``VSS`` straps on M9, each 1.6 um wide
-and running the full height of the die (y 1.07 to 183.88 um). Straps of
-one rail are 21.6 um apart. ``VSS`` straps are centred at
-x = 5.08 + 21.6 ``k`` um and ``VDD`` straps at x = 8.28 + 21.6 ``k`` um,
-for ``k`` from 0 to 22. Your grid must land on this mesh with feed
-points at most 40 um apart on each rail, spread across each landing.
+The block has a mesh of M9 straps that run the full height of the die.
+Straps of one rail are 21.6 um apart. Land your grid on this mesh as
+given under Requirements on the chip.
 
-The IR-drop limit of 2.5% is shared between the levels, since their
-drops add. The static analysis fed the mesh on every strap at six
-points 30.5 um apart along it (138 points on each rail), and counted
-4 mW for each 256x64 bank and 3 mW for each 128x64 tracker.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - Width
+     - Centre x (um)
+     - Extent (um)
+   * - ``VSS``
+     - 23
+     - 1.6 um
+     - 5.08 + 21.6 ``k``, ``k`` from 0 to 22
+     - y 1.07 to 183.88
+   * - ``VDD``
+     - 23
+     - 1.6 um
+     - 8.28 + 21.6 ``k``, ``k`` from 0 to 22
+     - y 1.07 to 183.88
+
+The IR-drop limit of 2.5% is shared between the levels because their
+drops add. The static analysis fed the mesh on each strap at six points
+30.5 um apart along it (138 points on each rail). It counted 4 mW for
+each 256x64 bank and 3 mW for each 128x64 tracker.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +421,9 @@ points 30.5 um apart along it (138 points on each rail), and counted
      - 0.41% (2.9 mV)
      - sign-off record of the slice of flow d1bcf71
 
-The same top record gives 138.7 mW for the whole block at TT on the
-testbench's workload, counting each slice with the 29.2 mW of its own
-run. This figure is an estimate.
+The same sign-off record of the top gives 138.7 mW for the whole block
+at TT on the testbench workload, with each slice counted at the 29.2 mW
+of the slice run. This figure is an estimate.
 
 Estimates
 ---------
@@ -409,10 +433,10 @@ have typical timing views only, which serve both SS and FF with 10% more
 derate. The following figures rest on those views or on the fixed
 macro power, and are therefore estimates:
 
-* setup and hold slack on every path into or out of a bank or tracker,
-  and the arcs of the hand-off Liberty that contain such paths,
-* clock arrival at the banks' and trackers' clock pins,
-* the block's power and the IR drop of both levels.
+* setup and hold slack on all paths into or out of a bank or tracker,
+  and the arcs of the hand-off Liberty that contain such paths
+* clock arrival at the clock pins of the banks and trackers
+* the block's power and the IR drop of both levels
 
 The kit has no layout for either macro. They are empty cells in the
 GDS, and nothing inside them has been checked by DRC or LVS.
@@ -421,9 +445,9 @@ Hand-off
 --------
 
 ``make handoff`` writes the hand-off folder ``build/handoff/`` from the
-final databases of both levels, and then reads every view back in the
-tool that loads it. It also times the top from its own hand-off netlist
-and parasitics, and fails if a figure moves by more than 1.0 ps from the
+final databases of both levels. It then reads each view back in the
+tool that loads it. It also times the top from its hand-off netlist and
+parasitics, and fails if a figure moves by more than 1.0 ps from the
 final stage.
 
 .. list-table::
@@ -446,10 +470,10 @@ final stage.
    * - ``rse_top.v``, ``rse_slice.v``
      - Netlists without fill, tap and other physical-only cells.
    * - ``rse_top_physical.v``, ``rse_slice_physical.v``
-     - Netlists with every placed cell.
+     - Netlists with all placed cells.
    * - ``rse_top.spef``, ``rse_slice.spef``
-     - Extracted parasitics. ASAP7 has one set of extraction rules, so
-       one file serves every corner.
+     - Extracted parasitics. Because ASAP7 has one set of extraction
+       rules, one file serves all corners.
    * - ``rse_top_func.sdc``, ``rse_top_shift.sdc``,
        ``rse_slice_func.sdc``, ``rse_slice_shift.sdc``
      - Constraints by mode. They source the sign-off command's
@@ -457,14 +481,14 @@ final stage.
        the functional mode as it was signed off, with ``scan_en`` held
        low.
    * - ``manifest.json``
-     - Every file with its size, SHA-256, source, the database behind
-       it and the make target that built it, the commit of the checkout,
-       and the stages that fed each database.
+     - Each file with its size, SHA-256, source, the database behind
+       it and the make target that built it. Also the commit of the
+       checkout and the stages that fed each database.
 
 ``make clock-wires`` writes the clock wire of both routed levels by
-layer into ``build/clock_wires/``, with trunk, pin stub and leaf wire
-apart and every trunk net on its own line. It fails on any trunk shape
-off its layers (M5 and M6 in the slice, M6 and M7 in the top). On the
-routed top of flow d1bcf71, 3,547.6 um of its 3,837.3 um of trunk wire
-lie on M6 and M7, and 154 trunk shapes lie off them beyond a pin stub
-(``reports/6_final/clock_wires.txt``). The report fails on them.
+layer into ``build/clock_wires/``. It fails on any trunk shape off the
+trunk layers, by the rules in *Shiel-RSE specification*, Clocks and
+resets. On the routed top of flow d1bcf71, 3,547.6 um of the 3,837.3 um
+of trunk wire lie on M6 and M7, and 154 trunk shapes lie off them
+beyond a pin stub (``reports/6_final/clock_wires.txt``). The report
+fails on them.

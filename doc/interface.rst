@@ -2,9 +2,9 @@ Interface
 =========
 
 Shiel-RSE has one core clock, ``clk`` (900 MHz), and one ring clock,
-``ring_clk`` (100 MHz, asynchronous to ``clk``). Every port but the
-clocks, the resets and the scan ports is sampled or driven on the rising
-edge of its clock. A transfer on a valid/ready port happens in a cycle
+``ring_clk`` (100 MHz, asynchronous to ``clk``). All ports except the
+clocks, the resets and the scan ports are sampled or driven on the
+rising edge of their clock. A transfer on a valid/ready port happens in a cycle
 in which both ``valid`` and ``ready`` are high at the rising edge. Once
 a sender raises ``valid`` it holds ``valid`` and the payload until the
 transfer happens. A receiver can raise or lower ``ready`` at any time.
@@ -15,10 +15,10 @@ transfer happens. A receiver can raise or lower ``ready`` at any time.
 Top ports
 ---------
 
-Every top port is registered at the block edge. The only logic between
-a pin and a flop is ``l2_fl_ready[s]``, ``fence_done_ready`` and
-``ring_out_ready``, each driving the load enable of the output register
-that it controls.
+All top ports are registered at the block edge. The only logic between
+a pin and a flop is on ``l2_fl_ready[s]``, ``fence_done_ready`` and
+``ring_out_ready``. Each of them drives the load enable of the output
+register that it controls.
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +178,10 @@ for two cycles around each configuration write to the slice, and when
 the set pipeline stalls. The set pipeline stalls on a bank conflict
 (two records whose rows differ but fall in one bank within three
 cycles), and on a row that the walker has read and not yet written back
-as zero. One stream written line by line fills a row of 64 lines before
-it moves to the next bank, so it never stalls. Two streams whose
-current rows fall in one bank are taken at one record in three cycles
-until their rows part.
+as zero. A single stream written line by line fills a row of 64 lines
+before it moves to the next bank, and it does not stall. Two streams
+whose current rows fall in one bank are taken at one record in three
+cycles until their rows part.
 
 Records are applied in the order in which they are accepted. Any number
 of records may set the same line or word, back to back or not. The
@@ -198,20 +198,21 @@ flush candidate for each set bit, in ascending line order. The line of
 bit ``idx`` is ``base + idx - bitmap_base*64``. A walk of a disabled
 entry, or of an entry with ``limit < base``, finds nothing.
 
-A walk starts only after every record that the slice accepted before
-the walk start reached it has been applied. A record accepted later is
-flushed by the walk, if it reaches its word before the walker does, or
-stays in the bitmap for the next walk of its region. It is never lost
-and never flushed twice by one walk.
+A walk starts only after all records that the slice accepted before the
+walk start reached it have been applied. A record accepted later is
+flushed by the walk if it reaches its word before the walker does.
+Otherwise it stays in the bitmap for the next walk of its region. No
+record is lost, and no walk flushes a line twice.
 
-Each candidate is granted a tag by the top, at most one grant or
-re-issue per cycle across the block, and leaves on ``l2_fl_data[s]`` as
-``{tag, line}``. Commands of one slice leave in grant order, with
-re-issues ahead of new commands. A slice holds at most eight new and two
-re-issued commands. While ``l2_fl_ready[s]`` is low, grants to slice
-``s`` stop once its eight commands are taken up, and other slices go on.
+The top grants each candidate a tag and makes at most one grant or
+re-issue per cycle across the block. The command leaves on
+``l2_fl_data[s]`` as ``{tag, line}``. Commands of one slice leave in
+grant order, with re-issues ahead of new commands. A slice holds at most
+eight new and two re-issued commands. While ``l2_fl_ready[s]`` is low,
+grants to slice ``s`` stop once its eight commands are taken up, and
+other slices go on.
 
-The fabric answers every flush command with exactly one acknowledgment.
+The fabric answers each flush command with exactly one acknowledgment.
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +238,11 @@ The fabric answers every flush command with exactly one acknowledgment.
 While a refused tag of slice ``s`` waits for its re-issue, no new tag
 is granted to slice ``s``. Grants to the other slices go on.
 Re-issues take a token of the rate limit like grants. ``fab_ack_ready``
-never depends on re-issue, so acknowledgments always drain.
+does not depend on re-issue, and acknowledgments therefore always drain.
 
 A duplicate acknowledgment that arrives while its tag is free is stale.
 One that arrives after the tag has been granted again is taken for the
-new injection, which is why the fabric must send exactly one.
+new injection. This is why the fabric must send only one.
 
 Fences
 ------
@@ -251,20 +252,19 @@ A fence request for region ``r`` is taken into the port register when
 request starts a walk of ``r`` in all four slices on the next cycle and
 the register is free again. If region ``r`` has a fence pending, the
 request waits in the register, with ``fence_req_ready`` low, until the
-earlier ``fence_done`` for ``r`` has been taken. Every accepted request
+earlier ``fence_done`` for ``r`` has been taken. Each accepted request
 gets exactly one ``fence_done``.
 
 Region ``r`` is released when all four slices have finished its walk
 and its outstanding count (tags granted for ``r`` and not yet freed) is
 zero. Releases that fall in one cycle leave one per cycle, lowest region
-first. From an acknowledgment that frees the last tag of a released
-region at the pin to ``fence_done_valid`` at the pin takes at most five
-cycles: if ``fab_ack_valid`` is sampled at edge ``N``,
-``fence_done_valid`` is high at edge ``N+5`` or earlier, provided the
-output register is free.
+first. The release follows within five cycles of the acknowledgment
+that frees the last tag of the region, counted from pin to pin. If
+``fab_ack_valid`` is sampled at edge ``N``, ``fence_done_valid`` is high
+at edge ``N+5`` or earlier, provided that the output register is free.
 
-``fence_req_valid`` may rise only after every write record of the
-kernel that it closes has been accepted on all four L2 write ports.
+``fence_req_valid`` may rise only after all write records of the kernel
+that it closes have been accepted on all four L2 write ports.
 A record still waiting on a port is not covered by the fence.
 
 Register ring
@@ -272,11 +272,11 @@ Register ring
 
 The ring is a chain of stations with valid/ready on both sides. The
 station takes a word when ``ring_in_valid`` and ``ring_in_ready`` are
-high. Words outside the station's window and every response pass
+high. Words outside the station's window and all responses pass
 through unchanged and in order. A request in the window (address bits
 ``[13:11]`` equal to ``3'b010``, addresses ``0x1000`` to ``0x17FF``)
-is consumed, and its response takes its place in the stream, after
-every word that arrived before it.
+is consumed. Its response takes its place in the stream, after all
+words that arrived before it.
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +301,14 @@ while it waits for the core.
 Registers
 ---------
 
-Word addresses inside the window. Core registers are at
+Addresses are word addresses inside the window. Core registers are at
 ``0x1000 + offset``. Slice registers are at
-``0x1400 + slice*0x100 + entry*8 + word``. Counters are 16 bits, stop at
+``0x1400 + slice*0x100 + entry*8 + word``. Counters are 16 bits wide, stop at
 ``0xFFFF`` and clear on any write. Fields not shown read as zero and
 ignore writes. A write to a read-only register has no effect and gets a
 done response with the data written.
 
-.. list-table::
+.. list-table:: Core registers
    :header-rows: 1
    :widths: 10 16 8 14 52
 
@@ -402,15 +402,34 @@ done response with the data written.
      - ``[31]`` enable, ``[23:16]`` stream, ``[9:0]`` ``bitmap_base``
        (bitmap index bits 15 to 6)
 
-Entry 31 of each slice holds its status: word 0 ``NOHIT_COUNT``
-(``[15:0]``, RW), word 1 ``WALK_STATUS`` (RO, ``[0]`` walking,
-``[8:4]`` region). Every other word of the slice space decodes to no
-register.
+Entry 31 of each slice holds its status.
+
+.. list-table:: Slice status registers, entry 31
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``NOHIT_COUNT``
+     - RW
+     -
+     - ``[15:0]`` records that hit no entry
+   * - 1
+     - ``WALK_STATUS``
+     - RO
+     -
+     - ``[0]`` walking, ``[8:4]`` region
+
+All other words of the slice space decode to no register.
 
 The fields of an entry other than its enable are undefined until
-written. Software programs base, limit and ``ENTRY`` with the enable
-clear, then sets the enable. Bitmap windows of enabled entries must not
-overlap, and a window must lie within the 65,536 lines of the bitmap.
+written. Program base, limit and ``ENTRY`` with the enable clear, and
+then set the enable. Bitmap windows of enabled entries must not overlap,
+and a window must lie within the 65,536 lines of the bitmap.
 
 Where requests meet
 -------------------
@@ -433,8 +452,8 @@ Where requests meet
        reached it before is flushed by this walk.
    * - Walker and records on one bank
      - Records go first. The walker takes free bank cycles. Its zero
-       write goes ahead of a record's read, so it waits at most two
-       cycles after a row has been read.
+       write goes ahead of a record's read and therefore waits at most
+       two cycles after a row has been read.
    * - Grant and acknowledgment on one region, same cycle
      - The count moves by both: plus one for the grant, minus one for
        the acknowledgment.
@@ -465,8 +484,8 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin, released through a
-two-flop synchronizer in its own domain, and then passes two more flops
+Each reset is asserted asynchronously at its pin and released through a
+two-flop synchronizer in its domain. It then passes two more flops
 before it resets the synchronous logic. The slices take the core reset
 through two further flops in the top and one in the slice. Both clocks
 must run while either reset is low.
@@ -480,13 +499,13 @@ must run while either reset is low.
      - Effect
    * - ``rst_n`` alone
      - 50 ns (45 ``clk`` and 5 ``ring_clk`` cycles)
-     - Clears tags, counts, fences, credits and slices, cancels every
-       pending and waiting fence request without a ``fence_done`` (the
-       requester sends them again), keeps the bank
-       contents (they are ignored, since every summary bit clears), and
-       starts the quarantine. The ring keeps forwarding and answers core
-       and slice registers with an error. A ring request in service when
-       the core resets gets an error response.
+     - Clears tags, counts, fences, credits and slices. Cancels all
+       pending and waiting fence requests without a ``fence_done``, and
+       the requester sends them again. Keeps the bank contents, which
+       are ignored because all summary bits clear. Starts the
+       quarantine. The ring keeps forwarding and answers core and slice
+       registers with an error. A ring request in service when the core
+       resets gets an error response.
    * - ``ring_rst_n`` alone
      - 40 ns (4 ``ring_clk`` cycles)
      - Clears the station and its side of the handshake. Words in the
@@ -496,27 +515,42 @@ must run while either reset is low.
      - 50 ns
      - Both of the above.
 
-While a domain is in reset every port that it owns holds ``ready``
+While a domain is in reset, the ports of that domain hold ``ready``
 low and ``valid`` low. Because assertion passes the same flops as
 release, the ports follow a falling reset pin only after a few edges of
-their clock: 3 ``clk`` edges for the top's ports, 6 for the slices'
-ports and 3 ``ring_clk`` edges for the ring ports. Until then they keep
-their last values, or are unknown at power-up. The minimum lengths
-above include this delay. Data outputs (``l2_fl_data``,
-``fence_done_region``, ``ring_out_data``) are unknown after reset until
-their first transfer, and are meaningful only while their ``valid`` is
-high. Every port is ready within 16 cycles of its
-clock after its reset pin rises. A transfer in the first cycle in which
-``ready`` is high is taken normally. A ring request for a core or slice
-register in the first ring cycles after ``rst_n`` rises gets either an
-error response with no effect or a normal one with its effect; within
-eight ``ring_clk`` cycles of ``rst_n`` rising it is served.
+their clock.
 
-After a core reset, the quarantine drops every acknowledgment and blocks
-every grant until software writes ``CTRL[1]`` or 2048 cycles have
-passed. Software writes ``CTRL[1]`` only once every flush command sent
-before the reset has been answered. The fabric's longest acknowledgment latency must be under 2048
-cycles (2.27 us).
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Follow a falling reset pin after
+   * - Top ports on ``clk``
+     - 3 ``clk`` edges
+   * - Slice ports (``l2_wr_*``, ``l2_fl_*``)
+     - 6 ``clk`` edges
+   * - Ring ports
+     - 3 ``ring_clk`` edges
+
+Until then the ports keep their last values, or are unknown at
+power-up. The minimum lengths above include this delay. Data outputs
+(``l2_fl_data``, ``fence_done_region``, ``ring_out_data``) are unknown
+after reset until their first transfer, and are meaningful only while
+their ``valid`` is high.
+
+Each port is ready within 16 cycles of its clock after its reset pin
+rises. A transfer in the first cycle in which ``ready`` is high is taken
+normally. A ring request for a core or slice register in the first ring
+cycles after ``rst_n`` rises gets either an error response with no
+effect or a normal response with its effect. Once eight ``ring_clk``
+cycles have passed since ``rst_n`` rose, such a request is served.
+
+After a core reset, the quarantine drops all acknowledgments and blocks
+all grants until software writes ``CTRL[1]`` or 2048 cycles have
+passed. Write ``CTRL[1]`` only when all flush commands sent before the
+reset have been answered. The longest acknowledgment latency of the
+fabric must be under 2048 cycles (2.27 us).
 
 Scan
 ----
@@ -524,6 +558,7 @@ Scan
 In shift mode ``scan_en`` is 1, both resets are held high and both
 clocks run at 10 ns. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry
 chains that pass through slices 0 to 3 in turn. ``scan_in[10:8]`` and
-``scan_out[10:8]`` carry the top's ``clk`` chains and ``scan_in[11]``
-and ``scan_out[11]`` its ``ring_clk`` chain. Scan flops have only an
-inverted output, so the data inverts once at every flop.
+``scan_out[10:8]`` carry the ``clk`` chains of the top, and
+``scan_in[11]`` and ``scan_out[11]`` its ``ring_clk`` chain. Because
+scan flops have only an inverted output, the data inverts once at each
+flop.

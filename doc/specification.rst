@@ -5,15 +5,15 @@ Shiel-RSE collects the lines that a GPU kernel writes and, when the
 kernel completes, stashes them into CPU L3 so that the CPU's first reads
 hit. There is one per chip. Each of its four slices (``u_slice_0`` to
 ``u_slice_3``, module ``rse_slice``) faces one GPU L2 channel. The top
-(``rse_top``) owns tags, the injection tracker, fences and
-configuration. The ports, records and registers are in
-:doc:`interface`.
+(``rse_top``) holds the tags, the injection tracker, the fences and the
+configuration. The ports, records and registers are specified in
+*Interface*.
 
 Slice partition ports
 ---------------------
 
-Every slice port toward the top is driven by a flop and captured by a
-flop on both sides. All are on ``clk``.
+The slice ports toward the top are registered at both ends and are all
+on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +63,10 @@ flop on both sides. All are on ``clk``.
      - A re-issued command has left on the flush port.
 
 The slice holds eight issue credits after reset. ``iss_valid`` takes one,
-and a credit returns when the command of that candidate leaves on the
-flush port. The top's request queue for the slice has eight entries, so
-it never overflows. The top holds two re-issue credits for each slice,
-takes one with ``rei_valid``, and gets it back with ``rei_free``.
+and the credit returns when the command of that candidate leaves on the
+flush port. The top's request queue for the slice has eight entries and
+cannot overflow. The top holds two re-issue credits for each slice. It
+takes one with ``rei_valid`` and gets it back with ``rei_free``.
 
 Slice
 -----
@@ -83,11 +83,11 @@ A slice takes one write record per cycle and applies it in six stages.
    * - Stage
      - Work
    * - W0
-     - Port register and a two-entry skid buffer. ``l2_wr_ready`` is a
-       flop, so the skid buffer catches the record that arrives in the
+     - Port register and a two-entry skid buffer. Because ``l2_wr_ready``
+       is a flop, the skid buffer catches the record that arrives in the
        cycle after a stall.
    * - W1
-     - Region match of every entry (enable, stream, ``base <= line <=
+     - Region match of all entries (enable, stream, ``base <= line <=
        limit``). The hit vector is registered.
    * - W2
      - The lowest hit wins. The bitmap index of the winner is
@@ -113,31 +113,32 @@ and not yet written back as zero also stalls. Otherwise the record
 reads its row in W3 if the row's summary bit is set, and takes zero if
 it is clear.
 
-The summary bit, not the SRAM, says whether a row holds anything. The
-banks need no clearing after reset, a row's first set needs no read,
-and stale bank contents from before a reset are never read.
+Whether a row holds anything is given by its summary bit, not by the
+SRAM. The banks therefore need no clearing after reset, the first set of
+a row needs no read, and stale bank contents from before a reset are not
+read.
 
-A dense stream fills 64 lines of one row and then moves to the next
-bank, so it writes each row every second cycle and never stalls. Two
+A dense stream fills the 64 lines of one row and then moves to the next
+bank. It writes each row in every second cycle and does not stall. Two
 streams whose current rows fall in one bank each wait for the other's
-row to leave W5, which gives one record in three cycles between them.
+row to leave W5, and together they get one record in three cycles.
 
 Walker
 ~~~~~~
 
 A walk start for region ``r`` sets a pending bit for ``r``. The walker
-takes the lowest pending region when it is idle, once every record that
-was in the slice at the start has left W5. It scans the summary bits of
-the region's window sixteen words per cycle, reads each dirty word in a
-free bank cycle, clears the row's summary bit at the read, and writes
-the row back as zero in the next bank cycle, ahead of any W3 read. The
-set pipeline otherwise has priority on a bank. The walker reads a row
-only when no record for that row is in W3 to W5.
+takes the lowest pending region when it is idle, once all records that
+were in the slice at the start have left W5. It scans the summary bits
+of the region's window at sixteen words per cycle and reads each dirty
+word in a free bank cycle. The row's summary bit clears at the read, and
+the row is written back as zero in the next bank cycle, ahead of any W3
+read. Otherwise the set pipeline has priority on a bank. The walker
+reads a row only when no record for that row is in W3 to W5.
 
 The set bits of a word become candidates, one per cycle in ascending
 order, while the next dirty word is fetched. Each candidate takes an
 issue credit and goes to the top on ``iss_*``. The walk is done when the
-window has been scanned and every candidate has been granted.
+window has been scanned and all its candidates have been granted.
 
 Command buffer
 ~~~~~~~~~~~~~~
@@ -145,7 +146,7 @@ Command buffer
 Candidates wait in an eight-entry in-order buffer. A grant from the top
 gives the oldest ungranted entry its tag, and granted entries leave on
 ``l2_fl_data`` in order. Two further slots hold re-issues, which leave
-ahead of new commands. A credit returns when its command leaves, so a
+ahead of new commands. Because credits return only as commands leave, a
 stalled flush port stops grants to its slice after eight candidates.
 
 Top
@@ -155,14 +156,16 @@ Issue arbiter and tags
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps an eight-entry request queue for each slice. In each cycle
-it makes at most one grant or re-issue: re-issues first, then round
-robin over the slices whose queue is not empty. Each takes a token of
-the rate limit (one every ``RATE+1`` cycles). A grant to slice ``s`` needs a
-free tag, no refused tag of slice ``s`` waiting, the grant enable set
-and the quarantine ended.
-It takes the tag, writes the tracker entry ``{line, region, slice}``,
-sets the tag busy with a retry count of zero, raises the region's
-outstanding count and sends ``gnt_*`` to the slice.
+it makes at most one grant or re-issue. Re-issues go first, and grants
+follow in round robin over the slices whose queue is not empty. Each
+grant or re-issue takes a token of the rate limit (one every ``RATE+1``
+cycles). A grant to slice ``s`` needs a free tag, no refused tag of
+slice ``s`` waiting, the grant enable set and the quarantine ended.
+
+The grant takes the tag and writes the tracker entry
+``{line, region, slice}``. It sets the tag busy with a retry count of
+zero, raises the region's outstanding count and sends ``gnt_*`` to the
+slice.
 
 The 256 tags have a busy bit and a two-bit retry count each, in flops.
 A free tag is searched ahead of time so that grants can leave in
@@ -197,10 +200,10 @@ No count is read in one stage and written in a later one. A refused tag
 is marked in a 256-bit vector. While any mark is set, the re-issue unit
 reads the line of a marked tag from the tracker in a cycle when the
 acknowledgment pipe does not need the read port, and sends it to the
-owning slice if that slice has a free re-issue slot. The search moves on
-from the last tag tried, so one stalled slice cannot hold back the
-others. New grants to a slice wait while a marked tag of that slice
-waits. Grants to the other slices go on.
+owning slice if that slice has a free re-issue slot. The search resumes
+after the last tag tried, which keeps one stalled slice from holding
+back the others. While a marked tag of a slice waits, new grants to that
+slice wait too, and grants to the other slices go on.
 
 Fence control
 ~~~~~~~~~~~~~
@@ -219,11 +222,12 @@ output register. A request in its window is passed to the core by a
 four-phase request and acknowledge handshake through ``rse_sync_bit``
 flops. Address, op and write data are held in ring flops while the
 request is high, and read data is held in core flops while the
-acknowledge is high, so both cross as qualified data. The core's reset
-state crosses to the ring through a synchronizer. After a core reset
-the core acts on a request only once it has seen the request low, so an
-old request is never served twice. After a ring reset the station waits
-for the acknowledge to fall before it raises a new request.
+acknowledge is high. Both therefore cross as qualified data. The core's
+reset state crosses to the ring through a synchronizer. After a core
+reset the core acts on a request only after it has seen the request
+low, which keeps an old request from being served twice. After a ring
+reset the station waits for the acknowledge to fall before it raises a
+new request.
 
 Clocks and resets
 -----------------
@@ -253,25 +257,25 @@ strip.
      - BUFx12f-class trunk buffers, short leaf nets
 
 A clock trunk net is a clock net whose loads are all buffers, inverters,
-clock gates' clock pins or a slice's clock pin. Its wires must lie on M5
-and M6 in the slice and on M6 and M7 in the top. The one exception is a
-pin stub: a wire below the trunk layers that lies wholly inside one of
-the net's pins grown by 1 um on every side. ``make clock-wires`` reports
-the clock wire of both levels by layer, with trunk, stub and leaf wire
-apart and every trunk net on its own line, and fails on any other trunk
-shape off its layers.
+clock pins of clock gates or the clock pin of a slice. Its wires must
+lie on M5 and M6 in the slice and on M6 and M7 in the top. The only
+exception is a pin stub, which is a wire below the trunk layers that
+lies wholly inside one of the net's pins grown by 1 um on each side.
+``make clock-wires`` reports the clock wire of both levels by layer. It
+lists trunk, stub and leaf wire separately, with one line for each trunk
+net, and fails on any other trunk shape off the trunk layers.
 
-Clock gates sit at leaf level, each driving a local register group, with
-their test enable tied to ``scan_en``.
+Clock gates are placed at leaf level. Each drives a local register group
+and has its test enable tied to ``scan_en``.
 
 Each reset pin is asserted asynchronously into an ``rse_reset_sync`` of
 its domain and released on the second clock edge. Two ordinary flops
-follow, and the second resets the domain's synchronous logic, so that
-reset assertion is timed like release. The slices take the core reset
-through two more flops in the top and one in the slice, so a slice
-leaves reset seven ``clk`` cycles after ``rst_n`` rises. The minimum
-lengths in :doc:`interface` cover the synchronizers, these flops, and
-the crossing of the core's reset state into the ring domain.
+follow, and the second resets the synchronous logic of the domain. Reset
+assertion is therefore timed like release. The slices take the core
+reset through two more flops in the top and one in the slice, and a
+slice leaves reset seven ``clk`` cycles after ``rst_n`` rises. The
+minimum lengths in *Interface*, Resets, cover the synchronizers, these
+flops, and the crossing of the core's reset state into the ring domain.
 
 Throughput
 ----------
@@ -347,7 +351,7 @@ frozen RTL. The estimate assumed about 3,000 flops, and the RTL holds
 256 tags: the busy bit and two-bit retry count of the tag allocator, a
 reserved bit that holds a tag from the free-tag search until its grant
 is recorded, and the refused mark that waits for the re-issue. Each of
-these 1,280 flops has its own set and clear decode of the tag, and two
+these 1,280 flops has a set and clear decode of the tag, and two
 searches run over all 256 tags, one for a free tag and one for a
 refused tag. The estimate gave the tag allocator 1,500 cells and counted
 neither the reserved bits nor the refused marks. Counting each logic
@@ -371,42 +375,68 @@ allocator and the re-issue unit take about 7,500 cells.
    * - Total
      - 4,295
 
-``REGIONS`` cannot bring the top back to 14,000. It changes the top only
-in the fence control, by about 18 flops for each region. It stays at
-16, which leaves the slice 5% under its own estimate.
+``REGIONS`` cannot bring the top back to 14,000 cells, because it
+changes the top only in the fence control (about 18 flops for each
+region). It stays at 16.
 
 Slice
 ~~~~~
 
 The four banks stand in two columns of two against the west and east
-edges, pin edges facing the centre. Two banks of 42 um with their halos
-need at least 92 um of height. The write path and the region table lie
-in the south centre next to the L2 ports, and the walker and the issue
-logic in the north centre next to the top's ports. The summary vectors
-sit between the columns.
+edges, with their pin edges facing the centre. Two banks of 42 um with
+their halos need at least 92 um of height. The write path and the region
+table lie in the south centre next to the L2 ports. The walker and the
+issue logic lie in the north centre next to the ports toward the top.
+The summary vectors are placed between the columns.
 
-The target counts the clock tree and the hold buffers, so the outline
-is derived from the cell area of the finished slice. At the first
-outline of 106 x 124 um that area was 5,061 um2, about 57%. Hold repair
-at the bank inputs now uses the kit's delay cells, and gain buffering
-is kept to the scan enable. The slice of RTL 988f716 built by the flow
-of b5a4ca1 at 114 x 124 um (``make signoff`` from a clean checkout)
-placed at 4,235 um2 of cells and finished at 4,837 um2, 49.4% by
-``make targets``. At 52% that area needs 4,837 / 0.52 = 9,302 um2 of
-free core. The keep-outs of the four banks take 3,825 um2, so the core
-must be at least 13,127 um2, which with the 1.08 um core margin and the
-width of 114 um (a core 111.84 um wide) gives a core 117.4 um high and
-a die of 114 x 119.5 um (13,623 um2). The outline is set in whole
-microns, one micron of height moves the figure by about 0.6 points,
-and the routed slice is held to 50% to 52%. The finished cell area
-moved by 3% between the last two routed slices (4,983 um2 in flow
-22b7343, 4,837 um2 in b5a4ca1), so the height is rounded up by one
-micron more than the least: 120 um would give 51.7% and 121 um gives
-51.1% for the same area. The die is 114 x 121 um (13,794 um2,
-die_area_um2 13794). The slice built by ``make signoff`` on flow
-6a10eb3 measures 45.3% placed (4,287 um2 over 9,461 um2,
-``scripts/check_floorplan.py``) and 51.4% finished (4,866 um2,
-``make targets``).
+Because the utilization target counts the clock tree and the hold
+buffers, the outline is derived from the cell area of the finished
+slice. Hold repair at the bank inputs now uses the delay cells of the
+kit, and gain buffering is kept to the scan enable. The table gives the
+cell area of the slices behind this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Outline
+     - Placed
+     - Finished
+   * - First outline
+     - 106 x 124 um
+     -
+     - 5,061 um2, about 57%
+   * - Flow 22b7343
+     - 114 x 124 um
+     -
+     - 4,983 um2
+   * - RTL 988f716, flow b5a4ca1 (``make signoff`` from a clean
+       checkout)
+     - 114 x 124 um
+     - 4,235 um2
+     - 4,837 um2, 49.4% (``make targets``)
+   * - Flow 6a10eb3 (``make signoff``)
+     - 114 x 121 um
+     - 4,287 um2 over 9,461 um2, 45.3% (``scripts/check_floorplan.py``)
+     - 4,866 um2, 51.4% (``make targets``)
+
+The outline is derived from the finished area of b5a4ca1:
+
+#. At 52%, 4,837 um2 of cells need 4,837 / 0.52 = 9,302 um2 of free
+   core.
+#. The keep-outs of the four banks take 3,825 um2, so the core must be
+   at least 13,127 um2.
+#. With the width of 114 um and the 1.08 um core margin, the core is
+   111.84 um wide. It must then be 117.4 um high, which gives a die of
+   114 x 119.5 um (13,623 um2).
+
+The outline is set in whole microns, and one micron of height moves the
+figure by about 0.6 points. The routed slice is held to 50% to 52%.
+Because the finished cell area moved by 3% between the last two routed
+slices (flows 22b7343 and b5a4ca1), the height is rounded up by one
+micron more than the least. For the same area, 120 um would give 51.7%
+and 121 um gives 51.1%. The die is 114 x 121 um (13,794 um2,
+die_area_um2 13794).
 
 .. list-table::
    :header-rows: 1
@@ -428,46 +458,54 @@ Top
 ~~~
 
 The slices stand in a row along the south edge, 4 um above it to leave
-room for the port buffers, with 10.032 um channels between them, so
-that the slice pitch of 124.032 um is a whole number of M5 and M7 tracks
-and each slice's pins land on the top's tracks alike. The row is
-4 x 114 + 3 x 10.032 = 486.096 um long. The strip along the north edge holds the
-top's logic and the two tracker macros. ASAP7 is a FinFET process, so
-the trackers stand upright (never turned by 90 degrees). Standing, they
-are 33.6 um tall. They sit flush with the north edge under the fabric
-port at the centre, pins facing each other across a gap of 34.8 um,
-each centred under a pair of the mesh's M9 supply straps so that its
-current (about 11 mA at TT) rises straight to the feed points above it,
-and they block M1 to M4 over their whole height. The strip is 58 um deep, so
-that a 20 um lane under the trackers carries the horizontal wiring
-from one half of the strip to the other: about 1,060 nets cross each
-tracker's column, which a 38 um strip could not route (see Top first
-route in ``runs/``). The ring, fence and scan ports are on the west
-edge. The die is 496.256 x 185.16 um (91,887 um2, die_area_um2 91887),
-2.68 times as long as it is deep.
+room for the port buffers. The channels between them are 10.032 um
+wide, which makes the slice pitch of 124.032 um a whole number of M5 and
+M7 tracks. The pins of each slice then land on the top's tracks in the
+same way. The row is 4 x 114 + 3 x 10.032 = 486.096 um long.
 
-The slice row sets the top's outline. In the top built by ``make
-signoff`` at b5a4ca1 (slices of 114 x 124 um), the top's own cells,
-tree and repair included, take 4,562 um2, 13.3% of its free core of
-34,349 um2 (``make targets``). At 52% they would need 4,562 / 0.52 =
-8,773 um2 of free core. The slices, the trackers and their keep-outs
-take 57,425 um2 of the 91,774 um2 core, so the core would be 66,198 um2;
-with the row of slices fixing the core's width at 494.046 um, that is a
-core 134.0 um high and a die of 496.256 x 136.2 um (67,590 um2,
-die_area_um2 67590). That die leaves about 6 um above the slices, while
-the trackers alone stand 33.6 um tall and the strip needs 58 um to
-route, so the 52% outline cannot hold the top. The top is instead
-496.256 x 185.16 um (91,887 um2, die_area_um2 91887) with slices of
-114 x 121 um, its cells kept in the strip at about a slice's density.
+The strip along the north edge holds the top's logic and the two tracker
+macros. Because ASAP7 is a FinFET process, the trackers stand upright
+and are not turned by 90 degrees. Standing, they are 33.6 um tall. They
+sit flush with the north edge under the fabric port at the centre, with
+their pins facing each other across a gap of 34.8 um. Each is centred
+under a pair of the M9 supply straps of the mesh, so that its current
+(about 11 mA at TT) rises straight to the feed points above it. The
+trackers block M1 to M4 over their whole height. The strip is 58 um
+deep, which leaves a 20 um lane under the trackers for the horizontal
+wiring from one half of the strip to the other. About 1,060 nets cross
+the column of each tracker, and a 38 um strip could not route them (see
+the run record *Top first route*). The ring, fence and scan ports are on
+the west edge. The die is 496.256 x 185.16 um (91,887 um2, die_area_um2
+91887), 2.68 times as long as it is deep.
+
+The slice row, not the utilization, sets the top's outline. In the top
+built by ``make signoff`` at b5a4ca1 (slices of 114 x 124 um), the
+top's cells, tree and repair included, take 4,562 um2. This is 13.3% of
+its free core of 34,349 um2 (``make targets``). An outline at 52% would
+be derived as follows:
+
+#. At 52% the cells need 4,562 / 0.52 = 8,773 um2 of free core.
+#. The slices, the trackers and their keep-outs take 57,425 um2 of the
+   91,774 um2 core, so the core would be 66,198 um2.
+#. The row of slices fixes the core width at 494.046 um. The core would
+   then be 134.0 um high, and the die 496.256 x 136.2 um (67,590 um2,
+   die_area_um2 67590).
+
+That die leaves about 6 um above the slices. The trackers alone stand
+33.6 um tall and the strip needs 58 um to route, so the 52% outline
+cannot hold the top. The top is instead 496.256 x 185.16 um with slices
+of 114 x 121 um, and its cells are kept in the strip at about the
+density of a slice.
 
 Port budgets
 ~~~~~~~~~~~~
 
-A slice's L2 ports see 505 ps outside: the top's 445 ps budget, about
-35 ps for the port buffer and the wire from the top pin, and 25 ps for
-the skew between the two levels' trees. The slice ports toward the top
-are flop to flop across a channel and see 650 ps outside, which leaves
-the slice 428 ps for its port flop and the wire to its edge.
+The L2 ports of a slice see 505 ps outside the slice. This is the
+top's 445 ps budget, plus about 35 ps for the port buffer and the wire
+from the top pin and 25 ps for the skew between the trees of the two
+levels. The slice ports toward the top are flop to flop across a channel
+and see 650 ps outside. This leaves the slice 428 ps for its port flop
+and the wire to its edge.
 
 Power
 -----
@@ -475,9 +513,9 @@ Power
 Each slice has M1 and M2 rails and M5 and M6 straps, with straps over
 the banks joined to their M4 supply pins and supply pins on M6. The top
 has rails and M5 straps in the strip and channels and an M8 and M9 mesh
-over the whole die. The M8 straps run exactly over the slices' M6 pins,
-in the same net order, and the strip's M5 straps reach the mesh by
-stacked vias. The top has no M6 straps in the strip, because the router
+over the whole die. The M8 straps run directly over the M6 pins of the
+slices, in the same net order, and the M5 straps of the strip reach the
+mesh by stacked vias. The top has no M6 straps in the strip, because the router
 of the power grid could not fill the M6 channels beside the slices.
 
 The chip feeds the M9 mesh at points at most 40 um apart on each rail.
@@ -488,30 +526,29 @@ tracker.
 Scan
 ----
 
-Every flop but the reset synchronizers' becomes an ``SDFH`` scan flop
-after floorplan, and chains are stitched by location after global
-placement. Scan flops have only an inverted output, so the data inverts
-at every flop. Each slice has eight chains on ``clk``, which pass through
-the four slices in turn at the top. The top has three ``clk`` chains and
-one ``ring_clk`` chain of its own. Chains never mix clocks and never end
-on a synchronizer's first stage. In shift mode ``scan_en`` is 1, both
-resets are held high and both clocks run at 10 ns.
+All flops except those of the reset synchronizers are swapped to
+``SDFH`` scan flops after floorplan, and the chains are stitched by
+location after global placement. Each slice has eight chains on
+``clk``, which pass through the four slices in turn at the top. The top
+adds three ``clk`` chains and one ``ring_clk`` chain. No chain mixes
+clocks or ends on the first stage of a synchronizer. Shift mode is
+specified in *Interface*, Scan.
 
 Model checking
 --------------
 
 The stash protocol and the two pipelines that read its state and write
 it later are checked in Murphi before their RTL is written. The models
-are in ``formal/``. You run them with ``make model``, which turns each
-into a C verifier with Rumur, compiles it with ``-O2 -mcx16``, runs it
-on four threads, and keeps the verifiers, logs and counterexample traces
-in ``build/model/``.
-The target fails if a model finds an error, if a variant does not
-reproduce the failure that it was written for, or if any run takes more
-than five minutes. Variants run on one thread so that their trace is
-the shortest one and the same on every run.
+are in ``formal/``. You run them with ``make model``. It translates
+each model into a C verifier with Rumur, compiles it with
+``-O2 -mcx16`` and runs it on four threads. The verifiers, logs and
+counterexample traces are kept in ``build/model/``. The target fails if
+a model finds an error, if a variant does not reproduce the failure that
+it was written for, or if any run takes more than five minutes. Variants
+run on one thread so that their trace is the shortest one and is the
+same in each run.
 
-Every model is built at the smallest size at which requests collide.
+Each model is built at the smallest size at which requests collide.
 Fields of an idle record are undefined, so that reading one is an error
 and idle states do not multiply.
 
@@ -539,52 +576,59 @@ What the models check
 ~~~~~~~~~~~~~~~~~~~~~
 
 The stash protocol model treats the flush commands and acknowledgments
-as messages. The fabric holds every command until it answers it, in any
-order and after any delay, with stashed or refused. It checks:
+as messages. The fabric holds each command until it answers it, in any
+order and after any delay, with stashed or refused. The model checks the
+following properties.
 
-* ownership: a flush command is sent only with a busy tag whose tracker
-  entry holds its line, the fabric never holds two commands with one
-  tag, a line has at most one busy tag, and a walk never offers a line
-  whose injection is still open;
-* data: a re-issue carries the line granted to its tag;
-* order: the region count equals the busy tags of the region, a release
-  finds no open injection of its region, and every ``fence_done``
-  answers an accepted request;
-* messages: an acknowledgment for a free tag, for a tag that holds
-  another line, or from before the reset outside the quarantine, a
-  ``walk_done`` without a pending fence, a grant with a full command
-  buffer and a re-issue with no free slot are errors;
-* progress: no reachable state is stuck, and from every reachable state
-  some continuation completes every accepted fence request.
+* Ownership. A flush command is sent only with a busy tag whose tracker
+  entry holds its line. The fabric does not hold two commands with one
+  tag, a line has at most one busy tag, and a walk does not offer a
+  line whose injection is still open.
+* Data. A re-issue carries the line granted to its tag.
+* Order. The region count equals the busy tags of the region, a release
+  finds no open injection of its region, and each ``fence_done``
+  answers an accepted request.
+* Messages. These are errors: an acknowledgment for a free tag, for a
+  tag that holds another line, or from before the reset outside the
+  quarantine, a ``walk_done`` without a pending fence, a grant with a
+  full command buffer, and a re-issue with no free slot.
+* Progress. No reachable state is stuck, and from each reachable state
+  some continuation completes all accepted fence requests.
 
 The progress check assumes that each flush port takes a command, the
 fabric answers a command and the requester takes ``fence_done``
-eventually. A flush port held low for ever stops its own slice's grants
-and fences, as intended.
+eventually. A flush port held low indefinitely stops the grants and
+fences of its slice, as intended.
 
-The bitmap pipeline model steps every ``clk`` edge with a record offered
-to W3 or none, and the issue path ready or not. An offered record enters
-W3 only when W3 is free and W0 to W2 are not held. The banks start with
-undefined contents and every summary bit clear, so a read of a row whose
-summary bit is clear fails at once (DR-5). It checks that every accepted
-record's bit is in its bank word with the summary bit set or in flight
-in W3 to W5, until the walker reads it; that the walker emits each bit
-that it read exactly once and no bit that no record set; that neither
-the bank nor W4 and W5 hold a bit that no record set; that the summary
-bit is set exactly when its row holds a set bit, once no record and no
-zero write is in flight for the row; that no two users take a bank
-port in one cycle; that a walk reads every word that was dirty at its
-start; and that every walk ends. It also checks that the walker's read
-of a word is made within 7 cycles of its first wait, the hold's limit
-plus 5, on every path. This bound does not rely on the input falling
-idle, so it holds while a record arrives in every cycle.
+The bitmap pipeline model steps each ``clk`` edge with a record offered
+to W3 or none, and with the issue path ready or not. An offered record
+enters W3 only when W3 is free and W0 to W2 are not held. The banks
+start with undefined contents and all summary bits clear. A read of a
+row whose summary bit is clear therefore fails at once (DR-5). The model
+checks the following:
 
-The acknowledgment pipe model steps every edge with an acknowledgment,
-a grant and ``fence_done_ready`` as inputs. It checks that the region
-count equals the busy tags of the region after every edge, that a
-release never finds a busy tag of its region, that a region whose last
-tag has been freed is released at the first edge with the release
-register free, and that every pending fence can complete.
+* The bit of an accepted record is in its bank word with the summary
+  bit set, or in flight in W3 to W5, until the walker reads it.
+* The walker emits each bit that it read exactly once, and no bit that
+  no record set.
+* Neither the bank nor W4 and W5 hold a bit that no record set.
+* Once no record and no zero write is in flight for a row, its summary
+  bit is set if and only if the row holds a set bit.
+* No two users take a bank port in one cycle.
+* A walk reads all words that were dirty at its start, and each walk
+  ends.
+* The walker reads a word within 7 cycles of its first wait (the limit
+  of the hold plus 5) on all paths. This bound does not rely on the
+  input falling idle, and it holds while a record arrives in each cycle.
+
+The acknowledgment pipe model steps each edge with an acknowledgment, a
+grant and ``fence_done_ready`` as inputs. It checks the following:
+
+* The region count equals the busy tags of the region after each edge.
+* A release does not find a busy tag of its region.
+* A region whose last tag has been freed is released at the first edge
+  with the release register free.
+* Each pending fence can complete.
 
 Results
 ~~~~~~~
@@ -648,8 +692,9 @@ machine's load.
 Rules settled by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface left the following open. The models check the design with
-these rules, and the RTL must follow them.
+The following rules were left open by the interface and were settled
+with the models. The models check the design with these rules, and the
+RTL must follow them.
 
 Bitmap pipeline:
 
@@ -659,19 +704,25 @@ Bitmap pipeline:
    W3 in the same cycle. A record whose row is in W5, with no record of
    its bank in W4, moves on to W4 with W5's word as its read data. No
    SRAM read is made in either case.
-#. The walker reads a row in a cycle only when the row's summary bit is
-   set, no record for the row is in W3, W4 or W5, no record of the bank
-   in W3 reads its row or takes zero in that cycle, W5 holds no record
-   of the bank, and its previous zero write has been made. A record in
-   W3 keeps the walker off its bank whether or not its row is dirty,
-   so the walker's bank select does not wait for the summary lookup.
-   The summary bit clears at the edge that ends the read cycle.
+#. The walker reads a row in a cycle only when all of the following
+   hold in that cycle:
+
+   * the summary bit of the row is set,
+   * no record for the row is in W3, W4 or W5,
+   * no record of the bank in W3 reads its row or takes zero,
+   * W5 holds no record of the bank,
+   * the previous zero write of the walker has been made.
+
+   A record in W3 keeps the walker off its bank whether or not its row
+   is dirty. The bank select of the walker therefore does not wait for
+   the summary lookup. The summary bit clears at the edge that ends the
+   read cycle.
 #. The zero write takes the first cycle after the read in which W5
    holds no record of the bank. Until then W3 stalls a record for the
    read row and a record that would read the bank. A record of the bank
    that needs no read (summary bit clear, join or forward) goes on.
    W0 to W2 hold while W3 has a record of that bank that neither joins
-   nor forwards, so a clean row that goes on leaves W3 empty behind it.
+   nor forwards, and a clean row that goes on leaves W3 empty behind it.
    With these rules the zero write waits at most one cycle.
 #. If the walker has waited 16 cycles to read one row, no new record
    enters W3 until the read is made, while the record already in W3
@@ -694,7 +745,7 @@ Acknowledgment pipe:
    acknowledgment alike and changes no outcome that it checks.
 #. The tracker read returns the entry as it was before a grant written
    in the same cycle. A tag freed at N+3 is seen free by the tag
-   allocator from the next cycle, so it is not granted in that cycle.
+   allocator from the next cycle and is not granted in that cycle.
 #. In every cycle the lowest region with its fence pending, its four
    walks done, a zero count and no release in the register loads the
    release register, when the register is empty or
@@ -709,47 +760,49 @@ Stash protocol:
    by each refusal that leads to a re-issue. A refusal that finds the
    count at three abandons the injection.
 #. A refused tag waits from the A4 cycle of its refusal until its
-   re-issue leaves on ``rei_*``. The set of waiting tags can hold every
-   tag, so an acknowledgment is never held back, and the order in which
-   waiting tags are re-issued is free.
+   re-issue leaves on ``rei_*``. The set of waiting tags can hold all
+   tags, and an acknowledgment is therefore not held back. The order in
+   which waiting tags are re-issued is free.
 #. New grants to slice ``s`` stop while a refused tag of slice ``s``
    waits. Grants to other slices go on (see the findings).
 #. A slice runs one walk at a time, takes the lowest region whose start
    is pending, and starts the next walk only after ``walk_done`` of the
    current one.
-#. A core reset cancels every pending and waiting fence request without
+#. A core reset cancels all pending and waiting fence requests without
    a ``fence_done``. The requester must send them again after the reset.
-#. The quarantine may end only after every flush command sent before
-   the reset has been answered. Software may write ``CTRL[1]`` only when
-   it knows this, and the 2048-cycle timer gives it through the fabric's
-   latency limit.
+#. The quarantine may end only after all flush commands sent before the
+   reset have been answered. Software may write ``CTRL[1]`` only when it
+   knows this. The 2048-cycle timer ensures it through the latency limit
+   of the fabric.
 
 Findings
 ~~~~~~~~
 
 No model finds an error in the design with the rules above.
 
-The interface first stopped every grant while any refused tag waited.
-With a flush port held low, that contradicts "other slices go on": once
-a slice's two re-issue slots are full and a third of its tags is
-refused, the waiting tag can leave only when that flush port takes a
-command, and no slice is granted meanwhile. ``stash_protocol_grant_stop``
-keeps the first rule and reproduces this in 18 steps: slice 0 has one
-re-issue slot in the model, two of its tags are refused, one re-issue
-waits behind its stalled flush port, and slice 1's candidate cannot be
-granted although a tag is free. The fix is rule 3 of the stash
-protocol, so the stop applies to the slice that owns the waiting tag.
+The interface first stopped all grants while any refused tag waited.
+With a flush port held low, that contradicts the rule that other slices
+go on. Once the two re-issue slots of a slice are full and a third of
+its tags is refused, the waiting tag can leave only when that flush port
+takes a command, and no slice is granted meanwhile.
+``stash_protocol_grant_stop`` keeps the first rule and reproduces this
+in 18 steps. Slice 0 has one re-issue slot in the model and two of its
+tags are refused. One re-issue waits behind its stalled flush port, and
+the candidate of slice 1 cannot be granted although a tag is free. The
+fix is rule 3 of the stash protocol, which applies the stop only to the
+slice that owns the waiting tag.
 
 The zero write of the walker waits at most one cycle under these rules,
 which is within the interface's bound of two.
 
-The walker's hold is needed. ``bitmap_pipe_no_hold`` starts the hold
-only after the wait bound and reproduces the starvation in 15 steps: a
-row of bank 1 is dirty when the walk starts, and a record for that row
-enters W3 every third cycle with records for bank 0 between them. One
-of them is always in W3 to W5, so the walker never reads the row and
-its wait passes 8 cycles. The check that every walk can end passes
-without the hold, because it is met as soon as the input falls idle.
+The hold of the walker is needed. ``bitmap_pipe_no_hold`` starts the
+hold only after the wait bound and reproduces the starvation in 15
+steps. A row of bank 1 is dirty when the walk starts, and a record for
+that row enters W3 in every third cycle, with records for bank 0 between
+them. One of them is always in W3 to W5. The walker then does not read
+the row, and its wait passes 8 cycles. The check that each walk can end
+passes without the hold, because it is met as soon as the input falls
+idle.
 
 ``bitmap_pipe_w3_stall`` stalls the record in W3 while the hold is on
 and deadlocks in 14 steps. The walker waits on the dirty row of bank 1.
@@ -758,35 +811,67 @@ reaches the limit W3 holds a record for the waited row. The hold keeps
 that record in W3, and the walker stays off a row that has a record in
 W3, so from then on only the wait count changes.
 
-The walker's rule 3 and the hold of W0 to W2 in rule 4 change when the
-walker reads and when a record enters W3, so the model follows them
-exactly. No check fails with them.
+Rule 3 of the walker and the hold of W0 to W2 in rule 4 change when the
+walker reads and when a record enters W3. The model follows them cycle
+by cycle, and no check fails with them.
 
-The variants show that the models catch the review's failures. DR-1
-(count read in A3 and written in A4) breaks the count in six edges.
-DR-2 (walker read with a record for the row in W4) leaves W5 holding
-bits that the walker has already taken, where the trace ends, and the
-zero write that follows erases the new line. DR-3 (credit returned at
-grant) overflows the slice's command buffer while its flush port waits.
-DR-4 (quarantine ended with commands from before the reset still in the
-fabric) lets an old acknowledgment act on a tag after the quarantine.
+The variants show that the models catch the failures found in
+*Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Case
+     - Variant
+     - Failure
+   * - DR-1
+     - Count read in A3 and written in A4
+     - The count breaks in six edges.
+   * - DR-2
+     - Walker read with a record for the row in W4
+     - W5 holds bits that the walker has already taken, where the trace
+       ends. The zero write that follows erases the new line.
+   * - DR-3
+     - Credit returned at grant
+     - The command buffer of the slice overflows while its flush port
+       waits.
+   * - DR-4
+     - Quarantine ended with commands from before the reset still in
+       the fabric
+     - An old acknowledgment acts on a tag after the quarantine.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sizes: 8 issue credits, 2 re-issue slots, 256 tags and 16 regions
-  are cut to the sizes above, and the wide run and the acknowledgment
-  pipe use one re-issue before abandon. Larger sizes were tried and
-  dropped. The bitmap model with 2 bits on both banks had not finished
-  after five minutes (6.4 million states), so bank 1 takes bit 0 only.
-  The stash protocol with 3 tags, 2 lines per walk, 2 credits and
-  2 re-issue slots took 4.5 minutes, too close to the limit, so it runs
-  as the two sizes above. The acknowledgment pipe with 4 tags took
-  4.8 minutes.
+* Sizes. The 8 issue credits, 2 re-issue slots, 256 tags and 16
+  regions are cut to the sizes above, and the wide run and the
+  acknowledgment pipe use one re-issue before abandon. The larger sizes
+  in the table were tried and dropped. Because the bitmap model did not
+  finish with 2 bits on both banks, bank 1 takes bit 0 only. The stash
+  protocol at its larger size came too close to the limit and runs as
+  the two sizes above instead.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Model
+       - Larger size tried
+       - Outcome
+     * - Bitmap pipeline
+       - 2 bits on both banks
+       - not finished after five minutes (6.4 million states)
+     * - Stash protocol
+       - 3 tags, 2 lines per walk, 2 credits and 2 re-issue slots
+       - 4.5 minutes
+     * - Acknowledgment pipe
+       - 4 tags
+       - 4.8 minutes
+
 * The stash protocol model takes each transfer on ``iss_*``, ``gnt_*``,
   ``rei_*``, ``rei_free``, ``walk_start`` and ``walk_done`` as one step,
-  since those paths are in order and their latency changes no outcome
-  that the fabric's delay does not already cover. It processes an
+  because those paths are in order and their latency changes no
+  outcome that the delay of the fabric does not already cover. It processes an
   acknowledgment in one step, which the acknowledgment pipe model
   refines. It leaves out the rate limit, the grant enable and the ring,
   allows one core reset per run (at any point), and ends the quarantine
@@ -794,15 +879,15 @@ What the models leave out
 * The stash protocol model chooses at each walk step whether the line
   is dirty. The bitmap model covers the sets themselves.
 * The bitmap model starts a walk only with W3 to W5 empty, which is what
-  the specified wait for earlier records gives at the walker's first
-  read. Records enter at W3 (W0 to W2 only delay them, and their hold
+  the specified wait for earlier records gives at the first read of the
+  walker. Records enter at W3 (W0 to W2 only delay them, and their hold
   keeps the next record out of W3). The walker scans one word per cycle
   and reads the next dirty word only after it has emitted the last bit
-  of the current one, so the prefetch is left out.
-* The walker's hold starts after 2 cycles of waiting instead of 16,
-  because every cycle of the count adds states. Limits of 1 and 3 were
-  also run and give the same drain of 5 cycles (920,674 and 1,098,657
-  states).
+  of the current one. The prefetch is therefore left out.
+* The hold of the walker starts after 2 cycles of waiting instead of
+  16, because each cycle of the count adds states. Limits of 1 and 3
+  were also run and give the same drain of 5 cycles (920,674 and
+  1,098,657 states).
 * The acknowledgment pipe model takes the fabric as correct: no stale or
   duplicate acknowledgment outside a reset. A refused tag is re-sent
   after any delay, and the four walks of a region end as one event.
@@ -828,7 +913,7 @@ acknowledgment pipe rules.
      - Tag 0 granted to region 0
      - Count 1
    * - 2
-     - Acknowledgment ``{0, tag 0}`` sampled; tag 1 granted to region 0
+     - Acknowledgment ``{0, tag 0}`` sampled. Tag 1 granted to region 0.
      - Count 2
    * - 3
      - Acknowledgment ``{0, tag 1}`` sampled, back to back
@@ -838,14 +923,14 @@ acknowledgment pipe rules.
        acknowledgment of tag 0 is in A3
      - Count 3 before the update
    * - 6
-     - A4 frees tag 0 (count 2); the DR-1 design writes 1
+     - A4 frees tag 0 (count 2). The DR-1 design writes 1.
      - Count 2
    * - 7
      - A4 frees tag 1
      - Count 1
    * - later
-     - Walks of region 0 end; acknowledgment ``{0, tag 2}`` sampled at
-       edge M
+     - Walks of region 0 end. Acknowledgment ``{0, tag 2}`` sampled at
+       edge M.
      - ``fence_done`` for region 0 at edge M+5 at the latest, never
        before
 

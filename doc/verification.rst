@@ -2,11 +2,11 @@ Verification
 ============
 
 The top-level testbench (``tb/rse_tb.sv``, module ``rse_tb``) drives
-every port of ``rse_top`` by the rules of the Interface document and
-checks every output against a scoreboard built from the same rules. It
-never looks inside the design, so it runs unchanged on the RTL and on
-netlists. The slices are tested where they stand, as ``dut.u_slice_0``
-to ``dut.u_slice_3``. The reference model (``model/rse_model.py``)
+the ports of ``rse_top`` by the rules of *Interface* and checks all
+outputs against a scoreboard built from the same rules. Because it does
+not look inside the design, it runs unchanged on the RTL and on
+netlists. The slices are tested in place, as ``dut.u_slice_0`` to
+``dut.u_slice_3``. The reference model (``model/rse_model.py``)
 computes the figures that depend on cycle timing or on the order of
 lines, and writes them to ``tests/cases/``, where the bench reads them
 with ``$readmemh``.
@@ -21,14 +21,14 @@ region table, and commit them with it:
 
    python3 model/rse_model.py --cases tests/cases
 
-The model's own tests take a moment:
+The unit tests of the model take a moment:
 
 .. code-block:: sh
 
    python3 -m unittest discover -s model/tests
 
 Sign-off builds the bench with Verilator and runs each entry of the
-design description's plusargs, so this is the run that counts:
+plusargs in the design description. This is the run that counts:
 
 .. code-block:: sh
 
@@ -44,19 +44,21 @@ from the project's root:
      tb/rse_tb.sv --Mdir /tmp/<area>/obj -o vtb -j 4
    /tmp/<area>/obj/vtb +test=walk_race +period_ns=1.111
 
-``+trace`` prints every fence request and release. ``+seed=N`` changes
-the bench's own random sequence, which every run uses for reset phases,
-gaps, latencies and refusals. Every run prints its progress with the
+``+trace`` prints each fence request and release. ``+seed=N`` changes
+the random sequence that the bench uses in all runs for reset phases,
+gaps, latencies and refusals. Each run prints its progress with the
 cycle count and ends in ``BENCH PASS`` or ``BENCH FAIL``. A watchdog of
-400,000 cycles, a limit of 20 errors and a time-out on every wait stop a
+400,000 cycles, a limit of 20 errors and a time-out on each wait stop a
 run that hangs.
 
-The bench was compiled as one process at first, and the simulator's
-inlining of every task and unrolling of every constant loop gave a
-single C++ function of 680,000 lines. Keep the structure that fixed it:
-each run is its own ``initial`` process, the helpers that wait are a
-few lines each, ring accesses are queued and then synchronized on the
-last one, and loops that contain waits run to a variable bound.
+At first the bench was compiled as one process. The simulator inlined
+all tasks and unrolled all constant loops, which gave a single C++
+function of 680,000 lines. Keep the structure that fixed this:
+
+* each run is a separate ``initial`` process,
+* the tasks that wait are a few lines each,
+* ring accesses are queued and then synchronized on the last one,
+* loops that contain waits run to a variable bound.
 
 How the bench drives the ports
 ------------------------------
@@ -68,8 +70,8 @@ How the bench drives the ports
    * - Ports
      - Bench behaviour
    * - ``clk``, ``ring_clk``
-     - ``clk`` at ``+period_ns`` (1.111 ns), ``ring_clk`` at 10 ns with
-       an offset of 0.37 ns, since the two are asynchronous.
+     - ``clk`` at ``+period_ns`` (1.111 ns). ``ring_clk`` at 10 ns with
+       an offset of 0.37 ns, because the two are asynchronous.
    * - ``rst_n``, ``ring_rst_n``
      - Low from time 0 (60 ns, or the minimum lengths of 50 ns and
        40 ns in ``random_start``), and asserted and released at an
@@ -80,31 +82,31 @@ How the bench drives the ports
    * - ``l2_fl_*``
      - ``l2_fl_ready`` is high, random, or held low per slice.
    * - ``fab_ack_*``
-     - A fabric model answers each flush command exactly once, after a
-       latency drawn per command, with refusals by line offset (from
-       ``tests/cases/refusals.hex``) or by a hash of the line. It can
-       hold all answers and release them in bursts. After a core reset
-       it delivers the answers it still owes, which must be dropped.
+     - A fabric model answers each flush command once, after a latency
+       drawn per command. Refusals are chosen by line offset (from
+       ``tests/cases/refusals.hex``) or by a hash of the line. The model
+       can hold all answers and release them in bursts. After a core
+       reset it delivers the answers it still owes, which must be
+       dropped.
    * - ``fence_*``
      - A queue of requests. ``fence_done_ready`` is high, random or held
        low.
    * - ``ring_*``
-     - The bench is the previous and the next station. Every word sent
-       has an expected place in the output stream, and
-       ``ring_out_ready`` is high, random or held low.
+     - The bench is the previous and the next station. Each word sent
+       has an expected place in the output stream. ``ring_out_ready`` is
+       high, random or held low.
    * - ``scan_*``
      - ``scan_en`` and ``scan_in`` are held at 0. ``scan_out`` is not
-       checked, since the flow stitches it.
+       checked, because the flow stitches it.
 
-Checks made in every run
-------------------------
+Checks made in each run
+-----------------------
 
 The scoreboard follows each line of each slice through the walks of its
 region. A record accepted before a fence request is taken must be
-flushed by that walk. A record accepted while the walk runs may be
-flushed by it or left for the next walk, so it must be flushed by one of
-the two. A record accepted after the walk flushed its line stays for the
-next walk. The bench fails a run when:
+flushed by that walk. A record accepted while the walk runs must be
+flushed by that walk or by the next. A record accepted after the walk
+flushed its line stays for the next walk. The bench fails a run when:
 
 #. a line is flushed that was not written since the last core reset, or
    is flushed twice in one walk, or outside a walk of its region;
@@ -128,16 +130,16 @@ next walk. The bench fails a run when:
    unchanged and in order, or a request is not replaced in place by its
    response, or an error response carries data;
 #. a flush command leaves during the quarantine;
-#. a slice sends more than its 8 granted commands while one of its own
+#. a slice sends more than its 8 granted commands while one of its
    refused tags waits for its re-issue;
 #. a register reads other than the bench expects (reset values from
    ``tests/cases/registers.hex``, written values, and the counters that
    the bench keeps of stale acknowledgments, refusals, abandons, the
    last refusal code and no-hit records per slice).
 
-The bench's own fence driver also fails the run if it raises
+The fence driver of the bench also fails the run if it raises
 ``fence_req_valid`` while a record of that region's kernel still waits
-on any write port (DR-16 in the Design review).
+on any write port (DR-16 in *Design review*).
 
 Runs
 ----
@@ -161,13 +163,13 @@ Runs
      - DR-10; Throughput
      - 0.7
    * - ``conflicts``
-     - Five record sequences from the model: two streams in one bank,
+     - Five record sequences from the model (two streams in one bank,
        streams whose rows part and meet, one dense stream, back-to-back
-       sets on one line and word, three rows of one bank in turn. Walks
-       of regions 4 and 5 against the model's flush lists. Region
-       match: overlapping entries, stream and limit misses, a disabled
-       entry, an entry with limit under base, the last bitmap word, the
-       no-hit counter.
+       sets on one line and word, and three rows of one bank in turn).
+       Walks of regions 4 and 5 against the flush lists of the model.
+       Region match with overlapping entries, stream and limit misses,
+       a disabled entry, an entry with limit under base, the last
+       bitmap word, and the no-hit counter.
      - DR-9; Write path; Where requests meet
      - 0.7
    * - ``walk_race``
@@ -175,45 +177,47 @@ Runs
        the fence, with sets to a set bit, to another row of the bank and
        to another slice. The DR-2 case of the specification's model
        checking (line A set before the walk, B into its word and C into
-       a clean word of its bank) at offsets 0 to 15. The walker hold case:
-       records alternate between the word under walk and a row of bank
-       0, and the walk must end while they still arrive. Dense rows with sets at offsets 0 to 69 into
-       the word being emitted, the words around it and a clean word. A
-       walk in the banks of a dense stream, which must end while the
-       stream still runs. A walk of eight rows of each bank while a
-       stream sets one other row of the same bank in every cycle. Its
-       records join W4 or take W5's word, so no stall rule applies to
-       them and ``l2_wr_ready`` must stay high throughout the walk.
+       a clean word of its bank) at offsets 0 to 15. In the walker hold
+       case, records alternate between the word under walk and a row of
+       bank 0, and the walk must end while they still arrive. Dense rows
+       with sets at offsets 0 to 69 into the word being emitted, the
+       words around it and a clean word. A walk in the banks of a dense
+       stream, which must end while the stream still runs. A walk of
+       eight rows of each bank while a stream sets one other row of the
+       same bank in each cycle. The records of that stream join W4 or
+       take W5's word. No stall rule applies to them, and
+       ``l2_wr_ready`` must stay high throughout the walk.
      - DR-2; walker wait rule of Model checking
      - 1.1
    * - ``fences``
      - Fences on three regions with answers held (``FENCE_PENDING``).
        A second request for a pending region, back to back and 30
        cycles later, with another request behind it. Slice 1's flush
-       port low for 240 cycles in a dense walk at ``RATE`` 3: 8 tags
-       busy, the other slices finish, at most 21 commands from slice 1
-       in the 40 cycles after. Empty walks, ``fence_done_ready`` held
-       low, random flush readiness. The grant-stop case of the model
-       checking: three refused commands of slice 0 behind its stalled
-       port while slice 1 must go on being granted.
+       port low for 240 cycles in a dense walk at ``RATE`` 3. Then 8
+       tags are busy, the other slices finish, and slice 1 sends at most
+       21 commands in the 40 cycles after. Empty walks,
+       ``fence_done_ready`` held low, and random flush readiness. The
+       grant-stop case of the model checking, with three refused
+       commands of slice 0 behind its stalled port while slice 1 must go
+       on being granted.
      - DR-3, DR-20; Fences
      - 0.5
    * - ``refusals``
      - Refusals at ``RATE`` 7 (at most 10 commands in any 64 cycles),
        exact token spacing at ``RATE`` 1 and 3, one line in 16 refused
-       in a dense walk at ``RATE`` 0 (grant rate), retries run out (8
-       abandons), and all 256 tags in flight with refusals while slice
-       3's port is stalled: the other slices go on being granted and
+       in a dense walk at ``RATE`` 0 (grant rate), and retries run out
+       (8 abandons). All 256 tags in flight with refusals while slice
+       3's port is stalled. The other slices go on being granted and
        their refused tags are re-issued, and no slice sends more than
-       its 8 granted commands while one of its own refused tags waits.
-       All 256 tags in flight again, with tags 8 to 11 of every group of
-       16 refused while slice 1's port is stalled, so that its waiting
-       tags sit right below those of other slices: the other slices must
+       its 8 granted commands while one of its refused tags waits.
+       All 256 tags in flight again, with tags 8 to 11 of each group of
+       16 refused while slice 1's port is stalled. Its waiting tags then
+       sit right below those of other slices, and the other slices must
        finish and leave no refused tag behind. A stash answer for a
        refused tag of slice 2, 1 to 12 cycles after the refusal, frees
        the tag whether or not its re-issue has left (a re-issue that
-       has left is answered as stale), and slice 2 must go on being
-       granted after each one.
+       has left is answered as stale). Slice 2 must go on being granted
+       after each one.
      - DR-6, DR-8, DR-15; acknowledgment table
      - 0.7
    * - ``acks``
@@ -228,9 +232,9 @@ Runs
      - DR-1 and its Murphi counterexample; Fences
      - 0.6
    * - ``ring``
-     - Reset values, every window address with no register (read and
-       write), every read-write register written and then read back,
-       ``CTRL`` and the counters, writes to every read-only register
+     - Reset values, all window addresses with no register (read and
+       write), each read-write register written and then read back,
+       ``CTRL`` and the counters, writes to each read-only register
        (done, no effect), 48 words back to back with
        ``ring_out_ready`` random and then low for 40 cycles,
        ``l2_wr_ready`` around configuration writes, and configuration
@@ -238,9 +242,9 @@ Runs
      - DR-19; Register ring; Registers
      - 4.2
    * - ``reset_core``
-     - Core reset of 50 ns in mid-traffic with 40 or more answers owed:
-       the answers are dropped and counted, a fence and a record held
-       on their ports are taken in the first ready cycle, nothing is
+     - Core reset of 50 ns in mid-traffic with 40 or more answers owed.
+       The answers are dropped and counted, a fence and a record held on
+       their ports are taken in the first ready cycle, and nothing is
        granted in the quarantine until ``CTRL[1]`` is written. A second
        reset whose quarantine ends by its timer (first command 2048 to
        2148 cycles after ``rst_n`` rises). Resets during a slice
@@ -257,12 +261,12 @@ Runs
      - 1.8
    * - ``random_start``
      - Random start state (``+verilator+rand+reset+2``), both resets at
-       their minimum from time 0, sparse lines and a fence on every
-       region, then lines written before a core reset that must never
-       be flushed, new lines in the same words, and the minimum resets
+       their minimum from time 0, sparse lines and a fence on each
+       region. Then lines written before a core reset that must not be
+       flushed, new lines in the same words, and the minimum resets
        alone and together. Then one entry per slice over the whole
-       bitmap: a line in each of the 1024 words walked, and lines in
-       every word before a core reset that must never be flushed.
+       bitmap, with a line in each of the 1024 words walked, and lines
+       in each word before a core reset that must not be flushed.
      - DR-5; Resets
      - 1.6
    * - ``mixed``
@@ -271,8 +275,8 @@ Runs
      - all of the above at once
      - 0.7
 
-The times are those of one run on this machine, with all eleven taking
-about 13 s and the build about 30 s.
+The times are from one run on this machine. All eleven runs take about
+13 s, and the build takes about 30 s.
 
 Expected figures
 ----------------
@@ -304,32 +308,32 @@ W3 schedule applies the bank rule (another row of a bank at least three
 cycles later, the same row at once) with no walker running. The bench
 measures the span from the first to the last accepted record, which is
 shorter than the W3 span by the records that the skid buffer and W0 to
-W2 hold; it came out 10 cycles shorter in every stalling sequence and
-equal in the others, so the tolerance is 6 cycles plus 2%. The issue
-schedule folds the delays between grant, command and acknowledgment
-into one latency, so only its counts are used.
+W2 hold. It came out 10 cycles shorter in each stalling sequence and
+equal in the others, and the tolerance is set to 6 cycles plus 2%. The
+issue schedule folds the delays between grant, command and
+acknowledgment into one latency, and only its counts are used.
 
 Bounds that the bench derives itself:
 
-* ``RATE`` ``k``: consecutive commands at least ``k+1`` cycles apart, at
-  most two longer gaps in a walk, and at most ``64/(k+1) + 2`` commands
-  in any 64 cycles at ``RATE`` 7.
-* Stalled flush port at ``RATE`` 3: at most 8 + 2 + 40/4 + 1 = 21
-  commands in the 40 cycles after it opens, and at least 8.
-* Grant rate with refusals: at least ``1000 n / (n + r (L + 24))`` per
-  1000 cycles for ``n`` commands, ``r`` refusals and answer latency
-  ``L``, which allows 24 cycles of re-issue delay per refusal beyond the
-  answer's own latency.
-* Release at most 5 cycles after the last acknowledgment, checked when
-  every line of the walk has been flushed, no other region has a fence
-  pending (a slice walks one region at a time, so another walk can hold
-  this one back) and ``fence_done_ready`` is high.
-* ``l2_wr_ready`` low for at most two cycles per configuration write to
-  a slice that takes a dense stream.
-* No stall at all for a stream into one row while the walker reads
-  other rows of the same bank, since the Interface lists only bank
-  conflicts and the walker's own row as stall causes.
-* While one slice's flush port is stalled, the other slices finish
+* At ``RATE`` ``k``, consecutive commands are at least ``k+1`` cycles
+  apart, with at most two longer gaps in a walk. At ``RATE`` 7 there are
+  at most ``64/(k+1) + 2`` commands in any 64 cycles.
+* With a stalled flush port at ``RATE`` 3, at most 8 + 2 + 40/4 + 1 = 21
+  and at least 8 commands leave in the 40 cycles after the port opens.
+* With refusals, the grant rate is at least ``1000 n / (n + r (L + 24))``
+  per 1000 cycles for ``n`` commands, ``r`` refusals and answer latency
+  ``L``. This allows 24 cycles of re-issue delay per refusal beyond the
+  latency of the answer.
+* The release follows at most 5 cycles after the last acknowledgment.
+  This is checked when all lines of the walk have been flushed, no other
+  region has a fence pending and ``fence_done_ready`` is high. A slice
+  walks one region at a time, and another walk can hold this one back.
+* ``l2_wr_ready`` is low for at most two cycles per configuration write
+  to a slice that takes a dense stream.
+* A stream into one row does not stall while the walker reads other
+  rows of the same bank, because *Interface* lists only bank conflicts
+  and the row under the walker as causes of a stall.
+* While the flush port of one slice is stalled, the other slices finish
   their lines within 3000 cycles and leave no refused tag waiting.
 
 Results
@@ -337,9 +341,9 @@ Results
 
 These are the results of ``signoff run ... --only
 lock,design,bench,coverage,mutants`` at both levels, on the RTL as
-committed with the per-slice grant stop.
-Gate-level runs and power are not part of these runs. They are in each
-level's full run (``runs/README.rst``).
+committed with the per-slice grant stop. Gate-level runs and power are
+not part of these runs. They are part of the full run of each level
+(see the run table, *Runs*).
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +374,18 @@ level's full run (``runs/README.rst``).
 The lines and branches not reached are the default arms of two state
 machines (re-issue search and ring station), which no input reaches.
 
-The slice's first full sign-off run (flow 22b7343) failed the
-``random_start`` run on the slice's synthesized and routed netlists,
-with random initial values: the ring monitor had kept a ``ring_out_valid``
-sampled while the ring reset was still on its way to the station's
-output, which the interface lets hold any value, and reported it as
-dropped when the reset pin rose. The monitor now takes no handshake as
-pending across the ring reset, and the second run passed all 22
-gate-level runs of the slice.
+The first full sign-off run of the slice (flow 22b7343) failed the
+``random_start`` run on the synthesized and routed netlists of the
+slice, with random initial values. The ring monitor had kept a
+``ring_out_valid`` sampled while the ring reset was still on its way to
+the station's output, where the interface allows any value. It then
+reported the word as dropped when the reset pin rose. The monitor now
+treats no handshake as pending across a ring reset, and the second run
+passed all 22 gate-level runs of the slice.
 
-The survivors change nothing that a port shows. The first three are
-from the top's draw and the last two from the slice's:
+None of the surviving mutants changes what a port shows. The first three
+in the table are from the draw of the top and the last two from the draw
+of the slice.
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +400,12 @@ from the top's draw and the last two from the slice's:
        the slice's first reset cycle, from an access still open. The top
        enters reset three cycles before its slices and holds its
        response register and access sequence cleared, so it takes
-       nothing from a slice in that cycle. This holds for every reset of
+       nothing from a slice in that cycle. This holds for all resets of
        the minimum length or longer.
    * - Skid buffer occupancy compare in the write port (``u_slice_2``)
      - Bit 0 of the backlog held at 1 turns ``backlog == 1`` into
        ``backlog <= 1``. The added case, a backlog of zero, already
-       raises ``ready_next`` through the first term, so the function is
+       raises ``ready_next`` through the first term, and the function is
        unchanged.
    * - Re-issue search group loaded in every state
      - The search group, its one-hot form and its above flag are used
@@ -414,11 +419,11 @@ from the top's draw and the last two from the slice's:
        with valid, so no port of the top shows the change.
    * - Slice draw: the bank enable held by a zero write (bank 0)
      - The bank is then read in idle cycles as well. The read data is
-       taken only in the cycle after a real set or walker read, so only
-       the bank's own pins change.
+       taken only in the cycle after a real set or walker read, and
+       only the pins of the bank change.
 
-Three survivors of the top's draw are caught by tests drawn from the
-Interface:
+Three survivors of the top's draw are caught by tests drawn from
+*Interface*:
 
 * The walker's row lock applied to every row of the bank stalls W3 for
   any record of a bank with a zero write pending, including records that
@@ -437,118 +442,160 @@ Interface:
   the stash answers at 1 to 12 cycles after a refusal show as a walk of
   slice 2 that is never granted.
 
-Three of the slice's survivors were caught earlier, after the
-``conflicts`` run moved every entry of slice 0 up by 0xfc0 lines (base
-bits 6 to 11 set, which no base of the region file had) and the
-``walk_race`` run walked words holding two adjacent lines and timed a
-walk of one bank beside a record stream into the other three. They were
-one bit of the base priority pick, the several-bits tree of the walker,
-and the W3 bank claim, which held the walker off bank 2 for 140 cycles
-against 21 alone.
+Three survivors of the slice's draw were caught earlier by two changes
+to the tests. The ``conflicts`` run moved all entries of slice 0 up by
+0xfc0 lines, which sets base bits 6 to 11 that no base of the region
+file had set. The ``walk_race`` run walked words holding two adjacent
+lines, and timed a walk of one bank beside a record stream into the
+other three. The three mutants were one bit of the base priority pick,
+the several-bits tree of the walker, and the W3 bank claim. The last
+held the walker off bank 2 for 140 cycles against 21 alone.
 
 Scan shift simulation
 ---------------------
 
-``make scan-shift`` checks every scan chain of the final slice and top
+``make scan-shift`` checks all scan chains of the final slice and top
 netlists, with the top simulated together with the slice netlist
 beneath it. ``scripts/scan_shift.py`` traces each chain from
 ``scan_out`` back to ``scan_in`` and prints its length, its inversion
-parity (SDFH cells have only QN, so every flop inverts) and its clock.
-It also checks that every scan flop is on exactly one chain and takes
-SE from ``scan_en``, that no chain mixes clocks or ends on a
-synchronizer's first stage, and that the only flops outside scan are
-the reset synchronizers' clear flops (DR-7). Icarus then shifts a
-pseudo-random pattern, 256 bits longer than the longest chain, into
-every chain, with ``scan_en`` and both resets held high and both clocks
-at 10 ns. Each output must show the pattern after exactly the traced
-length, with the traced parity and no unknown bit. The cell models are
-written at run time from the kit's Liberty with zero delay, so the run
-shows connectivity and shift function, not shift timing, which stays
-with the shift mode of static timing.
+parity and its clock. SDFH cells have only QN, and each flop inverts.
+The script also checks the following:
 
-On the routed slice of flow 22b7343 all eight chains (558 flops each,
-555 in chain 7) shifted with 0 wrong bits. On the placed top with the
-slice netlists beneath it, all twelve chains passed as well (2,232
-flops in each pass-through chain, 1,332 to 1,334 in the top's three
-``clk`` chains and 292 in its ``ring_clk`` chain). ``make
-scan-shift-bad`` moves one scan input of the slice to ``scan_en`` and
-passes only if the check then fails, which it does on the trace and on
-the simulation. In the top, the slices' reset comes from the reset
-pipeline's scan flops, so it toggles while the chains shift. Every reset
-behind it is synchronous, so the shift is not disturbed, but a pattern
-generator must know it.
+* each scan flop is on exactly one chain and takes SE from ``scan_en``,
+* no chain mixes clocks or ends on the first stage of a synchronizer,
+* the only flops outside scan are the clear flops of the reset
+  synchronizers (DR-7).
+
+Icarus then shifts a pseudo-random pattern, 256 bits longer than the
+longest chain, into each chain, with ``scan_en`` and both resets held
+high and both clocks at 10 ns. Each output must show the pattern after
+exactly the traced length, with the traced parity and no unknown bit.
+The cell models are written at run time from the kit's Liberty with zero
+delay. The run therefore shows connectivity and shift function. Shift
+timing is left to the shift mode of static timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Flops per chain
+     - Result
+   * - Routed slice, flow 22b7343
+     - 8
+     - 558, and 555 in chain 7
+     - 0 wrong bits
+   * - Placed top with the slice netlists beneath it
+     - 12
+     - 2,232 in each pass-through chain, 1,332 to 1,334 in the three
+       ``clk`` chains of the top, 292 in its ``ring_clk`` chain
+     - pass
+
+``make scan-shift-bad`` moves one scan input of the slice to
+``scan_en`` and passes only if the check then fails. It fails on both
+the trace and the simulation. The reset flops of the top toggle while
+the chains shift, as described in *Integration notes*, Scan. A pattern
+generator must know this.
 
 Flat timing and clock figures
 -----------------------------
 
 ``make flat-timing`` reads the routed netlist and extracted parasitics
 of the top and of each slice instance (``read_spef -path u_slice_N``)
-into OpenSTA, one process per mode and corner, and times the whole
-block with the top's constraints as sign-off reads them. It gives setup
-and hold slack, the worst paths into and out of each slice, and a
-comparison with the top's own final run. At SS in the functional mode it
-measures the latest rising ``clk`` arrival at every flop and SRAM clock
-pin of all five partitions (insertion, target 600 ps), their spread
-(skew, target 100 ps, with the 1st to 99th percentile) and the worst
-transition on the clock paths (60 ps). In shift mode the scan flops'
-enables are held at 1 rather than the port, since a clock gate whose SE
-is held at 1 passes no rising edge in OpenSTA and its registers would
-go untimed. ``make timing-rules`` measures in every level, mode and
-corner that the 1.11 late and 0.95 early cell derates, the 1.05 and
-0.95 net derates, and the 100 ps and 60 ps transition limits are in
-force. OpenSTA 3.1.0 reads ``set_max_transition -clock_path`` but
-gives the clock pins only the design's 100 ps limit, so the 60 ps clock
-limit is checked by measurement: here, in the clock slew reports of the
-tree and final stages, and by ``signoff``. ``make timing-rules-case``
-shows this on three cells (``tests/cases/clock_slew.v``). A limit on
-pins, nets or cells is refused, and ``-data_path 60`` on the clock does
-reach the clock pins but also binds every data pin of the domain at
-60 ps. ``repair_design`` ignores a limit set on a clock, so no form of
-the limit steers the flow's repair. The case fails once the timer
-changes, so that the limit can then be put in force. ``make
-flat-timing-bad`` and ``make timing-rules-bad`` show both checks
-failing on the bad inputs in ``tests/cases/``.
+into OpenSTA, one process per mode and corner. It times the whole block
+with the top's constraints as sign-off reads them. It reports setup and
+hold slack, the worst paths into and out of each slice, and a comparison
+with the final run of the top. At SS in the functional mode it also
+measures the following over the flop and SRAM clock pins of all five
+partitions:
 
-Flat timing takes the top's reference register for the port budgets
-with the slices' clocks stopped, so that it counts from the top's own
-registers as the top's run does. The slice's timing views carry their
-setup and hold constraints measured with the derates in force, since
-``write_timing_model`` writes them underated. With both, the top's run
-on the views and flat timing agree within 0.5 ps at the L2 write port
-(``runs/flat_vs_views.rst``).
+* insertion, the latest rising ``clk`` arrival (target 600 ps),
+* skew, the spread of those arrivals, with the 1st to 99th percentile
+  (target 100 ps),
+* the worst transition on the clock paths (target 60 ps).
+
+In shift mode the enables of the scan flops are held at 1 instead of the
+port. A clock gate whose SE is held at 1 passes no rising edge in
+OpenSTA, and its registers would otherwise go untimed.
+
+Flat timing picks the reference register for the port budgets with the
+slices' clocks stopped. It then counts from the top's registers, as the
+top's run does. The timing views of the slice carry setup and hold
+constraints measured with the derates in force, because
+``write_timing_model`` writes them underated. With both measures, the
+top's run on the views and flat timing agree within 0.5 ps at the L2
+write port (run record *Flat timing against the slice's views*).
+
+``make timing-rules`` checks in each level, mode and corner that the
+following are in force: the cell derates of 1.11 late and 0.95 early,
+the net derates of 1.05 and 0.95, and the transition limits of 100 ps
+and 60 ps.
+
+OpenSTA 3.1.0 reads ``set_max_transition -clock_path`` but applies only
+the design's 100 ps limit to the clock pins. The 60 ps clock limit is
+therefore checked by measurement, in flat timing, in the clock slew
+reports of the tree and final stages, and by ``signoff``. The other
+forms of the limit do not help. A limit on pins, nets or cells is
+refused, and ``-data_path 60`` on the clock reaches the clock pins but
+also holds every data pin of the domain to 60 ps. ``repair_design``
+ignores a limit set on a clock, and no form of the limit steers the
+repair in the flow. ``make timing-rules-case`` shows this behaviour on
+three cells (``tests/cases/clock_slew.v``). The case fails once the
+timer changes, and the limit can then be put in force.
+
+``make flat-timing-bad`` and ``make timing-rules-bad`` show both checks
+failing on the bad inputs in ``tests/cases/``.
 
 Target checks
 -------------
 
 ``make targets`` checks the routed levels against the targets that
-``signoff`` does not measure, and prints each figure with PASS or FAIL:
-the SLVT share of every standard cell (at most 35%) for each level and
-the whole block, the slice's utilization by the specification's measure
-(50% to 52%), the channels between slices (at most 12 um, each slice at
-least 4 um above the core's south edge), and every clock trunk wire on
-M5 and M6 in the slice and M6 and M7 in the top. A trunk net drives only
-buffers, clock-gate clock pins or a slice's clock pin, and a shape below
-the assigned layers within 1 um of a pin of its net counts as a pin
-stub. The routed slice of flow 22b7343 measured 3.6% SLVT (7.5% without
-fill and taps) and 50.9% utilization, and failed the trunk layers, with
-5,028 um on M5 and M6 and 166 shapes (231 um) on M2 to M4 beyond the pin
-stubs, which the global router had already put there. ``make
-targets-bad`` shows each fault of a faulty copy named.
+``signoff`` does not measure, and prints each figure with PASS or FAIL.
+It checks the following:
+
+* the SLVT share of all standard cells (at most 35%) for each level and
+  the whole block,
+* the utilization of the slice by the specification's measure (50% to
+  52%),
+* the channels between slices (at most 12 um), with each slice at least
+  4 um above the south edge of the core,
+* the clock trunk wire, which must lie on M5 and M6 in the slice and on
+  M6 and M7 in the top.
+
+A trunk net drives only buffers, clock-gate clock pins or a slice's
+clock pin. A shape below the assigned layers within 1 um of a pin of
+its net counts as a pin stub. ``make targets-bad`` runs the checks on a
+faulty copy and shows that each fault is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Routed slice of flow 22b7343
+   * - SLVT share
+     - 3.6% (7.5% without fill and taps)
+   * - Utilization
+     - 50.9%
+   * - Trunk layers
+     - FAIL. 5,028 um on M5 and M6, and 166 shapes (231 um) on M2 to M4
+       beyond the pin stubs, which the global router had already put
+       there.
 
 Four-state reset simulation
 ---------------------------
 
 ``make reset-x`` elaborates ``rse_top`` with Yosys (``read_slang``,
-``proc``, every branch a multiplexer, no initial values) and simulates
-that netlist in Icarus, so every flop and SRAM word starts unknown and
-an unknown select gives an unknown output as a gate would. Simulating
-the RTL directly would hide a missed reset, since an ``if`` on an
-unknown value takes one branch. Both resets are held low from time 0
-for their minimum lengths (50 ns and 40 ns) with both clocks running
-and every input idle, and the run continues for 320 ns after.
+``proc``, each branch a multiplexer, no initial values) and simulates
+that netlist in Icarus. All flops and SRAM words start unknown, and an
+unknown select gives an unknown output as a gate would. Simulating the
+RTL directly would hide a missed reset, because an ``if`` on an unknown
+value takes one branch. Both resets are held low from time 0 for their
+minimum lengths (50 ns and 40 ns) with both clocks running and all
+inputs idle, and the run continues for 320 ns after.
 
 From the sixth ``clk`` edge and the third ``ring_clk`` edge, when the
-reset has reached every flop that it clears, the 13 ready and valid
+reset has reached all flops that it clears, the 13 ready and valid
 outputs must be 0 or 1. They must also stay 0 until the logic behind
 them leaves reset, which is 7 ``clk`` cycles after ``rst_n`` rises for
 the slices and 4 cycles for the top and the ring station. The data
@@ -560,16 +607,16 @@ high, which an idle run never reaches.
 ring station has no reset on ``ring_in_ready``
 (``tests/cases/reset_x_ring_in_ready.patch``) and passes only if the
 check fails and names that port. At RTL 988f716 the design passes in
-27 s on a loaded machine, and the faulty copy fails with ``ring_in_ready`` unknown in 34
-``ring_clk`` cycles from cycle 3. The run covers both resets together
-from an all-unknown start only. Each reset alone and a reset in
-mid-traffic are covered by the testbench runs, which start from known
-values.
+27 s on a loaded machine. The faulty copy fails with ``ring_in_ready``
+unknown in 34 ``ring_clk`` cycles from cycle 3. The run covers both
+resets together from an all-unknown start only. Each reset alone and a
+reset in mid-traffic are covered by the testbench runs, which start from
+known values.
 
 What the bench does not cover
 -----------------------------
 
-* Counter saturation at ``0xFFFF``, which needs 65,535 events.
+* Counter saturation at ``0xFFFF``, which takes 65,535 events.
 * A configuration change to an entry whose lines are still in the
   bitmap, and entries of one slice whose line ranges overlap with
   different streams. The scoreboard assigns each line one region.
