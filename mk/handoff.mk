@@ -8,13 +8,10 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := rse_slice=$(SLICE_BUILD) rse_top=$(TOP_BUILD)
 
 # Timing from the hand-off netlist and parasitics in OpenSTA must match
-# the final stage to within this many picoseconds. Register paths match
-# exactly. Port paths can move a little because the SDC's at_mean_arrival
-# finds macros through OpenDB, which plain OpenSTA lacks, so there the
-# clock pins of the slices and trackers count into the mean arrival and
-# another reference register may be chosen. On the routed top this
-# moved the hold slack of fence_done_ready by 0.16 ps in the functional
-# mode and by 0.53 ps in shift, which is not compared.
+# the final stage within this many picoseconds. Port paths can move a
+# little because the SDC's at_mean_arrival finds macros through OpenDB,
+# which plain OpenSTA lacks, and may then pick another reference register
+# (0.16 ps of hold slack at fence_done_ready on the routed top in func).
 HANDOFF_TOLERANCE_PS ?= 1.0
 
 .PHONY: handoff handoff-views handoff-check

@@ -28,11 +28,9 @@ TARGETS = {
     },
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-# The target holds for the finished slice, whose cell area includes the
-# clock tree and hold buffers. At placement the slice must lie below it by
-# no more than their share, which was 4,512 to 4,983 um2 (about 5 points)
-# in flow 22b7343 and 4,235 to 4,837 um2 (about 6 points) in the slice of
-# b5a4ca1, both at 114 x 124 um.
+# The target holds for the finished slice, whose clock tree and hold
+# buffers have added 4,235 to 4,983 um2 (5 to 6 points at 114 x 124 um).
+# The placed slice may lie below the target by this many points.
 UTILIZATION_GROWTH = 8.0
 
 source = sys.argv[1]
@@ -93,8 +91,9 @@ for inst in macros:
         fail(f"macro {inst.getName()} leaves the core")
 for index, first in enumerate(macros):
     for second in macros[index + 1:]:
-        a, b = first.getBBox(), second.getBBox()
-        if area(max(a.xMin(), b.xMin()), max(a.yMin(), b.yMin()), min(a.xMax(), b.xMax()), min(a.yMax(), b.yMax())):
+        one, other = first.getBBox(), second.getBBox()
+        if area(max(one.xMin(), other.xMin()), max(one.yMin(), other.yMin()),
+                min(one.xMax(), other.xMax()), min(one.yMax(), other.yMax())):
             fail(f"macros {first.getName()} and {second.getName()} overlap")
 passed(f"macros: {len(macros)} placed, none turned by 90 degrees")
 
@@ -102,13 +101,13 @@ passed(f"macros: {len(macros)} placed, none turned by 90 degrees")
 def pin_side(inst):
     """The side of a memory macro that holds its signal pins."""
     box = inst.getBBox()
-    xs = []
+    centres = []
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND") or not iterm.getMTerm().getMPins():
             continue
         pin = iterm.getBBox()
-        xs.append((pin.xMin() + pin.xMax()) / 2)
-    centre = sum(xs) / len(xs)
+        centres.append((pin.xMin() + pin.xMax()) / 2)
+    centre = sum(centres) / len(centres)
     return "west" if centre < (box.xMin() + box.xMax()) / 2 else "east"
 
 
@@ -226,6 +225,8 @@ for bterm in block.getBTerms():
                     fail(f"pins: {name} is not under {owner.getName()}")
     if bterm.getSigType() not in ("POWER", "GROUND") and not bterm.getBPins():
         fail(f"pins: {name} has no place")
+
+# clock pin at the middle of the north edge, and the supply pins
 clock = block.findBTerm("clk").getBPins()[0].getBBox()
 if abs((clock.xMin() + clock.xMax()) / 2 - (die.xMin() + die.xMax()) / 2) > 2 * um:
     fail("pins: clk is not at the centre of the north edge")

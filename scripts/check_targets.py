@@ -414,12 +414,12 @@ def check_clock(level, block):
         grouped[(name, layer_name)].append((length, x, y))
     for gated in (False, True):
         names = {name for name, _ in grouped if nets[name]["gated"] == gated}
-        total = sum(f[0] for (name, _), found in grouped.items() if name in names for f in found)
+        total = sum(shape[0] for (name, _), found in grouped.items() if name in names for shape in found)
         note(f"off layer {'below clock gates' if gated else 'above clock gates'}: {total:.1f} um in {len(names)} nets")
-    for (name, layer_name), found in sorted(grouped.items(), key=lambda item: -sum(f[0] for f in item[1])):
+    for (name, layer_name), found in sorted(grouped.items(), key=lambda item: -sum(shape[0] for shape in item[1])):
         length, x, y = max(found)
         shapes = f"{len(found)} shape{'s' if len(found) > 1 else ''}"
-        note(f"off layer: {name} {layer_name} {sum(f[0] for f in found):.2f} um in {shapes}, "
+        note(f"off layer: {name} {layer_name} {sum(shape[0] for shape in found):.2f} um in {shapes}, "
              f"longest {length:.2f} um at ({x:.2f}, {y:.2f})")
 
 

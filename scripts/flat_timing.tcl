@@ -21,7 +21,7 @@ proc elapsed {} {
   return "[expr {[clock seconds] - $::started}] s:"
 }
 
-# Write the figures and failures so far for the driver, and stop.
+# write the summary for the driver and stop
 proc finish {} {
   set summary [open $::reports/summary.txt w]
   dict for {key value} $::figures {
@@ -48,7 +48,7 @@ proc partition {name} {
 
 # check the inputs
 set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_SPEF) \
-  $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) scripts/timing_rules.tcl]
+  $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) scripts/annotation.tcl scripts/timing_rules.tcl]
 foreach input $inputs {
   if {![file readable $input]} {
     fail "missing input $input"
@@ -76,8 +76,9 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
 # set_max_delay, so the missing common period is expected.
 suppress_msg 1010
 
-# netlists of both levels
-# Black boxes are counted below rather than warned about one by one.
+# Read the netlists of both levels. Black boxes are counted below
+# rather than warned about one by one.
+puts "flat: [elapsed] reading the netlists"
 suppress_msg 198
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
@@ -123,6 +124,7 @@ if {[llength $failures]} {
 }
 
 # parasitics, the slice's once for each instance
+puts "flat: [elapsed] reading the parasitics"
 read_spef $::env(FLAT_TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
@@ -130,14 +132,10 @@ foreach slice $slices {
 
 # Count unannotated drivers that have loads. CTS dummy loads and unused
 # outputs drive nothing, so they need no parasitics.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+source scripts/annotation.tcl
+lassign [unannotated_drivers] annotation drivers
 set unannotated {}
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
-  }
+foreach name $drivers {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     set pin [sta::find_pin $name]
@@ -146,26 +144,11 @@ foreach line [split $annotation \n] {
     fail "annotation: unknown driver $name in the annotation report"
     continue
   }
-  set loads 0
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {[$other is_leaf] && [$other is_load]} {
-      incr loads
-    }
-  }
-  $connected finish
-  if {$loads} {
+  if {[leaf_loads $pin]} {
     lappend unannotated $name
   }
 }
-set report [open $reports/annotation.txt w]
-puts $report $annotation
-puts $report "Unannotated drivers with loads: [llength $unannotated]"
-foreach name $unannotated {
-  puts $report "  $name"
-}
-close $report
+write_annotation $reports/annotation.txt $annotation $unannotated
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
   fail "annotation: report_parasitic_annotation gave no count"
 }
@@ -238,9 +221,7 @@ puts "flat: setup [dict get $figures setup_wns] ps (TNS [dict get $figures setup
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.txt
 
-# Paths across the slice boundaries, found through the slice instances'
-# own pins, each sorted by the partitions where it starts and ends. The
-# clock pin carries no data path.
+# worst paths into and out of each slice, through its pins except clk
 set boundary [get_pins -filter "direction != input || name != clk" [lmap slice $slices {string cat $slice /*}]]
 set crossings [open $reports/crossings.txt w]
 foreach side {max min} {
@@ -286,9 +267,7 @@ foreach side {max min} {
 }
 close $crossings
 
-# Clock arrival at every flop and SRAM clock pin from the top's clk
-# port: the latest rising arrival of clk, with derates. Clock gates are
-# tree cells rather than sinks.
+# latest rising clk arrival at every flop and SRAM, clock gates left out
 puts "flat: [elapsed] clock arrivals"
 set sinks {}
 foreach pin [all_registers -clock_pins] {

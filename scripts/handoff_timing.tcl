@@ -36,9 +36,12 @@ foreach corner {SS FF} {
 suppress_msg 1010
 
 # netlist without physical-only cells
+puts "handoff: $level $mode reading $views/$level.v"
 read_verilog $views/$level.v
 link_design $level
 figure instances [llength [get_cells *]]
+
+# count instances without a timing view
 set unlinked 0
 foreach instance [get_cells *] {
   if {[get_property $instance is_hierarchical] || [$instance liberty_cell] eq "NULL"} {
@@ -48,50 +51,28 @@ foreach instance [get_cells *] {
 figure unlinked $unlinked
 
 # parasitics at both corners from the one extraction
+puts "handoff: $level $mode reading $views/$level.spef"
 foreach corner {SS FF} {
   read_spef -corner $corner $views/$level.spef
 }
 
 # count drivers without parasitics that drive a cell
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+source scripts/annotation.tcl
+lassign [unannotated_drivers] annotation drivers
 set unannotated {}
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
-  }
+foreach name $drivers {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
     set pin [get_ports -quiet $name]
   }
-  if {$pin in {"" NULL}} {
-    lappend unannotated $name
-    continue
-  }
-  set loads 0
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {[$other is_leaf] && [$other is_load]} {
-      incr loads
-    }
-  }
-  $connected finish
-  if {$loads} {
+  if {$pin in {"" NULL} || [leaf_loads $pin]} {
     lappend unannotated $name
   }
 }
-regexp {Found ([0-9]+) unannotated drivers} $annotation -> drivers
-figure unannotated_drivers [expr {[info exists drivers] ? $drivers : "none"}]
+regexp {Found ([0-9]+) unannotated drivers} $annotation -> found
+figure unannotated_drivers [expr {[info exists found] ? $found : "none"}]
 figure unannotated_loaded [llength $unannotated]
-set fh [open $reports/annotation.txt w]
-puts $fh $annotation
-puts $fh "Unannotated drivers with loads: [llength $unannotated]"
-foreach name $unannotated {
-  puts $fh "  $name"
-}
-close $fh
+write_annotation $reports/annotation.txt $annotation $unannotated
 
 # Read the constraints on the built tree as the final stage reads them,
 # without SIGNOFF_MODE, so that the slack compares with its reports.

@@ -106,15 +106,13 @@ def main():
     version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout.splitlines()
     log(f"using {shutil.which('iverilog')}, {version[0] if version else 'unknown version'}")
 
-    # The simulation runs on a netlist that Yosys elaborates from the RTL,
-    # not on the RTL itself. Icarus reads the RTL, but there an if or case
-    # on an unknown value takes one branch, which can turn a flop that the
-    # reset missed into a clean 0. In the netlist every branch is a
-    # multiplexer, and an unknown select gives X as a gate would. Flops keep
-    # their reset as written, and init values are removed as synthesis
-    # removes them, so every flop and memory word starts at X. The hierarchy
-    # is kept because Icarus takes minutes to compile one flat scope of
-    # 17,000 signals.
+    # Simulate a netlist that Yosys elaborates from the RTL, not the RTL.
+    # In the RTL, Icarus takes one branch of an if or case on an unknown
+    # value, which can turn a flop that the reset missed into a clean 0,
+    # while a multiplexer in the netlist gives X. Init values are removed,
+    # so every flop and memory word starts at X. The hierarchy is kept
+    # because Icarus takes minutes to compile one flat scope of 17,000
+    # signals.
     netlist = out / "rse_top_elab.v"
     script = "; ".join([
         f"read_slang -D SYNTHESIS --top {design['top']} --keep-hierarchy {' '.join(map(str, files))}",

@@ -28,6 +28,9 @@ TIE = {"TIEHIx1": "1'b1", "TIELOx1": "1'b0"}
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
 RESET_PORTS = ("rst_n", "ring_rst_n")
 KEYWORDS = {"input", "output", "inout", "wire", "logic", "reg", "signed", "tri", "supply0", "supply1"}
+
+# pattern cycles beyond the longest chain, and the fewest bits compared
+# when the shift length is measured
 MARGIN = 256
 MIN_COMPARED = 128
 
@@ -719,7 +722,7 @@ def structure(design, chains):
     else:
         note(f"trace: scan_en reaches SE of all {len(scan_flops)} scan flops and {len(gates)} clock gates")
 
-    # The flops left out of scan must be the reset synchronizers' clear flops, cleared from a reset port.
+    # flops outside scan: reset synchronizer flops cleared from a reset port only
     for scope, number, master in others:
         name = design.name(scope, number)
         clear = pin_root(design, cache, scope, number, "RESETN", False) if "ASR" in master else None

@@ -1,9 +1,8 @@
 # Aging derate and transition limits in force
 
-# The derates are measured, not read back: on sampled paths each arc's
-# share of the arrival is divided by the delay calculator's own delay
-# for that arc. Transition limits are the ones that the session applies
-# to each pin of the sampled nets. The session must hold one corner.
+# Derates are measured rather than read back from the constraints, as
+# each sampled arc's share of the arrival over the delay calculator's
+# own delay for that arc. The session must hold one corner.
 namespace eval timing_rules {
   variable late_cell 1.11
   variable early_cell 0.95
@@ -299,6 +298,7 @@ proc check_timing_rules {report} {
     }
   }
 
+  # write the report
   set file [open $report w]
   foreach line $lines {
     puts "rules: $line"
