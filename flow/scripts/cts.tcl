@@ -58,7 +58,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # (CLOCK_SPLIT_UM), before the delays are balanced.
 source flow/scripts/clock_split.tcl
 
-# Put a buffer at a clock port and move the port's loads behind it
+# Put a buffer at a clock port, move the port's loads behind it, and
+# return the new net
 proc buffer_clock_port {block port buffer_name x y} {
   set port_net [$port getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $buffer_name]
@@ -73,6 +74,7 @@ proc buffer_clock_port {block port buffer_name x y} {
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $trunk
   puts "flow: clock port [$port_net getName] buffered by $buffer_name"
+  return $trunk
 }
 
 # Drive the trunk from a buffer at the clock pin. The port's own driver
@@ -81,7 +83,7 @@ proc buffer_clock_port {block port buffer_name x y} {
 set clock_net [$block findNet clk]
 set clock_port [lindex [$clock_net getBTerms] 0]
 set pin_box [$clock_port getBBox]
-buffer_clock_port $block $clock_port clkbuf_pin [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
+set trunk_net [buffer_clock_port $block $clock_port clkbuf_pin [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]]
 
 # Buffer every other clock port the same way. The ring clock's port
 # drove its root and delay buffers directly, 63 ps at SS on the routed
