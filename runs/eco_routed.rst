@@ -111,8 +111,8 @@ stage reports them and exits normally, and sign-off judges the result.
 Spacing violations on the kept clock wires
 ------------------------------------------
 
-The 602 violations were spread over the whole slice, on about 300
-clock nets, most of which the repair had not touched (it changed 222
+The 602 violations were spread over the whole slice, on 430
+nets (343 of them clock nets), most of which the repair had not touched (it changed 222
 nets and took the wires off 115). The count stayed at 602 in every
 pass, so the router did not regard those wires as its own to move. It
 judges the kept clock wires beside their pins against the tree's
