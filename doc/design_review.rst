@@ -11,7 +11,12 @@ fix of each case is now in the specification.
 The status column says whether the cover has run and what it showed. A
 status refers to the RTL of commit ee97ab0, the testbench of commit
 86c8a88 and ``make model`` of commit 4134eb2, unless it names a flow
-commit or a run.
+commit or a run. The RTL was frozen at commit 988f716, which is the RTL
+of every flow commit named here. Between the two, ``rtl/`` changed only
+in ``rse_config.sv``, where the configuration address space is now
+decoded as the ring request is captured, with the same cycle behaviour.
+Every bench run passes on the frozen RTL in sign-off's bench check of
+``make signoff`` on flow 6a10eb3.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +58,9 @@ commit or a run.
      - serious
      - A credit covers the top's queue entry and the slice's command
        slot, and returns when the command leaves. Eight per slice.
-     - Murphi stash protocol model; bench run ``fences`` (a flush port
-       held low for 200 cycles in a dense walk).
+     - Murphi stash protocol model; bench run ``fences`` (the flush
+       port of slice 1 held low for 240 cycles in a dense walk at
+       ``RATE`` 3).
      - covered: ``make model`` and bench ``fences`` pass
    * - DR-4
      - After a core reset an acknowledgment for an old tag frees the
@@ -150,11 +156,13 @@ commit or a run.
      - ``signoff`` ir at both levels.
      - covered: ``signoff`` ir in ``make signoff`` on flow 6a10eb3 reads
        0.41% (2.9 mV) in the slice against 0.5%, and 1.49% on VDD and
-       1.50% on VSS in the top against 2.0%, at the slices. The chip's
-       feed points were 21.6 um apart across and 30.5 um along the M9
-       straps. The trackers now stand under M9 strap pairs with twice
-       the M5 straps. Before that, at b5a4ca1, the top dropped 3.16% at
-       a tracker
+       1.50% on VSS in the top against 2.0%, at the slices. These
+       percentages are of the reference voltage in *Shiel-RSE
+       specification*, Power, and in millivolts both levels are also
+       inside their shares at SS. The chip's feed points were 21.6 um
+       apart across and 30.5 um along the M9 straps. The trackers now
+       stand under M9 strap pairs with twice the M5 straps. Before
+       that, at b5a4ca1, the top dropped 3.16% at a tracker
    * - DR-14
      - The utilization measure and the halos were unstated.
      - minor
@@ -171,7 +179,8 @@ commit or a run.
      - serious
      - No queue of lines. Refused tags are marked in a 256-bit vector
        and their lines are read again from the tracker in free read
-       cycles. New grants wait while any refused tag waits.
+       cycles. New grants to a slice wait while a refused tag of that
+       slice waits (DR-21).
        ``fab_ack_ready`` never depends on re-issue.
      - Murphi stash protocol model; bench run ``refusals`` with a
        stalled flush port and all tags in flight.

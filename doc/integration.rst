@@ -421,6 +421,10 @@ each 256x64 bank and 3 mW for each 128x64 tracker.
      - 0.41% (2.9 mV)
      - sign-off record of the slice of flow d1bcf71
 
+The percentages are of the reference voltage in *Shiel-RSE
+specification*, Power. In millivolts both drops are also within their
+shares at SS, and together they come to 13.4 mV, inside the limit.
+
 The same sign-off record of the top gives 138.7 mW for the whole block
 at TT on the testbench workload, with each slice counted at the 29.2 mW
 of the slice run. This figure is an estimate.

@@ -256,14 +256,18 @@ strip.
      - 60 ps
      - BUFx12f-class trunk buffers, short leaf nets
 
-A clock trunk net is a clock net whose loads are all buffers, inverters,
-clock pins of clock gates or the clock pin of a slice. Its wires must
-lie on M5 and M6 in the slice and on M6 and M7 in the top. The only
-exception is a pin stub, which is a wire below the trunk layers that
-lies wholly inside one of the net's pins grown by 1 um on each side.
-``make clock-wires`` reports the clock wire of both levels by layer. It
-lists trunk, stub and leaf wire separately, with one line for each trunk
-net, and fails on any other trunk shape off the trunk layers.
+A clock net is a net reached from a clock port through buffers,
+inverters and the clock pins of clock gates. It is a trunk net when all
+of its loads are buffers, inverters, clock pins of clock gates or the
+clock pin of a slice. Such a cell counts even when its output drives
+nothing. The wires of a trunk net must lie on M5 and M6 in the slice and
+on M6 and M7 in the top. The only exception is a pin stub, which is a
+wire or router patch below the trunk layers that lies wholly inside one
+of the net's pins grown by 1 um on each side. Both ``make clock-wires``
+and the trunk check of ``make targets`` apply this rule. ``make
+clock-wires`` reports the clock wire of both levels by layer. It lists
+trunk, stub and leaf wire separately, with one line for each trunk net,
+and fails on any other trunk shape off the trunk layers.
 
 Clock gates are placed at leaf level. Each drives a local register group
 and has its test enable tied to ``scan_en``.
@@ -475,14 +479,24 @@ deep, which leaves a 20 um lane under the trackers for the horizontal
 wiring from one half of the strip to the other. About 1,060 nets cross
 the column of each tracker, and a 38 um strip could not route them (see
 the run record *Top first route*). The ring, fence and scan ports are on
-the west edge. The die is 496.256 x 185.16 um (91,887 um2, die_area_um2
-91887), 2.68 times as long as it is deep.
+the west edge.
 
-The slice row, not the utilization, sets the top's outline. In the top
-built by ``make signoff`` at b5a4ca1 (slices of 114 x 124 um), the
-top's cells, tree and repair included, take 4,562 um2. This is 13.3% of
-its free core of 34,349 um2 (``make targets``). An outline at 52% would
-be derived as follows:
+The length of the die is the row plus a 4 um side margin and the
+1.08 um core margin at each end, 486.096 + 2 x 5.08 = 496.256 um. Its
+depth is the slice with the 4 um margin below it, the 58 um strip and
+the two core margins, 121 + 4 + 58 + 2.16 = 185.16 um. The die of
+496.256 x 185.16 um (91,887 um2, die_area_um2 91887) is 2.68 times as
+long as it is deep. The core is the extent of the rows, 9,149 sites of
+0.054 um by 677 rows of 0.27 um, which is 494.046 x 182.79 um
+(90,307 um2).
+
+The slice row, not the utilization, sets the top's outline. The top
+built by ``make signoff`` at b5a4ca1 had slices of 114 x 124 um, so its
+die was 3 um deeper, 496.256 x 188.16 um, and its core was 688 rows
+deep, 494.046 x 185.76 um (91,774 um2). The top's cells, tree and
+repair included, took 4,562 um2. This is 13.3% of its free core of
+34,349 um2 (``make targets``). An outline at 52% would be derived as
+follows:
 
 #. At 52% the cells need 4,562 / 0.52 = 8,773 um2 of free core.
 #. The slices, the trackers and their keep-outs take 57,425 um2 of the
@@ -522,6 +536,15 @@ The chip feeds the M9 mesh at points at most 40 um apart on each rail.
 The IR-drop limit of 2.5% is shared as 0.5% inside a slice and 2.0% in
 the top, counting 4 mW for each 256x64 bank and 3 mW for each 128x64
 tracker.
+
+Sign-off's ir check computes the static drop at the power of the
+typical corner and divides it by that corner's supply of 0.7 V. Every
+IR-drop percentage in these documents is of 0.7 V. The limit itself is
+set at the SS corner, where 2.5% of 0.63 V is 15.75 mV. In millivolts
+the shares are 3.15 mV in a slice and 12.6 mV in the top. The bars in
+the sign-off configuration (0.5% and 2.0% of 0.7 V, which are 3.5 mV
+and 14.0 mV) are looser than these, so you must also read a level's
+drop in millivolts against its share.
 
 Scan
 ----
@@ -984,10 +1007,14 @@ command of slice 0, and keep slice 1 walking with tags free. Slice 1
 must go on being granted and flushing, and slice 0 must resume when its
 flush port is ready again.
 
-DR-3 (bench run ``fences``). Hold ``l2_fl_ready[0]`` low for 200 cycles
-in a dense walk of slice 0. No more than eight commands of slice 0 are
-granted while it is low, none is lost or sent twice, and the fence
-releases after the port is ready again.
+DR-3 (bench run ``fences``). Set ``RATE`` to 3 and hold
+``l2_fl_ready[1]`` low for 240 cycles in a dense walk of slice 1 (200
+lines), while the other slices walk 4 lines each. While the port is low,
+``STATUS`` must show exactly 8 tags busy, the issue credits of slice 1,
+and each other slice must send its 4 commands. After the port is ready
+again, slice 1 must send at least 8 commands in the next 40 cycles and
+no more than the bound for a stalled port in *Verification*, Expected
+figures. No command is lost or sent twice, and the fence releases.
 
 DR-4 (bench reset run). Grant a command, let it leave on the flush port,
 reset the core, and deliver its acknowledgment after ``rst_n`` rises

@@ -308,9 +308,11 @@ W3 schedule applies the bank rule (another row of a bank at least three
 cycles later, the same row at once) with no walker running. The bench
 measures the span from the first to the last accepted record, which is
 shorter than the W3 span by the records that the skid buffer and W0 to
-W2 hold. It came out 10 cycles shorter in each stalling sequence and
-equal in the others, and the tolerance is set to 6 cycles plus 2%. The
-issue schedule folds the delays between grant, command and
+W2 hold. The tolerance is 6 cycles plus 2% of the model's span, rounded
+down. That is 13 cycles for the stalling sequences of 381 and 357
+cycles and 20 cycles for the one of 705 cycles, so the measured span of
+each, 10 cycles shorter, passes. The sequences without stalls came out
+equal. The issue schedule folds the delays between grant, command and
 acknowledgment into one latency, and only its counts are used.
 
 Bounds that the bench derives itself:
@@ -481,15 +483,22 @@ timing is left to the shift mode of static timing.
      - Chains
      - Flops per chain
      - Result
-   * - Routed slice, flow 22b7343
+   * - Routed slice
      - 8
      - 558, and 555 in chain 7
      - 0 wrong bits
-   * - Placed top with the slice netlists beneath it
+   * - Routed top with the routed slice netlist beneath it
      - 12
-     - 2,232 in each pass-through chain, 1,332 to 1,334 in the three
-       ``clk`` chains of the top, 292 in its ``ring_clk`` chain
-     - pass
+     - 2,232 in pass-through chains 0 to 6 and 2,220 in chain 7, 1,332
+       to 1,334 in the three ``clk`` chains of the top, 292 in its
+       ``ring_clk`` chain
+     - 0 wrong bits
+
+Both rows are ``make scan-shift`` in ``make signoff`` on flow 6a10eb3,
+which reads the final netlists (``6_final.v``) of both levels. The
+routed slice of flow 22b7343 gave the same chains. ``make
+scan-shift-placed`` runs the same checks on netlists written from the
+placed databases, for use before the final netlists exist.
 
 ``make scan-shift-bad`` moves one scan input of the slice to
 ``scan_en`` and passes only if the check then fails. It fails on both
@@ -562,10 +571,9 @@ It checks the following:
 * the clock trunk wire, which must lie on M5 and M6 in the slice and on
   M6 and M7 in the top.
 
-A trunk net drives only buffers, clock-gate clock pins or a slice's
-clock pin. A shape below the assigned layers within 1 um of a pin of
-its net counts as a pin stub. ``make targets-bad`` runs the checks on a
-faulty copy and shows that each fault is named.
+Trunk nets and pin stubs are as defined in *Shiel-RSE specification*,
+Clocks and resets. ``make targets-bad`` runs the checks on a faulty copy
+and shows that each fault is named.
 
 .. list-table::
    :header-rows: 1
