@@ -81,7 +81,7 @@ and 17.4 GB. Setup fell from 17.6 to 3.4 ps through a new slew buffer
 The slice run printed that nothing was to be repaired, in 61 s.
 
 In ``make signoff``
-------------------
+-------------------
 
 The run of ``make signoff`` in a clean checkout of 2cb06d1 routed the
 slice with its new clock tree to 2 pins over the data slew (worst
