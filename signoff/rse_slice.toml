@@ -67,3 +67,5 @@ sdc = ["flow/constraints/rse_slice_shift.sdc"]
 # The slice is fed over its M6 supply pins.
 [power]
 mode = "func"
+# power and drop at the slow corner, where the 2.5% target is set
+corner = "SS"
