@@ -76,10 +76,12 @@ TOP_PLACE := $(TOP_COMMON) \
 # from the clock pin, and the top's registers are delayed at the root of
 # their tree to the mean arrival inside the slices, read from the routed
 # slice's views. A BUFx4 stage at the root measured about 22 ps at SS.
-# Clock nets over 80 um of half perimeter, or with more than six loads
-# on an upper net, are split in two (flow/scripts/clock_split.tcl). On
-# the top of 6a10eb3 an upper net of 105 um with three loads, left
-# whole under the old 150 um limit, read 64.1 ps at SS.
+# Leaf nets over 50 um and upper nets over 80 um of half perimeter, or
+# upper nets with more than six loads, are split in two
+# (flow/scripts/clock_split.tcl). On the top of 6a10eb3 an upper net of
+# 105 um with three loads, left whole under the old 150 um limit, read
+# 64.1 ps at SS. Under an 80 um leaf limit a 24-register leaf net of
+# 69 um read 62.9 ps at SS on the global routes of the tree stage.
 TOP_CTS := $(TOP_PLACE) \
   CLOCK_LAYERS=M6-M7 \
   CTS_VT=SL \
@@ -95,7 +97,7 @@ TOP_CTS := $(TOP_PLACE) \
   CTS_ROOT_DELAY_STEP=22 \
   SLICE_MASTER=rse_slice \
   SLICE_CLOCK_FILE=$(SLICE_BUILD)/views/rse_slice_SS_clock.txt \
-  CLOCK_SPLIT_UM='80 80' \
+  CLOCK_SPLIT_UM='50 80' \
   CLOCK_SPLIT_FANOUT=6 \
   ROUTE_ADJUSTMENTS='M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2' \
   SETUP_MARGIN=40 \

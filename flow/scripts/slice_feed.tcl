@@ -1,15 +1,13 @@
-# Clock feed of the hardened slices, sourced by cts.tcl at the top.
-#
-# A tree of its own from the pin buffer: one buffer at the centre of the
-# row, a repeater halfway to each pair of slices, one buffer between the
-# two slices of a pair and one beside each slice's clock pin, so that the
-# four pins see the same delay. No buffer of the feed drives more than
-# half a slice pitch of wire on each side. Without the repeaters the
-# centre buffer drove 247 um of wire to the two pair buffers, whose
-# inputs then saw 179 and 187 ps of slew at SS against the 100 ps limit
-# (make signoff at b5a4ca1). The top's registers are then delayed to
-# the slices' depth.
+# Clock feed of the hardened slices
 
+# The feed is a tree of its own from the pin buffer, so that the four
+# slice pins see the same delay. A feed buffer drives either one load
+# up to half a slice pitch away or two loads a quarter pitch away on
+# each side. Two loads half a pitch away on each side (124 um of net)
+# read 57 to 86 ps of slew at SS at the far load on the global routes of
+# the top's tree stage, from run to run, and the routed top of d1bcf71
+# read 64.8 ps at clkbuf_u_slice_3/A in flat timing. The top's
+# registers are then delayed to the slices' depth.
 set slice_pins [lsort -command {apply {{a b} {expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}}}} $slice_pins]
 set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set feed_y [expr {[lindex [pin_centre [lindex $slice_pins 0]] 1] + 2 * $dbu}]
@@ -31,12 +29,16 @@ for {set pair 0} {$pair < [llength $slice_pins]} {incr pair 2} {
   set left [lindex $slice_pins $pair]
   set right [lindex $slice_pins [expr {$pair + 1}]]
   set pair_x [expr {([lindex [pin_centre $left] 0] + [lindex [pin_centre $right] 0]) / 2}]
+  set near_net [feed_buffer $block $master clkbuf_slices_${pair}_near \
+    [expr {(3 * $centre_x + $pair_x) / 4}] $feed_y $slice_feed]
   set repeater_net [feed_buffer $block $master clkbuf_slices_${pair}_repeater \
-    [expr {($centre_x + $pair_x) / 2}] $feed_y $slice_feed]
+    [expr {($centre_x + $pair_x) / 2}] $feed_y $near_net]
   set pair_net [feed_buffer $block $master clkbuf_slices_$pair $pair_x $feed_y $repeater_net]
   foreach pin [list $left $right] {
+    set pin_x [lindex [pin_centre $pin] 0]
     set name clkbuf_[[$pin getInst] getName]
-    set net [feed_buffer $block $master $name [lindex [pin_centre $pin] 0] $feed_y $pair_net]
+    set half_net [feed_buffer $block $master ${name}_repeater [expr {($pair_x + $pin_x) / 2}] $feed_y $pair_net]
+    set net [feed_buffer $block $master $name $pin_x $feed_y $half_net]
     $pin connect $net
     puts "flow: [[$pin getInst] getName]/clk on $name, fed from clkbuf_slices_$pair"
   }
