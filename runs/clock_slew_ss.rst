@@ -85,3 +85,49 @@ split and did not, and one leaf pin at 60.3 ps. The slice feed net
 ``clkbuf_slices_clk`` read 56 to 74 ps from run to run. None of this
 was detail-routed in these runs; the run of ``make signoff`` that
 follows gives the routed figures.
+
+The top's leaf nets and slice feed
+----------------------------------
+
+The ``u_config`` capture gate's two long leaf nets (88 and 85 um) each
+had an inverter whose output drives nothing, a dummy load of the tree
+builder. The split counted only buffers as dummies, took the nets for
+mixed ones and left them whole. Inverters now count as dummies too.
+With that, the top's tree stage still had eight pins of one leaf net
+over 60 ps: 24 registers over 69 um on a BUFx8 (62.9 ps). The top's
+leaf limit is now 50 um (``CLOCK_SPLIT_UM='50 80'``).
+
+The slice feed then stood out. A feed buffer with two loads half a
+slice pitch away on each side (124 um of net, on M6 and M7) read 57 to
+86 ps at the far load from run to run, on ``clkbuf_slices_clk`` and on
+the pair nets (62.7 ps at ``clkbuf_u_slice_3/A``). A BUFx12f with one
+load 61 um away read 39 to 45 ps. Every feed buffer now drives one
+load up to half a pitch away or two loads a quarter pitch away, which
+adds two buffers between the centre and each slice pin.
+
+Tree stage of the top with its global route, in scratch, on the placed
+top and slice views used above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Pins over 60 ps
+     - Worst pin
+   * - inverter dummies (f56eef5)
+     - 8
+     - 62.9 ps, ``clknet_leaf_55_clk_regs``
+   * - and the 50 um leaf limit
+     - 1
+     - 62.7 ps, ``clkbuf_u_slice_3/A``
+   * - and repeaters at the slice pins
+     - 2
+     - 85.9 ps, ``clkbuf_slices_0_repeater/A``
+   * - and the near buffers at the centre (74e1de2)
+     - 0
+     - 46.1 ps, a leaf register
+
+The mean arrival at the slices' registers, which the top's registers
+are balanced to, rose from 444.6 to 466.8 ps with the two added
+stages. The routed figures are those of the run of ``make signoff`` at
+74e1de2.
