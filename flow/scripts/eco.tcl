@@ -46,11 +46,18 @@ proc check_design {reports name} {
   return $figures
 }
 
-# count the misses in a set of figures
+# Count the misses in a set of figures, with slack under the stage's
+# margin counted as a miss. The top of 74e1de2 read hold +1.1 ps at FF
+# on the slices' views and was left as it was, while flat timing of the
+# same databases read -2.2 ps in shift mode at FF at the L2 write data
+# ports.
 proc misses {figures} {
   set count [expr {[dict get $figures slew_pins] + [dict get $figures cap_pins] + [dict get $figures fanout_pins]}]
-  foreach key {setup_SS setup_FF hold_SS hold_FF} {
-    if {[dict get $figures $key] < 0} {
+  foreach corner {SS FF} {
+    if {[dict get $figures setup_$corner] < $::env(ECO_SETUP_MARGIN)} {
+      incr count
+    }
+    if {[dict get $figures hold_$corner] < $::env(ECO_HOLD_MARGIN)} {
       incr count
     }
   }
