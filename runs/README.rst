@@ -489,6 +489,26 @@ does not build them.
      - 0
      - 602 (router, after the repair)
      - not kept
+   * - 74e1de2 / bc6dbfe
+     - 988f716
+     - slice, 114 x 121
+     - routed, repaired, ``signoff`` (make signoff, record)
+     - 16.0
+     - 0.0
+     - 5.7
+     - 0
+     - 0 (router and deck)
+     - 4,863 (51.8%)
+   * - 74e1de2 / bc6dbfe
+     - 988f716
+     - top
+     - routed, ``signoff`` (make signoff, record)
+     - 14.0
+     - 0.0
+     - 0.02
+     - 0
+     - 0 (router and deck)
+     - 4,545
 
 The rows of 6a10eb3 are one run of ``make signoff`` in this
 repository's build folder, which began empty. The slice took 67
@@ -535,6 +555,32 @@ of 42.3 ps. The router left 602 violations in the repair's route
 was stopped at the start of the top's layout. The slice took about 72
 minutes from RTL to its filled database, and the repair stage with its
 retry 85 minutes.
+
+The rows of 74e1de2 / bc6dbfe are the run that decides closure.
+``make signoff`` ran in a clean checkout, started at 1c5929c, and was
+restarted at 74e1de2 when the top's layout had begun. The commits
+between change only the top's tree settings and slice feed and
+documents, and every stage checks its inputs' content, so the slice's
+stages of 1c5929c are those of 74e1de2 and the top was built at
+74e1de2. It ended with ``signoff: 15 passed, 4 failed`` and ``SIGNOFF
+PASS`` at ``rse_slice`` (27 checks passed) and ``rse_top`` (28 passed).
+The slice took 72 minutes to its routed database, its repair stage
+580 s (both slew pins cleared, no routing violation), the top 40
+minutes to GDS, ``signoff`` 10 minutes on the slice and 15 on the top,
+and the scripts with the hand-off 23 minutes. ``make signoff`` was then
+run again in the same checkout at bc6dbfe, whose repair stage counts
+slack under its margin as a miss. The slice's repair gave the same
+database, and the top's repair of its 1.1 ps hold at FF was not routed
+clean (63 violations after two retries around pins without access,
+``runs/eco_routed.rst``), so the stage kept its input and every figure
+stayed as at 74e1de2. Both runs failed the same four scripts:
+``make targets`` and ``make clock-wires`` (trunk shapes off their
+layers, 170 in the slice and 87 in the top), ``make flat-timing``
+(hold -2.2 ps at shift FF at ``l2_wr_data`` into ``u_slice_2``, and
+the clock transition rule) and ``make timing-rules`` (the rule that
+OpenSTA does not apply). The floorplan check, scan shift, reset, the
+bad-input cases and ``make handoff`` (``HANDOFF CHECK PASS``) passed.
+``clock_wires_bc6dbfe.txt`` holds the head of the clock wire report.
 
 The rows marked ``make signoff`` are one run of ``make signoff`` in a
 clean checkout, which rebuilt both levels from RTL to GDS and ran the

@@ -147,3 +147,20 @@ scratch folder):
 
 The spacing rule came off 395 clock nets for the route. The retry
 around a pin without an access point was not needed in this run.
+
+Hold margin on the top
+----------------------
+
+In ``make signoff`` at bc6dbfe the stage counts slack under its margin
+(10 ps setup, 5 ps hold) as a miss. The top read hold +1.1 ps at FF,
+so the stage repaired it. Its detailed route stopped twice on a pin
+without an access point (``u_issue_arbiter.gen_queue[1].u_queue.entry[271]``
+and ``u_tag_allocator.busy[61]``), took the wires off 244 and 271 nets
+around them, and then left 63 violations. The stage kept its input, as
+it should, and said so::
+
+  flow: the repair left 63 routing violations, so 5_eco.odb is the input database unchanged with 1 misses
+
+The retry and the fallback ran here for the first time. The hold at
+the L2 write data ports in shift mode at FF therefore stays open
+(``signoff/pending``, ``flat_timing``).
