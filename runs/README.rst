@@ -637,7 +637,7 @@ Records of the runs that decided something:
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and
-``rse_top_routed.png`` the routed slice and top of d1bcf71 (logic blue,
+``rse_top_routed.png`` the routed slice of d1bcf71 and the routed top of make signoff at 74e1de2 (logic blue,
 flops green, macros grey, pins red, fill left out). They
 are made by ``make flow-images`` and ``make flow-images-routed`` with ``flow/scripts/image_boxes.py``
 and ``flow/scripts/image.py``.
