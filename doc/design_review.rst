@@ -272,10 +272,10 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - ``reports/4_cts/clock_slew_global.txt``,
        ``reports/6_final/clock_slew.txt``, ``make flat-timing``
        (run record *Clock slew at SS*).
-     - open: the slice routed in ``make signoff`` at 2cb06d1 has no
-       clock pin over 60 ps at SS (44.6 ps, final stage). The top's
-       global routes have 3 (66.1 ps), and no top has been routed with
-       the new tree
+     - covered by measurement: in ``make signoff`` at 74e1de2 no clock
+       pin is over 60 ps at SS (slice 44.6 ps and top 43.4 ps in their
+       final stages, 44.6 ps in flat timing). The top needed a 50 um
+       leaf split and a slice feed with shorter nets
    * - DR-24
      - OpenSTA 3.1.0 reads ``set_max_transition -clock_path 60`` but
        gives clock pins only the design's 100 ps data limit, so neither
@@ -301,8 +301,8 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
        on any other trunk shape. Global-route fixes were measured
        (run record *Clock trunk layers*).
      - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
-     - open: ``make clock-wires`` fails at both levels (slice of
-       d1bcf71 165 shapes, top 154)
+     - open: ``make clock-wires`` fails at both levels in ``make
+       signoff`` at 74e1de2 (slice 170 shapes, top 87)
    * - DR-26
      - Found in flat timing. ``write_timing_model`` sets the derates
        aside while it times the inputs, so the slice's views held its
@@ -317,8 +317,11 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - ``make flat-timing`` against the run of the top (run record
        *Flat timing against the slice's views*); sign-off of the top on
        the new views.
-     - open: the top rebuilt on the derated views has not yet been
-       signed off
+     - partly covered: the top rebuilt on the derated views ends
+       ``SIGNOFF PASS`` in ``make signoff`` at 74e1de2 (hold +0.02 ps),
+       and flat timing agrees in func mode (+0.1 ps). In shift mode at
+       FF flat timing reads -2.2 ps at ``l2_wr_data`` into
+       ``u_slice_2``, which stays open
    * - DR-27
      - The clock arrival spread inside the slice was 66.9 ps against
        the 50 ps share per level, with flat skew at 83.5 ps.
@@ -327,10 +330,9 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
        tail out (41.6 ps on the global routes).
      - ``reports/6_final/clock_arrival.txt`` of the slice; ``make
        flat-timing``.
-     - slice: 42.3 ps of late arrival spread at SS on the slice routed
-       in ``make signoff`` at 2cb06d1, inside the 50 ps share. Open for
-       the flat figure, because no top has been routed with the new
-       tree
+     - covered: in ``make signoff`` at 74e1de2 the slice's spread is
+       42.1 ps at SS (sign-off skew 38.0 ps) and flat skew 52.8 ps,
+       inside the 50 ps share and the 100 ps target
    * - DR-28
      - The repair stage on the routed database crashed in incremental
        detailed routing, so the last slew misses of the top stayed.
@@ -340,8 +342,7 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
        With nothing to repair the stage copies its input.
      - ``make slice-eco`` and ``make top-eco`` in ``make signoff``
        (run record *Repair on the routed database*).
-     - open: the stage cleared the top of 6a10eb3 in a scratch run.
-       In ``make signoff`` at 2cb06d1 it stopped on the slice with
-       DRT-1231. After the retry it left 602 spacing violations, 566 of
-       them on clock nets with the tree's spacing rule. The stage now
-       keeps its input when not routed clean, which has not run yet
+     - covered: in ``make signoff`` at 74e1de2 the stage, routing with
+       the clock nets' spacing rule off, cleared the slice's two slew
+       pins with no routing violation. At bc6dbfe its hold repair of
+       the top was not routed clean and it kept its input, as designed
