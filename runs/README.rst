@@ -564,7 +564,7 @@ documents, and every stage checks its inputs' content, so the slice's
 stages of 1c5929c are those of 74e1de2 and the top was built at
 74e1de2. It ended with ``signoff: 15 passed, 4 failed`` and ``SIGNOFF
 PASS`` at ``rse_slice`` (27 checks passed) and ``rse_top`` (28 passed).
-The slice took 72 minutes to its routed database, its repair stage
+The slice took 59 minutes to its filled database and 72 to its GDS and views, its repair stage
 580 s (both slew pins cleared, no routing violation), the top 40
 minutes to GDS, ``signoff`` 10 minutes on the slice and 15 on the top,
 and the scripts with the hand-off 23 minutes. ``make signoff`` was then
@@ -637,7 +637,7 @@ Records of the runs that decided something:
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and
-``rse_top_routed.png`` the routed slice of d1bcf71 and the routed top of make signoff at 74e1de2 (logic blue,
+``rse_top_routed.png`` the routed slice and top of make signoff at 74e1de2 (logic blue,
 flops green, macros grey, pins red, fill left out). They
 are made by ``make flow-images`` and ``make flow-images-routed`` with ``flow/scripts/image_boxes.py``
 and ``flow/scripts/image.py``.
