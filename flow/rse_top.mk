@@ -106,10 +106,14 @@ TOP_CTS := $(TOP_PLACE) \
 # routing and fill
 # Six threads, so that the top's detailed routing and a slice's (eight)
 # fit side by side on the machine's fifteen cores.
+# The hold margin covers what the top loses after global routing. In the
+# run at bc6dbfe, hold at FF went from +15.0 ps on the global routes to
+# +1.1 ps extracted, and flat timing in shift mode read 3.3 ps less again
+# at the L2 write data ports into the slices (-2.2 ps).
 TOP_ROUTE := $(TOP_CTS) \
   CLOCK_TREE_BUILT=1 \
   ROUTE_ITERATIONS=64 \
-  ROUTE_HOLD_MARGIN=15 \
+  ROUTE_HOLD_MARGIN=25 \
   FLOW_THREADS=6 \
   FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL'
 
