@@ -23,10 +23,7 @@ SLICE_SYNTH := $(SLICE_COMMON) \
   SYNTH_CLOCK_PS=800
 
 # floorplan
-# The outline is resized to 52% utilization from the finished cell area
-# (see the specification's floorplan section): at 106 x 124 um the slice
-# measured 57% after its first tree, and at 114 x 124 um the slice routed
-# by the flow of b5a4ca1 measured 49.4%.
+# The outline gives about 52% utilization with the finished cells.
 SLICE_SIZE := 114 121
 SLICE_FLOORPLAN := $(SLICE_COMMON) \
   DIE_SIZE='$(SLICE_SIZE)' \
@@ -37,10 +34,9 @@ SLICE_FLOORPLAN := $(SLICE_COMMON) \
   PDN_SCRIPT=flow/scripts/pdn_slice.tcl
 
 # placement and scan
-# The scan enable's gain buffering sees the signal wires at 2.5 times
-# the kit's resistance and 1.5 times its capacitance (flow/scripts/repair.tcl).
-# Clock wires are estimated as the mean of M5 and M6, where the slice's
-# trunks run (kohm and fF per um, as in the platform's setRC.tcl).
+# Clock wire RC is the mean of the trunk layers M5 and M6, in kOhm and fF
+# per um. The scan enable's gain buffering sees 2.5 times the kit's wire
+# resistance and 1.5 times its capacitance.
 SLICE_PLACE := $(SLICE_COMMON) \
   CLOCK_WIRE_RC='0.0156 0.174' \
   PLACE_DENSITY=0.62 \
@@ -51,11 +47,9 @@ SLICE_PLACE := $(SLICE_COMMON) \
   ASYNC_PORTS=
 
 # clock tree
-# The trunk nets are routed on M5 and M6, the leaf nets on the signal
-# layers. Tree buffers and clock gates are SLVT: in LVT the tree came to
-# 386 ps of insertion at SS against the budget of 350 ps. Setup is
-# repaired to 40 ps past zero, because the global routes read about
-# 60 ps worse than the placement estimate.
+# Tree buffers and clock gates are SLVT, because an LVT tree missed the
+# slice's insertion budget. Setup is repaired to 40 ps past zero, because
+# the global routes read about 60 ps worse than placement estimates.
 SLICE_CTS := $(SLICE_PLACE) \
   CLOCK_LAYERS=M5-M6 \
   CTS_VT=SL \
@@ -73,8 +67,8 @@ SLICE_CTS := $(SLICE_PLACE) \
   HOLD_MARGIN=10
 
 # routing and fill
-# Filler only: decap cells placed after routing can break spacing to the
-# wires around them.
+# Fill with filler cells only, since decaps placed after routing can
+# break spacing to the wires around them.
 SLICE_ROUTE := $(SLICE_CTS) \
   CLOCK_TREE_BUILT=1 \
   ROUTE_ITERATIONS=64 \

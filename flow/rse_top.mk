@@ -23,25 +23,14 @@ TOP_SYNTH := $(TOP_COMMON) \
   SYNTH_CLOCK_PS=800
 
 # floorplan
-# Slices in a row on a 4 um margin with 10.032 um channels, and a strip of
-# 58 um along the north edge. The upright tracker macros (33.6 um and a
-# 2 um halo) stand flush with the north edge, and the 20 um below them
-# is the only horizontal way past them on M2 to M4: about 1,060 nets
-# cross each tracker's column on the placed top, against about 555
-# derated tracks in a 38 um strip. At 38 um global routing did not
-# converge, at 50 um it left 1,311 overflow after 20 iterations and at
-# 58 um it converged with none (runs/top_first_route.rst). The die
-# follows from the slice outline and this depth. The channels are
+# The strip is 58 um deep, so that a 20 um lane under the upright
+# trackers carries the nets that cross their columns on M2 to M4. A
+# shallower strip did not converge in global routing. The channels are
 # 10.032 um, so that the slice pitch of 124.032 um is a whole number of
-# M5 (48 nm) and M7 (64 nm) tracks and every slice's pins land on the
-# top's tracks as the first slice's do. At 10 um the second and third
-# slices' pins lay 16 nm off the M5 tracks, and the detailed router
-# found no access point for two of them. Each tracker is centred under
-# a pair of M9 supply straps (every 21.6 um, the first pair's centre
-# 5.6 um from the core's west edge, as in pdn_top.tcl): 3.5 to 12 um
-# beside them, the trackers dropped 3.06% and 3.16% on VDD and VSS,
-# against the top's 2%, while the cells around them dropped 1.75%
-# (make signoff at b5a4ca1).
+# M5 and M7 tracks and every slice's pins land on the top's tracks.
+# TRACKER_COLUMNS (pitch, and first centre from the core's west edge)
+# follows the M9 strap pairs of pdn_top.tcl, because trackers beside the
+# straps dropped more than the top's IR share.
 TOP_STRIP_DEPTH ?= 58
 TOP_FLOORPLAN := $(TOP_COMMON) \
   CORE_MARGIN=1.08 \
@@ -57,11 +46,8 @@ TOP_FLOORPLAN := $(TOP_COMMON) \
   PDN_SCRIPT=flow/scripts/pdn_top.tcl
 
 # placement and scan
-# Clock wires are estimated as the mean of M6 and M7, where the top's
-# trunk runs. The scan enable's gain buffering sees the signal wires at
-# 2.5 times the kit's resistance and 1.5 times its capacitance, as in
-# the slice: on the global routes of the top of b5f5ac2 its scan enable
-# pins were the worst of 83 slew misses, at about 166 ps.
+# Clock wire RC is the mean of the trunk layers M6 and M7. The scan
+# enable's wire estimate is scaled as in the slice.
 TOP_PLACE := $(TOP_COMMON) \
   CLOCK_WIRE_RC='0.0122 0.162' \
   PLACE_DENSITY=0.55 \
@@ -72,16 +58,12 @@ TOP_PLACE := $(TOP_COMMON) \
   ASYNC_PORTS='rst_n ring_rst_n'
 
 # clock tree
-# The trunk runs on M6 and M7. The slices hang on a feed of their own
-# from the clock pin, and the top's registers are delayed at the root of
-# their tree to the mean arrival inside the slices, read from the routed
-# slice's views. A BUFx4 stage at the root measured about 22 ps at SS.
-# Leaf nets over 50 um and upper nets over 80 um of half perimeter, or
-# upper nets with more than six loads, are split in two
-# (flow/scripts/clock_split.tcl). On the top of 6a10eb3 an upper net of
-# 105 um with three loads, left whole under the old 150 um limit, read
-# 64.1 ps at SS. Under an 80 um leaf limit a 24-register leaf net of
-# 69 um read 62.9 ps at SS on the global routes of the tree stage.
+# The slices hang on a feed of their own from the clock pin, and the
+# top's registers are delayed at their root to the mean arrival inside
+# the slices, read from the routed slice's views. CTS_ROOT_DELAY_STEP is
+# the delay of one BUFx4 root stage at SS. Leaf nets over 50 um and upper
+# nets over 80 um of half perimeter, or upper nets with more than six
+# loads, are split in two, because larger nets failed the clock slew limit.
 TOP_CTS := $(TOP_PLACE) \
   CLOCK_LAYERS=M6-M7 \
   CTS_VT=SL \
@@ -105,11 +87,9 @@ TOP_CTS := $(TOP_PLACE) \
 
 # routing and fill
 # Six threads, so that the top's detailed routing and a slice's (eight)
-# fit side by side on the machine's fifteen cores.
-# The hold margin covers what the top loses after global routing. In the
-# run at bc6dbfe, hold at FF went from +15.0 ps on the global routes to
-# +1.1 ps extracted, and flat timing in shift mode read 3.3 ps less again
-# at the L2 write data ports into the slices (-2.2 ps).
+# fit side by side on the machine's fifteen cores. The hold margin covers
+# the hold that the top loses from the global routes to extraction and
+# again in flat timing.
 TOP_ROUTE := $(TOP_CTS) \
   CLOCK_TREE_BUILT=1 \
   ROUTE_ITERATIONS=64 \

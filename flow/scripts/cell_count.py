@@ -5,12 +5,14 @@ import json
 import re
 import sys
 
+# read the statistics of the one module
 with open(sys.argv[1]) as handle:
     text = handle.read()
 stat = json.loads(text[text.index("{"):])
 module = next(iter(stat["modules"].values()))
 cells = module["num_cells_by_type"]
 
+# count by kind and Vt
 total = sum(cells.values())
 flops = sum(count for name, count in cells.items() if re.match(r"(DFF|SDF)", name))
 gates = sum(count for name, count in cells.items() if name.startswith("ICG"))
@@ -23,6 +25,7 @@ for name, count in cells.items():
 standard = sum(vt.values())
 area = module.get("area", 0)
 
+# print and write the summary
 summary = {
     "cells": total,
     "standard_cells": standard,

@@ -1,15 +1,11 @@
-# Cells that a repair leaves alone stay where they are.
-#
-# cell_states notes each cell's master and place before a repair; after
-# it, lock_unchanged locks every placed cell whose master and place are
-# as noted, so that detailed_placement legalizes only the new, resized
-# and moved cells, and unlock_cells frees them again. Sourced by
-# route.tcl and eco.tcl.
+# Cell locks around a repair
 
+# note a cell's master and place
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# note every cell before a repair
 proc cell_states {block} {
   set states [dict create]
   foreach inst [$block getInsts] {
@@ -18,11 +14,14 @@ proc cell_states {block} {
   return $states
 }
 
+# compare a cell with its note
 proc unchanged {states inst} {
   set name [$inst getName]
   return [expr {[dict exists $states $name] && [dict get $states $name] eq [cell_state $inst]}]
 }
 
+# Lock every placed cell that the repair left as noted, so that
+# detailed_placement legalizes only the new, resized and moved cells.
 proc lock_unchanged {block states} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -34,6 +33,7 @@ proc lock_unchanged {block states} {
   return $locked
 }
 
+# free the locked cells again
 proc unlock_cells {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED

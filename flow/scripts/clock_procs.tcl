@@ -1,7 +1,7 @@
 # Clock tree procedures
 
-# Walk the tree from a net through buffers only, so that a clock gate
-# starts a tree of its own. Returns the nets that drive register clocks.
+# Find the nets below a net that drive register clocks. The walk passes
+# buffers only, so that a clock gate starts a tree of its own.
 proc leaf_nets {net} {
   set leaves {}
   set has_registers 0
@@ -26,16 +26,15 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# find a pin's centre
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Mean SS arrival at the register clock pins below each tap: the
-# ungated tree, and each clock gate's own tree.
-# Without arguments, the later of the rising and falling arrival at
-# every register; with an edge and a clock, that edge at the registers of
-# that clock only.
+# Collect the SS arrival at every register clock pin by net. Without
+# arguments the later of rise and fall counts at every register, and
+# with an edge and a clock only that edge at that clock's registers.
 proc net_arrivals {{edge ""} {clock ""}} {
   report_worst_slack -max > /dev/null
   set sums [dict create]
@@ -55,6 +54,7 @@ proc net_arrivals {{edge ""} {clock ""}} {
   return $sums
 }
 
+# average the arrivals over a set of nets
 proc mean_arrival {arrivals nets} {
   set values {}
   foreach net $nets {
@@ -66,6 +66,7 @@ proc mean_arrival {arrivals nets} {
   return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}]
 }
 
+# group the leaf nets by tap, ungated tree and clock gates
 proc tap_groups {block} {
   set groups [dict create free [list [[$block findNet clk] getName] [leaf_nets [$block findNet clk]]]]
   foreach inst [$block getInsts] {
@@ -77,7 +78,7 @@ proc tap_groups {block} {
   return $groups
 }
 
-# Delay a tap by a chain of buffers ahead of its input pin.
+# delay a tap by a buffer chain
 proc delay_tap {block pin_name stages} {
   set pin [$block findITerm $pin_name]
   set net [$pin getNet]
@@ -98,8 +99,7 @@ proc delay_tap {block pin_name stages} {
   $pin connect $net
 }
 
-# Clock slew at SS on every clock pin: the worst pins and the count
-# over the limit.
+# report clock pin slew at SS
 proc report_clock_slews {block limit count file} {
   set pins {}
   foreach net [$block getNets] {

@@ -1,13 +1,4 @@
-# Clock nets without the clock tree's spacing rules
-#
-# The clock tree stage gives its nets double-spacing rules (CTS_NDR_*).
-# On the top, global routing counted those nets many times over in the
-# gcells beside the issue arbiter's gated clocks and the trackers' pins
-# (usage of about 600 tracks where 12 were free), and needed 47 extra
-# iterations whose detours put a gain-buffered net 2 ns late. Without
-# the rules the first pass overflowed 545 instead of 843, close to the
-# placed top's 419 (runs/top_first_route.rst). The nets keep their
-# clock type and their layers; only the spacing rule goes.
+# Clock nets without spacing rules
 
 import sys
 
@@ -19,6 +10,10 @@ design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
 
+# Clear the tree's double-spacing rules (CTS_NDR_*). Global routing of
+# the top counted those nets many times over beside the gated clocks and
+# the trackers' pins, and its detours made setup fail. The nets keep their
+# clock type and layers.
 cleared = 0
 clock_nets = 0
 for net in block.getNets():

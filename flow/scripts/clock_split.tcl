@@ -2,6 +2,7 @@
 
 set split_count 0
 
+# measure a net's pin span in um
 proc split_net_span {net dbu} {
   set xs {}
   set ys {}
@@ -16,21 +17,16 @@ proc split_net_span {net dbu} {
     [expr {double([lindex $ys end] - [lindex $ys 0]) / $dbu}]]
 }
 
+# tell register clock pins from tree cells
 proc split_is_register {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]] \
     && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
-# Split one net in two: its driving buffer is replaced by two of its own
-# type, one at the centre of each half of the loads, both fed from the
-# driver's input net, so that no sink gets a buffer more on its way.
-# Splitting by adding a buffer level instead left some registers 50 ps
-# after the others. The loads are cut at the middle of the longer side
-# of their span, so that an outlying load is not paired with the far
-# end. A new buffer that lies farther than reach_um from the buffer
-# feeding it stands halfway between the two, so that the feeding net
-# does not take over the long wire.
+# Split a net in two. Its driving buffer is replaced by two of its own
+# type, both fed from the driver's input, so that no register gets an
+# extra buffer level and arrives late.
 proc split_clock_net {block net reach_um} {
   set dbu [$block getDbUnitsPerMicron]
   set driver [$net getFirstOutput]
@@ -43,6 +39,8 @@ proc split_clock_net {block net reach_um} {
   set input_net [[[$driver getInst] findITerm A] getNet]
   lassign [split_net_span $net $dbu] span_x span_y
 
+  # Cut the loads at the middle of the longer side of their span, so
+  # that an outlying load is not paired with the far end.
   set axis [expr {$span_x >= $span_y ? 0 : 1}]
   set loads [lsort -command [list apply {{axis a b} {
     expr {[lindex [pin_centre $a] $axis] - [lindex [pin_centre $b] $axis]}
@@ -60,6 +58,9 @@ proc split_clock_net {block net reach_um} {
     }
   }
 
+  # Place each new buffer at its half's centre. One farther than reach_um
+  # from its feeder moves halfway back, so that the feeding net does not
+  # take over the long wire.
   set feeder [$input_net getFirstOutput]
   set old_driver [$driver getInst]
   set master [$old_driver getMaster]
@@ -100,10 +101,9 @@ proc split_clock_net {block net reach_um} {
   odb::dbNet_destroy $net
 }
 
-# Nets that this split can take: a buffer drives them, another buffer
-# feeds that one, and they have two loads or more. A split below a clock
-# gate left the gate driving two BUFx12f inputs, 87 ps at SS on the
-# global routes of the slice.
+# Accept a net with two loads or more whose driving buffer is fed by
+# another buffer. A split right below a clock gate would leave the gate
+# driving two large buffers.
 proc split_candidate {net} {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
     return 0
@@ -129,17 +129,10 @@ proc split_candidate {net} {
   return [expr {$loads >= 2}]
 }
 
-# Split by span and fanout. CLOCK_SPLIT_UM gives two half-perimeter
-# limits in um: one for leaf nets, whose loads are all register clock
-# pins, and one for the nets above them, whose loads are all tree
-# buffers and clock gates. CLOCK_SPLIT_FANOUT limits the loads of the
-# upper nets. In the top built by the flow of b5a4ca1, a 13-load net of
-# 235 um gave three leaf buffers 109 to 142 ps of input slew at SS, and
-# a 25-register leaf net of 111 um gave eight registers 59 to 62 ps of
-# clock slew at TT. In the routed top of 6a10eb3 a 3-load upper net of
-# 105 um gave a leaf buffer of the clock gates' tree 64 ps at SS, and
-# in the routed slice of d1bcf71 an upper net of the same tree with 8
-# buffer loads over 18 x 14 um gave them up to 58 ps.
+# Read the split limits. CLOCK_SPLIT_UM holds two half-perimeter limits
+# in um, for leaf nets (register loads only) and for the nets above them
+# (tree buffers and clock gates only). CLOCK_SPLIT_FANOUT limits the
+# loads of the upper nets. Longer or wider nets fail the clock slew limit.
 set split_leaf_um Inf
 set split_upper_um Inf
 set split_fanout Inf
@@ -149,6 +142,8 @@ if {[info exists ::env(CLOCK_SPLIT_UM)]} {
 if {[info exists ::env(CLOCK_SPLIT_FANOUT)]} {
   set split_fanout $::env(CLOCK_SPLIT_FANOUT)
 }
+
+# split long nets, at most four passes
 for {set pass 0} {$pass < 4} {incr pass} {
   set long_nets {}
   foreach net [$block getNets] {
@@ -162,12 +157,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
 
-    # The tree builder's dummy loads (buffers or inverters whose output
-    # drives nothing) count with either kind. In the top of d1bcf71 two
-    # leaf nets of the u_config capture gate, 88 and 85 um long, each
-    # had an inverter as a dummy load, were left whole, and read up to
-    # 66.1 ps at SS on the global routes. Nets that feed both registers
-    # and tree cells are left as they are.
+    # Count the loads by kind. The tree builder's dummy loads (a buffer or
+    # inverter whose output drives nothing) count with either kind. A net
+    # that feeds both registers and tree cells is left whole.
     set registers 0
     set buffers 0
     set dummies 0
@@ -186,6 +178,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
       }
     }
+
+    # pick leaf and upper nets over their limits
     lassign [split_net_span $net $dbu] span_x span_y
     if {$registers && $registers + $dummies == [llength $loads]} {
       if {[llength $loads] >= 4 && $span_x + $span_y > $split_leaf_um} {

@@ -7,10 +7,8 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the macros' and blocks' clock pins off the clock nets. The tree
-# builder would give them a macro tree of their own, clocked well before
-# the flops. SRAMs are hung on the register tree below instead, and
-# hardened slices get a feed of their own.
+# Take the SRAM and slice clock pins off the clock net. The tree builder
+# would give them a macro tree of their own, clocked well before the flops.
 set slice_master [expr {[info exists ::env(SLICE_MASTER)] ? $::env(SLICE_MASTER) : ""}]
 set macro_pins {}
 set slice_pins {}
@@ -33,9 +31,8 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $macro_pins] macro and [llength $slice_pins] slice clock pins off the tree"
 
-# Move the clock gates to the tree buffers' threshold voltage. Each
-# sits in series with a gated register group, so its delay counts into
-# the insertion delay in full.
+# Move the clock gates to the tree buffers' Vt, because each gate's
+# delay counts in full into the insertion delay of its registers.
 set gates 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -54,12 +51,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -branching_point_buffers_distance $::env(CTS_BRANCH_DISTANCE)
 
-# Split the tree's long nets where the level asks for it
-# (CLOCK_SPLIT_UM), before the delays are balanced.
+# split long clock nets before balancing
 source flow/scripts/clock_split.tcl
 
-# Put a buffer at a clock port, move the port's loads behind it, and
-# return the new net
+# buffer a clock port and return the net behind it
 proc buffer_clock_port {block port buffer_name x y} {
   set port_net [$port getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $buffer_name]
@@ -85,9 +80,8 @@ set clock_port [lindex [$clock_net getBTerms] 0]
 set pin_box [$clock_port getBBox]
 set trunk_net [buffer_clock_port $block $clock_port clkbuf_pin [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]]
 
-# Buffer every other clock port the same way. The ring clock's port
-# drove its root and delay buffers directly, 63 ps at SS on the routed
-# top of 6a10eb3 from the port's driving cell.
+# Buffer every other clock port the same way, since a port's driving
+# cell cannot drive the root and delay buffers within the slew limit.
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
@@ -99,10 +93,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# Give each SRAM clock pin a buffer of its own beside it, fed from the
-# same net as the nearest leaf buffer of the ungated tree. The SRAM then
-# sits at the flops' depth, clocked in every cycle, without a long leaf
-# wire across the block.
+# Give each SRAM clock pin its own buffer beside it, fed like the nearest
+# leaf buffer of the ungated tree, so that the SRAM is clocked in every
+# cycle at the flops' depth without a long leaf wire.
 set free_leaves [leaf_nets $clock_net]
 puts "flow: [llength $free_leaves] leaf nets on the ungated tree"
 set bank_index 0
@@ -131,15 +124,14 @@ foreach pin $macro_pins {
   puts "flow: [[$pin getInst] getName]/clk on $name beside it, fed like [$leaf_buffer getName]"
 }
 
-# Feed the slices by a tree of their own from the pin buffer
-# (slice_feed.tcl).
+# feed the slices
 set slice_feed ""
 if {[llength $slice_pins]} {
   source flow/scripts/slice_feed.tcl
 }
 global_connect
 
-# constraints again, now counted from the built tree
+# read the constraints again on the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -148,19 +140,18 @@ estimate_parasitics -placement
 report_clock_latency -scenes SS > $reports/latency_tree.txt
 write_db $::env(STAGE_DIR)/4_1_tree.odb
 
-# Balance gated and free taps: raise every tap whose registers are
-# clocked early toward the latest tap's mean of the first round, a
-# buffer at a time. The target stays fixed, so that a tap that ends up
-# a little late does not pull every other tap after it.
+# Balance the gated and free taps. Every early tap is raised toward a
+# fixed target a buffer at a time, so that a tap that ends up a little
+# late does not pull the others after it.
 set ::delay_count 0
 set stage_delay $::env(CTS_DELAY_STEP)
 set target ""
 set arrival_options {}
 
-# With slices, the target is the mean arrival at the slices' registers:
-# the arrival at each slice's clock pin plus the slice's own mean
-# insertion from its routed views. The whole register tree of the top,
-# or the slice feed, is first delayed at its root by the difference.
+# With slices, the target is the mean arrival at the slices' registers,
+# which is the arrival at each slice pin plus the slice's own mean
+# insertion from its views. The top's register tree, or else the slice
+# feed, is first delayed at its root by the difference.
 if {[llength $slice_pins]} {
   set inside [regexp -inline {mean_ps ([0-9.]+)} [exec cat $::env(SLICE_CLOCK_FILE)]]
   if {$inside eq ""} {
@@ -184,8 +175,7 @@ if {[llength $slice_pins]} {
       lappend register_roots [$load getName]
     }
   }
-  # Round toward zero: the taps are raised to the target one buffer at
-  # a time below, but a tap that is late cannot be brought back.
+  # Round toward zero, because a late tap cannot be brought back.
   set stages [expr {int(($slice_arrival - $top_mean) / $::env(CTS_ROOT_DELAY_STEP))}]
   set ::env(CTS_DELAY_BUFFER_SAVED) $::env(CTS_DELAY_BUFFER)
   set ::env(CTS_DELAY_BUFFER) $::env(CTS_ROOT_DELAY_BUFFER)
@@ -214,6 +204,7 @@ if {[llength $slice_pins]} {
   close $fh
 }
 
+# raise the early taps, at most three rounds
 for {set round 0} {$round < 3} {incr round} {
   set means [dict create]
   set arrivals [net_arrivals {*}$arrival_options]
@@ -264,7 +255,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 global_connect
 
-# tree legal in the rows
+# legalize the tree
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -scenes SS > $reports/latency_before_repair.txt
@@ -274,25 +265,25 @@ report_worst_slack -min > $reports/hold_before_repair.txt
 puts "flow: before repair [exec cat $reports/wns_before_repair.txt], [exec cat $reports/hold_before_repair.txt]"
 write_db $::env(STAGE_DIR)/4_2_balanced.odb
 
-# setup, then hold at both corners
+# repair setup
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 80
-# Hold repair may use the kit's hold buffers (HB*xp67), which the
-# general dont-use list bars with the other thin cells. Each bank input
-# needs about 50 ps of hold at FF, and a delay cell gives it in fewer
-# cells than BUFx2 chains: in the first tree, about 2,600 BUFx2 hold
-# buffers took the slice from 51% to 57% utilization. They are barred
-# again before the slew repair that follows.
+
+# Free the kit's hold buffers (HB*xp67) for hold repair only. Each bank
+# input needs about 50 ps of hold at FF, which a delay cell gives in far
+# fewer cells than a BUFx2 chain.
 set hold_cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization 80
 set_dont_use $hold_cells
+
+# repair slew and legalize
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-# figures after repair
+# report the repaired tree
 estimate_parasitics -placement
 report_worst_slack -max > $reports/wns.txt
 report_tns > $reports/tns.txt
@@ -306,11 +297,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area > $reports/area.txt
 puts "flow: after repair [exec cat $reports/wns.txt], [exec cat $reports/hold.txt]"
 
-# Route the repaired tree globally and report the clock slew on the
-# global routes, which the placement estimate does not show: on the
-# slice of d1bcf71 it gave a trunk net of the clock gates' tree 24 ps at
-# SS, and its global and final routes 61 and 58 ps. The guides are then
-# cleared, since the route stage routes from scratch.
+# Route the tree globally and report its clock slew there, because the
+# placement estimate understates the slew of trunk nets. The guides are
+# then cleared, since the route stage routes from scratch.
 if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -13,8 +13,7 @@ proc extract_corners {spef} {
   source flow/scripts/extract.tcl
 }
 
-# Report slew, capacitance and fanout violators and the worst setup and
-# hold slack at each corner, and return the figures as a dict.
+# report violators and worst slacks as a dict
 proc check_design {reports name} {
   set figures [dict create]
   foreach {check flag} {slew -max_slew cap -max_capacitance fanout -max_fanout} {
@@ -46,11 +45,9 @@ proc check_design {reports name} {
   return $figures
 }
 
-# Count the misses in a set of figures, with slack under the stage's
-# margin counted as a miss. The top of 74e1de2 read hold +1.1 ps at FF
-# on the slices' views and was left as it was, while flat timing of the
-# same databases read -2.2 ps in shift mode at FF at the L2 write data
-# ports.
+# Count the misses, with slack under the stage's margin as a miss,
+# because a hold that just passes on the slice views can fail in flat
+# timing.
 proc misses {figures} {
   set count [expr {[dict get $figures slew_pins] + [dict get $figures cap_pins] + [dict get $figures fanout_pins]}]
   foreach corner {SS FF} {
@@ -64,10 +61,9 @@ proc misses {figures} {
   return $count
 }
 
-# Extraction rewrites every wire in path order and drops the router's
-# patches, after which the incremental detailed route found the whole
-# block in violation. Each net's routed wire is therefore set aside, and
-# the net gets a copy to extract.
+# Set each net's routed wire aside and give the net a copy to extract.
+# Extraction rewrites wires in path order and drops the router's patches,
+# after which the incremental route found the whole block in violation.
 set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -116,16 +112,12 @@ foreach inst [$block getInsts] {
   dict set connections [$inst getName] [cell_nets $inst]
 }
 
-# Estimate every net from its Steiner tree, then annotate the extracted
-# parasitics over them, so that the repair times the routed nets as
-# extracted and the nets it changes from their trees. Without the
-# estimates the new nets counted no wire, so the repair sized its own
-# buffers for their pins alone, and on the top it left BUFx2 cells
-# driving 63 um and 11 slew misses of up to 136 ps. The fillers go
-# first, since removing them later leaves the estimates out of date
-# (EST-0104). The incremental global route starts last, since the
-# repair otherwise builds its buffer trees from the stored guides, some
-# of which reach only part of their pins (RSZ-0074).
+# Estimate every net from its Steiner tree and annotate the extracted
+# parasitics over the estimates, so that the nets that the repair makes
+# count their wire. The fillers go first, because removing them later
+# leaves the estimates stale (EST-0104). The incremental route starts
+# last, since the repair otherwise builds its buffer trees from stored
+# guides that reach only part of their pins (RSZ-0074).
 remove_fillers
 estimate_parasitics -placement
 foreach corner {SS FF} {
@@ -133,10 +125,12 @@ foreach corner {SS FF} {
 }
 global_route -start_incremental
 
-# Repair slew and capacitance with the level's margin, which also
-# covers the router's detours, then setup and hold.
+# Repair slew and capacitance, then setup. The level's slew margin also
+# covers the router's detours.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+
+# repair hold with the kit's hold buffers
 set hold_cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 80
@@ -150,9 +144,8 @@ unlock_cells $locked
 check_placement -verbose
 
 # Take the wires off every net that gained or lost a pin, or that
-# reaches a cell which was added, moved or resized. A change of
-# threshold voltage alone keeps the wires, since the kit's three flavours
-# share every pin shape.
+# reaches a cell which was added, moved or resized. A change of Vt alone
+# keeps the wires, since the kit's three flavours share every pin shape.
 set reroute [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -179,6 +172,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# add the nets of removed cells
 dict for {name nets} $connections {
   if {[$block findInst $name] eq "NULL"} {
     foreach {pin net} $nets {
@@ -200,11 +195,9 @@ puts "flow: [dict size $reroute] nets changed, wires of $unrouted taken off"
 # route the changed nets on their new guides
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
 
-# The detailed router can stop on a pin that has no access point next
-# to a new cell (DRT-1231 on the slice of 2cb06d1, on a net that the
-# repair had made). Take the wires off every net of the cells within
-# 2 um of that pin's cell, so that the router can reach the pin around
-# them, and route again, at most three times.
+# Clear the wires of every cell within 2 um of a pin that the detailed
+# router cannot reach. It can stop on a pin beside a new cell that has
+# no access point (DRT-1231).
 proc clear_pin_area {block pin} {
   set split [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -232,13 +225,10 @@ proc clear_pin_area {block pin} {
   puts "flow: wires of $cleared nets around $pin taken off, since the pin had no access point"
 }
 
-# The detailed router judges the kept clock wires against the tree's
-# double-spacing rule when it routes a few nets, although the full route
-# that made them was clean: on the slice of 2cb06d1 it found 602 spacing
-# violations, 566 of them between clock wires next to their pins and the
-# power rails, on nets that the repair had not touched, and no iteration
-# removed one. The rule is therefore taken off the clock nets for this
-# route and put back after it. A clock net that the repair changed is
+# Take the tree's double-spacing rule off the clock nets for this route.
+# Routing a few nets, the router judges the kept clock wires against that
+# rule although the full route that made them was clean, and it removes
+# none of the violations it finds. A clock net that the repair changed is
 # routed at the normal spacing.
 set clock_rules {}
 foreach net [$block getNets] {
@@ -250,6 +240,7 @@ foreach net [$block getNets] {
 }
 puts "flow: spacing rule taken off [expr {[llength $clock_rules] / 2}] clock nets for the route"
 
+# route, clearing around unreachable pins, at most three times
 set routed 0
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   utl::teeStringBegin
@@ -268,10 +259,12 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   }
 }
 
+# restore the spacing rules
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }
 
+# count the routing violations
 set drc "no"
 if {$routed} {
   set fh [open $reports/drc.rpt]
@@ -280,9 +273,7 @@ if {$routed} {
 }
 
 # Keep the routed input when the repair cannot be routed clean, and say
-# so. On the slice of 2cb06d1 the router left 602 spacing violations,
-# 566 of them on clock nets that carry the tree's spacing rule. Sign-off
-# then judges the misses that were to be repaired.
+# so. Sign-off then judges the misses that were to be repaired.
 if {!$routed || $drc != 0} {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_DIR)/5_eco.odb
   set reason [expr {$routed ? "left $drc routing violations" : "could not be routed in three attempts"}]

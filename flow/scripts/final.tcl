@@ -4,16 +4,17 @@ source flow/scripts/load_corners.tcl
 set reports $::env(STAGE_DIR)/reports/6_final
 file mkdir $reports
 
-# database and DEF first, since extraction drops the router's patches
+# Write the database and DEF first, since extraction drops the router's
+# patches.
 write_db $::env(STAGE_DIR)/6_final.odb
 write_def $::env(STAGE_DIR)/6_final.def
 write_verilog $::env(STAGE_DIR)/6_final.v
 
-# extracted parasitics at both corners
+# extract both corners
 set spef_file $::env(STAGE_DIR)/6_final.spef
 source flow/scripts/extract.tcl
 
-# timing at both corners
+# report timing at both corners
 report_worst_slack -max > $reports/wns.txt
 report_tns > $reports/tns.txt
 report_worst_slack -min > $reports/hold.txt
@@ -24,14 +25,14 @@ foreach corner {SS FF} {
   report_clock_latency -scenes $corner > $reports/latency_$corner.txt
 }
 
-# clock slew, worst pins and the count over the limit
+# report clock slew
 source flow/scripts/clock_procs.tcl
 report_clock_slews [ord::get_db_block] 60 30 $reports/clock_slew.txt
 puts "flow: [lindex [split [exec cat $reports/clock_slew.txt] \n] 0]"
-# Late rising arrival at every register and bank clock pin, which is
-# the insertion delay, and its spread, which is the skew. Clock gates'
-# own pins are left out. report_clock_latency sets early against late
-# arrivals and so adds the OCV derates into its skew.
+
+# Report insertion delay and skew from the late rising arrival at every
+# register and bank clock pin, clock gates left out. report_clock_latency
+# sets early against late arrivals and so adds the OCV derates to skew.
 set arrivals {}
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
   if {[string match ICG* [get_property [$pin instance] ref_name]]} {
@@ -52,6 +53,7 @@ puts $fh [format "1st to 99th percentile: %.1f to %.1f ps" \
 close $fh
 puts "flow: [exec cat $reports/clock_arrival.txt]"
 
+# report electrical checks and area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_check_types -max_slew -max_capacitance -max_fanout > $reports/electrical_summary.txt
 report_design_area

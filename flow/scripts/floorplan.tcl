@@ -4,7 +4,7 @@ source flow/scripts/load.tcl
 
 set margin $::env(CORE_MARGIN)
 
-# outline: the slice's own, or the top's from its row of slices and strip
+# size the die, the top's from its slice row and strip
 if {[info exists ::env(DIE_SIZE)]} {
   set die [list 0 0 {*}$::env(DIE_SIZE)]
 } else {
@@ -18,11 +18,11 @@ if {[info exists ::env(DIE_SIZE)]} {
 }
 puts "flow: die $die"
 
-# core inside the die
+# set the core inside the die
 set core [list $margin $margin [expr {[lindex $die 2] - $margin}] [expr {[lindex $die 3] - $margin}]]
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 
-# routing tracks
+# make the routing tracks
 source $platform/openRoad/make_tracks.tcl
 
 write_db $::env(STAGE_DIR)/2_1_outline.odb

@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # read the DEF with the kit's layer map; LEF paths given in full
+    # read the DEF with the kit's layer map and full LEF paths
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
@@ -63,10 +63,10 @@ def main():
         layout.read(path, merge)
         print(f"gds: merged {path}, {renamed} vias renamed")
 
-    # Top-level pins: the DEF reader puts the pin shape on the .PIN
-    # datatype and its name on .LABEL, while the kit's cells carry both
-    # on 251 over drawn metal. Draw each pin shape on the metal layer too
-    # and copy its label to 251, so that the pins read like the cells'.
+    # Draw each top pin shape on its metal layer too and copy its label to
+    # datatype 251, so that the pins read like the cells'. The DEF reader
+    # puts the shape on .PIN and the name on .LABEL, while the kit's cells
+    # carry both on 251 over drawn metal.
     pins = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -83,13 +83,13 @@ def main():
                     top.shapes(target).insert(shape)
     print(f"gds: {pins} pin shapes drawn on metal")
 
-    # only the top's tree goes out
+    # copy out the top's tree only
     result = db.Layout()
     result.dbu = layout.dbu
     out_top = result.create_cell(args.top)
     out_top.copy_tree(top)
 
-    # every cell needs a layout, but for the macros allowed without one
+    # check that every cell but the allowed macros has a layout
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     errors = 0
     for cell in result.each_cell():

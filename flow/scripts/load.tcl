@@ -3,10 +3,10 @@
 set_thread_count 4
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 
-# physical views
+# read the physical views
 source flow/scripts/read_lefs.tcl
 
-# timing views at one corner
+# read timing views at one corner
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -23,7 +23,7 @@ if {[info exists ::env(BLOCK_LIBS)]} {
   }
 }
 
-# design: a netlist or an earlier stage's database
+# read a netlist or an earlier stage's database
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
   read_db $::env(STAGE_INPUT)
 } else {
@@ -31,7 +31,7 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
   link_design $::env(DESIGN_TOP)
 }
 
-# constraints; a name that matches nothing stops the stage
+# Read the constraints. A name that matches nothing stops the stage.
 sta::redirect_string_begin
 read_sdc $::env(SDC_FILE)
 set sdc_messages [sta::redirect_string_end]
@@ -40,5 +40,5 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found} $sdc_messages unmatched]} {
   error "constraint matches nothing: $unmatched"
 }
 
-# cells kept out of repair
+# bar cells from repair
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}]

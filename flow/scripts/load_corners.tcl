@@ -1,13 +1,13 @@
 # Kit views at the slow and fast corners
 
-# Runs repeat exactly only at a fixed thread count, so each stage pins
-# its own (FLOW_THREADS in the stage's settings, 4 where unset).
+# Pin the thread count (FLOW_THREADS, 4 where unset), because runs
+# repeat exactly only at a fixed count.
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-# physical views
+# read the physical views
 source flow/scripts/read_lefs.tcl
 
-# timing views, SS first so that it is the default corner of reports
+# Read the timing views, SS first so that reports default to it.
 define_corners SS FF
 suppress_message STA 1212
 foreach corner {SS FF} {
@@ -29,9 +29,10 @@ foreach corner {SS FF} {
   }
 }
 
+# read the database
 read_db $::env(STAGE_INPUT)
 
-# Constraints with the tree built, so that port budgets count from the
+# Read the constraints. With the tree built, port budgets count from the
 # mean clock arrival at the port registers.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC_FILE)
@@ -39,9 +40,10 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# bar cells from repair
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}]
 
-# wire parasitics until the routed ones are extracted
+# estimate wires until extraction
 source $platform/setRC.tcl
 set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)

@@ -1,12 +1,12 @@
 # Slice power grid
 
-# supply nets
+# connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, M5 and M6 straps, supply pins on M6
+# draw rails, M5 and M6 straps and M6 pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,10 +16,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# banks: M5 straps over each, joined to its M4 supply pins
+# join each bank's M4 pins by M5 straps
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
+# build the grid
 pdngen

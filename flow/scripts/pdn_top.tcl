@@ -1,6 +1,6 @@
 # Top power grid
 
-# supply nets
+# connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -34,11 +34,10 @@ set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set offset [expr {fmod($strap_centre - $core_bottom, $strap_pitch)}]
 puts "flow: slice strap at $strap_centre um starts with $first, top strap offset $offset um"
 
-# rails and M5 straps in the strip and channels, an M8 and M9 mesh over
-# the whole die, supply pins on M9
-# The strip's M5 straps join the mesh by stacked vias. M6 straps there
-# stop pdngen, which cannot repair the M6 channels between the slices
-# (PDN-0179).
+# Draw rails and M5 straps in the strip and channels, and an M8 and M9
+# mesh over the die with supply pins on M9. The strip has no M6 straps,
+# because pdngen cannot repair the M6 channels between the slices
+# (PDN-0179), so its M5 straps join the mesh by stacked vias.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -54,23 +53,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# slices: the mesh lands on their M6 pins through M7 straps
-# M6 and M8 are both horizontal, and a stacked via between them took an
-# M7 enclosure as long as the slice is wide, which breaks M7's 640 nm
-# width rule (M7.W.2). Vertical M7 straps carry the stack instead.
+# Land the mesh on the slices' M6 pins through vertical M7 straps. A
+# direct stack between the horizontal M6 and M8 took an M7 enclosure as
+# long as the slice is wide, which breaks M7's 640 nm width rule (M7.W.2).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rse_slice
 add_pdn_stripe -grid slices -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch {0.078 0.078}
 
-# trackers: M5 straps over each, joined to its M4 supply pins and the mesh
-# Each tracker draws about 8 mW at TT (11 mA), through the stacked vias
-# where its M5 straps cross the M8 straps. The straps are twice as dense
-# as the strip's, for twice the stacks. top_floorplan.py centres each
-# tracker under a pair of the core grid's M9 straps (TRACKER_COLUMNS).
+# Join each tracker's M4 pins by M5 straps twice as dense as the strip's,
+# for twice the stacked vias to M8, because a tracker draws about 11 mA
+# at TT. top_floorplan.py centres each tracker under a pair of the core
+# grid's M9 straps (TRACKER_COLUMNS).
 define_pdn_grid -name trackers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
 add_pdn_stripe -grid trackers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
 add_pdn_connect -grid trackers -layers {M4 M5}
 add_pdn_connect -grid trackers -layers {M5 M8} -cut_pitch {0.078 0.078}
 
+# build the grid
 pdngen

@@ -2,13 +2,13 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# technology and standard cells
+# read technology and standard cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# macros and hardened blocks
+# read macros and hardened blocks
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }

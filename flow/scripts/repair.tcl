@@ -7,30 +7,25 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROU
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
-# supplies of the cells that stitching and repair add
+# connect the supplies of added cells
 global_connect
 
-# Remove the buffers that timing-driven placement kept, which chain the
-# scan enable through about 40 stages. Gain-based buffering then builds
-# it as a tree. The flag is reported as deprecated but still acts here.
+# Remove the placement buffers, which chain the scan enable through
+# about 40 stages, so that gain buffering can build it as a tree. The
+# command is reported as deprecated but still acts here.
 remove_buffers
 
-# Give every constant load its own tie cell; synthesis leaves one of each
-# kind, whose net is beyond any slew limit.
+# Give every constant load its own tie cell, because synthesis leaves one
+# of each kind with a net far beyond any slew limit.
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
 }
 
-# Signal wire RC for the scan enable's gain buffering. SCAN_ENABLE_WIRE_SCALE
-# ('R C') scales the kit's signal estimate (setRC.tcl) for that pass
-# only; every other pass and the reports keep the kit's estimate. On the
-# routed slice of a5b676d, 123 of the 248 pins over the 100 ps limit at
-# SS were scan enable pins behind gain buffers; the worst, a net of 19
-# loads over 31 x 68 um, read 8.7 kOhm and 43.8 fF at sign-off against
-# 32 ohm and 0.17 fF per um in the kit's estimate. The scale is the
-# level's setting, chosen from that net, not a fitted ratio. Applied to
-# every slew pass at 2.5 and 1.5 (flow a788de3), it added 8,898 buffers
-# on 1,695 nets and the slice's global route overflowed after repair.
+# Scale the kit's signal wire RC by SCAN_ENABLE_WIRE_SCALE ('R C') for
+# the scan enable's gain buffering only, because the kit's estimate
+# understates its routed nets several times over. The scale comes from
+# one routed net and is not fitted. Applied to every slew pass, it added
+# buffers by the thousand and the global route overflowed.
 proc kit_signal_rc {platform} {
   set fh [open $platform/setRC.tcl]
   set text [read $fh]
@@ -55,16 +50,10 @@ proc repair_wire_rc {which} {
   estimate_parasitics -placement
 }
 
-# slew, capacitance and fanout
-# Gain buffering builds the scan enable as a tree and is kept to the
-# scan enable's nets. On every net it built buffers of up to 55 loads
-# over 60 um, whose far inputs the routed wire left at up to 316 ps,
-# 1,096 slew violators on the slice's global routes; with gain
-# buffering on the scan enable only there were 103
-# (runs/slice_slew_analysis.rst).
-# The scan enable's pass takes the scaled estimate. It is set before
-# buffer_ports: set after it, estimate_parasitics or the repair under
-# held nets stopped with EST-0104 (inconsistent parasitics state).
+# Buffer the scan enable by gain on its own nets, with every other net
+# held. On every net, gain buffering built wide buffers whose far inputs
+# failed the slew limit once routed. The scaled estimate is set before
+# buffer_ports, because set after it the repair stopped with EST-0104.
 repair_wire_rc scaled
 buffer_ports -inputs -outputs
 set scan_enable_nets {}
@@ -87,28 +76,30 @@ puts "flow: gain buffering on [dict size $scan_enable_nets] scan enable nets, [l
 set_dont_touch $held
 repair_design -slew_margin 10 -cap_margin 10 -buffer_gain 4.0
 unset_dont_touch $held
+
+# repair slew, capacitance and fanout on the kit's estimate
 repair_wire_rc kit
 repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
-# setup repair on the placed netlist
+# repair setup on placement estimates
 estimate_parasitics -placement
 report_wns > $reports/wns_before_repair_timing.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_paths_before_repair_timing.txt
 report_tns > $reports/tns_before_repair_timing.txt
 repair_timing -setup -setup_margin 0 -max_utilization 80
 
-# Repair the slew that setup repair leaves. At a 10% margin repair_design
-# passed long gain-buffered nets that reached 108 ps at their far pins.
+# Repair the slew that setup repair leaves, at a 20% margin because long
+# gain-buffered nets passed a 10% margin and failed at their far pins.
 repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
-# legal rows
+# legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# timing at SS with derates and uncertainty
+# report timing at SS
 estimate_parasitics -placement
 report_tns > $reports/tns.txt
 report_wns > $reports/wns.txt
@@ -117,7 +108,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
 
-# Vt mix; SLVT may take at most 35% of the cells
+# check that SLVT is at most 35% of the cells
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {

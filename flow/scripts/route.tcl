@@ -12,19 +12,11 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
-# global route
+# route globally
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 write_db $::env(STAGE_DIR)/5_1_global.odb
 
-# Timing on the global routes, then slew and capacitance repair on
-# them with 20% margins, setup repair with a 10 ps margin, hold repair
-# with the level's margin, and the changed nets routed again. The slew
-# misses left on the global routes are short nets that the router
-# detours, two to three times their span, which the placement repair
-# cannot see. On the global routes of the slice of 6a10eb3 this repair
-# resized 73 cells and put 413 buffers on 200 nets, and took the slew
-# misses from 128 to none with setup at +9.1 ps and hold at +5.1 ps
-# (runs/slew_after_routing.rst).
+# report timing on the global routes
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -32,28 +24,29 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/global_wns_before_repair.txt
 report_tns > $reports/global_tns_before_repair.txt
 puts "flow: global route before repair [exec cat $reports/global_wns_before_repair.txt], [exec cat $reports/global_tns_before_repair.txt]"
+
+# Repair slew and capacitance on the global routes with 20% margins, then
+# setup with a 10 ps margin. The router detours short nets to two or three
+# times their span, which the placement repair cannot see.
 set block [ord::get_db_block]
 set before [cell_states $block]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-# Hold at FF on the global routes: the top's tree left scan-in paths at
-# -10.8 ps there after +5.3 ps on placement estimates. The kit's hold
-# buffers are freed for it, as in the clock tree stage. The margin is the
-# level's (ROUTE_HOLD_MARGIN): the top lost about 11 ps of hold from its
-# global to its detailed routes.
+
+# Repair hold on the global routes with the kit's hold buffers. The
+# level's margin (ROUTE_HOLD_MARGIN) covers the hold that is lost from
+# the global to the detailed routes.
 set hold_cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 10 -max_utilization 80
 set_dont_use $hold_cells
 global_connect
-# Only the cells that the repair added, resized or moved are legalized.
-# With every cell free, the legalizer shifted neighbours whose nets the
-# incremental route then fitted into what capacity was left: on the
-# slice of 5db1e14, a repair that reached +10.2 ps on the estimates
-# read -202.3 ps after the incremental route, with 10,300 um more wire
-# (detours of up to 100 um on nets of 34 um), and +10.2 ps with the
-# unchanged cells locked, with no wire added.
+
+# Legalize only the cells that the repair added, resized or moved, and
+# route the changed nets again. With every cell free, the legalizer
+# shifted neighbours whose nets the incremental route then detoured, and
+# the repaired slack was lost.
 set locked [lock_unchanged $block $before]
 detailed_placement
 unlock_cells $locked
@@ -61,6 +54,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt -verbose
 write_db $::env(STAGE_DIR)/5_1_repaired.odb
 
+# report the repaired global routes
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/global_wns.txt
 report_tns > $reports/global_tns.txt
@@ -72,11 +66,11 @@ foreach corner {SS FF} {
 report_check_types -max_slew -max_capacitance -violators > $reports/global_electrical.txt
 puts "flow: global route [exec cat $reports/global_wns.txt], [exec cat $reports/global_tns.txt], [exec cat $reports/global_hold.txt]"
 
-# ASAP7's technology LEF has no antenna rules, so this finds nothing; it
-# runs to show that.
+# Check antennas. The ASAP7 technology LEF has no antenna rules, so this
+# finds nothing and only shows that.
 check_antennas -report_file $reports/antenna_global.txt
 
-# detailed route
+# route in detail
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/antenna.txt
 write_db $::env(STAGE_DIR)/5_route.odb

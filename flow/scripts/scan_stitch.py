@@ -47,8 +47,7 @@ print("scan flops by clock:", {clock: len(group) for clock, group in by_clock.it
 if None in by_clock:
     sys.exit("scan flops without a clock port: " + ", ".join(f.getName() for f in by_clock[None][:5]))
 
-# A synchronizer's first stage travels with the flop that it feeds, its
-# second stage, so that no chain ends on a first stage.
+
 def fed_flops(net, depth=3):
     """Flops whose D the net reaches through at most a few gates."""
     found = []
@@ -66,6 +65,8 @@ def fed_flops(net, depth=3):
     return found
 
 
+# Keep each synchronizer's first stage just ahead of its second stage in
+# the chain, so that no chain ends on a first stage.
 follower = {}
 for flop in flops:
     if "_sync.stage1" in flop.getName():

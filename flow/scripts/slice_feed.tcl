@@ -1,18 +1,15 @@
 # Clock feed of the hardened slices
 
-# The feed is a tree of its own from the pin buffer, so that the four
-# slice pins see the same delay. A feed buffer drives either one load
-# up to half a slice pitch away or two loads a quarter pitch away on
-# each side. Two loads half a pitch away on each side (124 um of net)
-# read 57 to 86 ps of slew at SS at the far load on the global routes of
-# the top's tree stage, from run to run, and the routed top of d1bcf71
-# read 64.8 ps at clkbuf_u_slice_3/A in flat timing. The top's
-# registers are then delayed to the slices' depth.
+# Feed the slices by a tree of their own from the pin buffer, so that
+# the four slice pins see the same delay. A feed buffer drives one load
+# up to half a slice pitch away or two loads a quarter pitch away on each
+# side, because two loads half a pitch away failed the clock slew limit.
 set slice_pins [lsort -command {apply {{a b} {expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}}}} $slice_pins]
 set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set feed_y [expr {[lindex [pin_centre [lindex $slice_pins 0]] 1] + 2 * $dbu}]
 set centre_x [expr {([lindex [pin_centre [lindex $slice_pins 0]] 0] + [lindex [pin_centre [lindex $slice_pins end]] 0]) / 2}]
 
+# add a feed buffer and return its net
 proc feed_buffer {block master name x y input_net} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
@@ -24,6 +21,7 @@ proc feed_buffer {block master name x y input_net} {
   return $net
 }
 
+# build the feed, one branch per slice pair
 set slice_feed [feed_buffer $block $master clkbuf_slices $centre_x $feed_y $trunk_net]
 for {set pair 0} {$pair < [llength $slice_pins]} {incr pair 2} {
   set left [lindex $slice_pins $pair]

@@ -62,9 +62,8 @@ for inst in banks:
     blockage = odb.dbBlockage_create(block, x1, box.yMin() - halo, x2, box.yMax() + halo)
     blockage.setSoft()
 
-# pins
-# L2 ports on the south edge under the write path, everything that faces
-# the top on the north edge, with clk at the centre of the north edge.
+# Place the L2 ports on the south edge under the write path and
+# everything that faces the top on the north edge, with clk at its centre.
 pin_pitch = round(float(os.environ["PIN_PITCH"]) * um)
 m5 = tech.getDB().getTech().findLayer("M5")
 m5_grid = block.findTrackGrid(m5)
@@ -102,6 +101,7 @@ def bus(prefix):
     return sorted(found, key=lambda name: (name.split("[")[0], bit(name)))
 
 
+# place the rows
 middle = (die.xMin() + die.xMax()) // 2
 south_pins = bus("l2_wr_") + bus("l2_fl_")
 row(south_pins, middle, "south")
@@ -113,6 +113,7 @@ gap = 4 * pin_pitch
 row(north_west, middle - gap - len(north_west) * pin_pitch // 2, "north")
 row(north_east, middle + gap + len(north_east) * pin_pitch // 2, "north")
 
+# check every pin is placed on the die
 unplaced = [bterm.getName() for bterm in block.getBTerms()
             if bterm.getSigType() not in ("POWER", "GROUND") and not bterm.getBPins()]
 if unplaced:

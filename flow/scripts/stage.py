@@ -62,8 +62,8 @@ def main():
         lines.append(f"run {command}")
     text = "\n".join(lines) + "\n"
 
-    # Compare with the last good run. The checkout is laid anew every
-    # session while build/ survives, so dates say nothing and contents decide.
+    # Compare with the last good run by content, not by date, because a new
+    # checkout dates every file afresh while build/ survives.
     old = open(record).read() if os.path.isfile(record) else ""
     outputs_present = all(os.path.isfile(path) for path in args.output)
     if old == text and outputs_present:

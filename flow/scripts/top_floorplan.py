@@ -50,15 +50,13 @@ for index, inst in enumerate(slices):
     inst.setPlacementStatus("FIRM")
     print(f"placed {inst.getName()} at ({(x + index * pitch) / um:.3f}, {y / um:.3f})")
 
-# The trackers stand upright, flush with the north edge of the core and
-# on either side of its centre under the fabric port, pins facing each
-# other across a gap that holds the acknowledgment pipe. Upright, the kit
-# puts the pins on the west side, so the western tracker is mirrored.
-# Each is centred under the pair of M9 supply straps nearest to where a
-# gap of TRACKER_GAP would put it (TRACKER_COLUMNS: the pairs' pitch and
-# the first pair's centre from the core's west edge, as pdn_top.tcl
-# draws them), so that its current rises straight to the feed points
-# over it instead of along the thin M8 straps.
+# Stand the trackers upright, flush with the north edge of the core on
+# either side of its centre, pins facing each other across the gap that
+# holds the acknowledgment pipe. The kit puts the pins on the west side,
+# so the western tracker is mirrored. Each is centred under the M9 strap
+# pair nearest to where TRACKER_GAP would put it (TRACKER_COLUMNS, pitch
+# and first centre from the core's west edge), so that its current rises
+# straight to the feed points instead of along the thin M8 straps.
 width = trackers[0].getMaster().getWidth()
 height = trackers[0].getMaster().getHeight()
 middle = (core.xMin() + core.xMax()) // 2
@@ -82,7 +80,7 @@ for inst, (x, orient) in zip(trackers, places):
     inst.setPlacementStatus("FIRM")
     print(f"placed {inst.getName()} {orient} at ({x / um:.3f}, {top / um:.3f})")
 
-# pins
+# place the pins
 pin_pitch = microns(os.environ["PIN_PITCH"])
 layers = tech.getDB().getTech()
 m4, m5 = layers.findLayer("M4"), layers.findLayer("M5")
@@ -151,6 +149,7 @@ strip_middle = (slices[0].getBBox().yMax() + core.yMax()) // 2
 west_centre = min(strip_middle, die.yMax() - microns(2) - len(west) * pin_pitch // 2)
 row(west, west_centre, "west")
 
+# check every pin is placed
 unplaced = [bterm.getName() for bterm in block.getBTerms()
             if bterm.getSigType() not in ("POWER", "GROUND") and not bterm.getBPins()]
 if unplaced:

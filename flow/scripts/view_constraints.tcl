@@ -1,12 +1,11 @@
 # Derated constraints of a timing view
 
-# write_timing_model sets the derates aside while it times the inputs, so
-# its setup and hold constraints hold the block's clock and data delays
-# underated, and the top saw hold into the slice 20 ps better than flat
-# timing at FF. Measure each constraint again with the derates in force
-# and put it in the view. Clock to output arcs stay underated, because
-# the top derates them as the view's cell arcs.
+# Measure every setup and hold constraint of a view again with the
+# derates in force. write_timing_model times the inputs without derates,
+# which made hold into the slice look better than in flat timing. Clock
+# to output arcs keep no derate, because the top derates them as cell arcs.
 proc derate_view_constraints {view} {
+  # find the worst margin per input, edge and side
   set margins {}
   set measured 0
   foreach port [all_inputs -no_clocks] {

@@ -21,23 +21,23 @@ if {$::clock_tree_built} {
 set views $::env(STAGE_DIR)/views
 file mkdir $views
 
-# timing view at this session's corner only
+# write the timing view at this run's corner
 set view $views/rse_slice_$corner.lib
 write_timing_model -library_name rse_slice_$corner -cell_name rse_slice $view
 
-# setup and hold constraints with the derates in force
+# derate the setup and hold constraints
 source flow/scripts/view_constraints.tcl
 derate_view_constraints $view
 
-# abstract, written once from the slow session
+# write the abstract once, from the SS run
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/rse_slice.lef
 }
 
-# Clock arrival inside the slice, for the top's tree. The top's timer
-# adds none of the view's clock tree path delay at its clock pin, so the
-# top balances against the mean late arrival at the slice's register
-# and bank clock pins.
+# Write the clock arrival inside the slice for the top's tree. The top's
+# timer adds none of the view's clock tree delay at its clock pin, so the
+# top balances against the mean late arrival at the slice's register and
+# bank clock pins.
 if {$::clock_tree_built} {
   report_worst_slack -max > /dev/null
   set arrivals {}

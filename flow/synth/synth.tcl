@@ -22,7 +22,7 @@ foreach file [dict get $design files] {
   }
 }
 
-# standard cells and macros as black boxes
+# read cells and macros as black boxes
 set vt_libs {}
 foreach vt $::env(SYNTH_VT) {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -49,7 +49,7 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis, flat within the level, with parallel-prefix adders
+# synthesize flat, with Kogge-Stone adders
 synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
@@ -57,7 +57,7 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
-# flops without DFFHQx4, which has no scan twin
+# Map the flops without DFFHQx4, which has no scan twin.
 set dont_use {}
 foreach pattern $::env(SYNTH_DONT_USE) {
   lappend dont_use -dont_use $pattern
