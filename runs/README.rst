@@ -634,6 +634,8 @@ Records of the runs that decided something:
   heavily loaded clock nets.
 - ``trunk_layers.rst``: trunk segments off their layers in the global
   and detailed routes.
+- ``flow_settings.rst``: figures behind flow settings whose comments
+  give only the action and its reason.
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and
