@@ -112,9 +112,10 @@ def run(args):
             mode, corner = pending.pop(0)
             folder = os.path.join(args.out, f"{mode}_{corner}")
             os.makedirs(folder, exist_ok=True)
-            summary = os.path.join(folder, "summary.txt")
-            if os.path.exists(summary):
-                os.remove(summary)
+            for name in ("summary.txt", "ports.txt"):
+                stale = os.path.join(folder, name)
+                if os.path.exists(stale):
+                    os.remove(stale)
             env = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORTS=folder, FLAT_LABEL=args.label,
                        FLAT_TOP_NETLIST=args.top_netlist, FLAT_SLICE_NETLIST=args.slice_netlist,
@@ -260,6 +261,24 @@ def run(args):
     say("  registers in its clock figures and in the mean arrival that its port budgets start from.")
     if "shift" in args.modes:
         say("  The top's run reports the func mode only, so the shift mode has nothing to compare with.")
+
+    # clock arrival at each port group's registers, copied from each session
+    say()
+    say("Latest rising clock arrival at the registers of each port group, ps")
+    for mode, corner in results:
+        path = os.path.join(args.out, f"{mode}_{corner}", "ports.txt")
+        if not os.path.isfile(path):
+            judge(f"{mode} {corner}: port registers", False, f"{path} is missing")
+            continue
+        with open(path) as handle:
+            rows = handle.read().splitlines()
+        table = [row for row in rows if row.startswith("group ")]
+        if not table:
+            judge(f"{mode} {corner}: port registers", False, f"no table in {path}")
+            continue
+        say(f"{mode} {corner}:")
+        for row in rows[rows.index(table[0]):]:
+            say(f"  {row}")
 
     say()
     if failed:

@@ -267,7 +267,7 @@ foreach side {max min} {
 }
 close $crossings
 
-# latest rising clk arrival at every flop and SRAM, clock gates left out
+# latest rising arrival of each clock at every flop and SRAM, clock gates left out
 puts "flat: [elapsed] clock arrivals"
 set sinks {}
 foreach pin [all_registers -clock_pins] {
@@ -281,10 +281,10 @@ set arrivals {}
 set other_clocks 0
 set unclocked {}
 set tree_pins {}
+set register_arrivals {}
 foreach pin $sinks {
   set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set latest_path ""
+  set latest {}
   set rising {}
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
@@ -293,9 +293,8 @@ foreach pin $sinks {
       continue
     }
     dict set rising $name $path
-    if {$name eq "clk" && ($latest eq "" || [$path arrival] > $latest)} {
-      set latest [$path arrival]
-      set latest_path $path
+    if {![dict exists $latest $name] || [$path arrival] > [dict get $latest $name]} {
+      dict set latest $name [$path arrival]
     }
   }
   $paths finish
@@ -304,8 +303,9 @@ foreach pin $sinks {
       dict set tree_pins [get_full_name $tree_pin] $tree_pin
     }
   }
-  if {$latest ne ""} {
-    lappend arrivals [list [ps $latest] [get_full_name $pin]]
+  dict set register_arrivals [get_full_name [$pin instance]] [dict map {name time} $latest {ps $time}]
+  if {[dict exists $latest clk]} {
+    lappend arrivals [list [ps [dict get $latest clk]] [get_full_name $pin]]
   } elseif {[dict size $rising]} {
     incr other_clocks
   } else {
@@ -376,6 +376,88 @@ puts $report "worst clock slew on [dict size $tree_pins] clock path pins: [dict 
 close $report
 puts [format "flat: insertion %.1f ps at %s, skew %s ps (1st to 99th percentile %s ps), clock slew %.1f ps at %s" \
   [lindex $last 0] [lindex $last 1] [dict get $figures skew] [dict get $figures skew_1_99] $slew_max $slew_pin]
+
+# clock arrival at the registers of each port group
+puts "flat: [elapsed] clock arrival at the port registers"
+set port_groups {
+  {L2 write} clk {l2_wr_valid[*] l2_wr_data[*] l2_wr_ready[*]}
+  {L2 flush} clk {l2_fl_valid[*] l2_fl_data[*] l2_fl_ready[*]}
+  {fabric acknowledgment} clk {fab_ack_valid fab_ack_data[*] fab_ack_ready}
+  {fence handshake} clk {fence_req_valid fence_req_region[*] fence_req_ready fence_done_valid fence_done_region[*] fence_done_ready}
+  {ring in} ring_clk {ring_in_valid ring_in_data[*] ring_in_ready}
+  {ring out} ring_clk {ring_out_valid ring_out_data[*] ring_out_ready}
+}
+set report [open $reports/ports.txt w]
+puts $report "Latest rising clock arrival at the registers of each port group, $mode at $corner with derates"
+puts $report "The registers capture the group's inputs through logic alone or launch its outputs."
+puts $report "Clock gates are left out."
+puts $report ""
+puts $report [format "%-22s %-9s %6s %10s %10s %10s %10s" group clock ports registers earliest latest spread]
+foreach {group clock patterns} $port_groups {
+
+  # capture registers of the inputs, launch registers of the outputs
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  set port_count [expr {[llength $inputs] + [llength $outputs]}]
+  set pins {}
+  if {[llength $inputs]} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+
+  # sort the pins into registers, clock gates and the rest
+  set registers {}
+  set gates 0
+  set others {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set instance [get_full_name [$pin instance]]
+    if {[dict exists $register_arrivals $instance]} {
+      dict set registers $instance [dict get $register_arrivals $instance]
+    } elseif {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      incr gates
+    } else {
+      dict set others [get_full_name $pin] 1
+    }
+  }
+  if {[dict size $others]} {
+    puts "flat: ports: $group reaches [dict size $others] pins of other cells, for example [lrange [dict keys $others] 0 4]"
+  }
+
+  # The ring groups are timed from ring_clk, the others from clk. A
+  # register that the group's clock does not reach fails the group.
+  set times {}
+  set off_clock {}
+  dict for {instance clocks} $registers {
+    if {[dict exists $clocks $clock]} {
+      lappend times [dict get $clocks $clock]
+    } else {
+      lappend off_clock $instance
+    }
+  }
+  if {[llength $off_clock]} {
+    fail "ports: $group has [llength $off_clock] registers without a rising $clock arrival, for example [lrange $off_clock 0 4]"
+  }
+  if {![llength $times]} {
+    fail "ports: $group has no register on $clock ($port_count ports)"
+    puts $report [format "%-22s %-9s %6d %10d %10s %10s %10s" $group $clock $port_count 0 - - -]
+    continue
+  }
+
+  # earliest and latest arrival
+  set times [lsort -real $times]
+  set earliest [lindex $times 0]
+  set latest [lindex $times end]
+  puts $report [format "%-22s %-9s %6d %10d %10.1f %10.1f %10.1f" $group $clock $port_count [llength $times] \
+    $earliest $latest [expr {$latest - $earliest}]]
+  puts [format "flat: ports: %s, %d registers on %s from %d ports (%d clock gate pins left out), %.1f to %.1f ps" \
+    $group [llength $times] $clock $port_count $gates $earliest $latest]
+}
+close $report
 
 # aging derate and transition limits in force
 puts "flat: [elapsed] aging derate and transition limits"
