@@ -89,11 +89,14 @@ TOP_CTS := $(TOP_PLACE) \
 # Six threads, so that the top's detailed routing and a slice's (eight)
 # fit side by side on the machine's fifteen cores. The hold margin covers
 # the hold that the top loses from the global routes to extraction and
-# again in flat timing.
+# again in flat timing. The second round repairs the slew of the hold
+# buffers' nets after the incremental route, which no later stage can
+# repair without losing setup.
 TOP_ROUTE := $(TOP_CTS) \
   CLOCK_TREE_BUILT=1 \
   ROUTE_ITERATIONS=64 \
   ROUTE_HOLD_MARGIN=25 \
+  ROUTE_SECOND_ROUND=flow/scripts/route_after_hold.tcl \
   FLOW_THREADS=6 \
   FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL'
 

@@ -38,6 +38,7 @@ TOP_CTS_INPUTS := flow/scripts/slice_feed.tcl $(SLICE_VIEWS)/rse_slice_SS_clock.
 TOP_CLOCK_RULES := --input flow/scripts/clock_rules.py \
   --run '$(OPENROAD_PY) flow/scripts/clock_rules.py $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_0_rules.odb'
 TOP_ROUTE_START := 5_0_rules
+TOP_ROUTE_INPUTS := flow/scripts/route_after_hold.tcl
 TOP_MACRO_LEF := $(ASAP7)/lef/fakeregfile_128x64.lef
 TOP_BLOCK_LEF := $(SLICE_VIEWS)/rse_slice.lef
 TOP_BLOCK_GDS := $(SLICE_BUILD)/6_final.gds
@@ -82,6 +83,7 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	@$(STAGE) --stage $($(2)_BUILD)/5_route --settings "$($(2)_ROUTE)" \
 	  --input $($(2)_BUILD)/4_cts.odb $($(2)_SDC) $($(2)_LOAD_CORNERS) flow/scripts/cell_lock.tcl flow/scripts/route.tcl \
+	    $($(2)_ROUTE_INPUTS) \
 	  --output $($(2)_BUILD)/5_route.odb \
 	  $($(2)_CLOCK_RULES) \
 	  --run 'STAGE_INPUT=$($(2)_BUILD)/$($(2)_ROUTE_START).odb $(OPENROAD) flow/scripts/route.tcl'

@@ -52,6 +52,11 @@ detailed_placement
 unlock_cells $locked
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt -verbose
+
+# run the level's second round, if it has one
+if {[info exists ::env(ROUTE_SECOND_ROUND)]} {
+  source $::env(ROUTE_SECOND_ROUND)
+}
 write_db $::env(STAGE_DIR)/5_1_repaired.odb
 
 # report the repaired global routes
