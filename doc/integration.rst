@@ -138,16 +138,13 @@ M4 at the west edge. The two clocks are asynchronous. The block's tree
 is balanced against the trees inside the slices. Connect each clock pin
 as a single sink with the arrivals below.
 
-The table gives the late rising arrival from the clock pin, with the
-aging and OCV derates in force. It was read by static timing of the
-routed top of flow d1bcf71 (``6_final.odb`` with ``6_final.spef``, the
-top's functional constraints and the slice's timing views). The arrival
-inside a slice comes from the slice's views of the same flow
-(``rse_slice_SS_clock.txt`` and ``rse_slice_FF_clock.txt``). The arrival
-at the slices' registers from the top pin is the sum of the two and is
-an estimate. Flat timing of the whole block has not been run on this
-pair of databases. The mean rows, from which the port budgets are
-counted, take each register midway between its early and late arrival.
+The table gives the latest rising arrival from the clock pin at every
+flop and SRAM clock pin, with the aging and OCV derates in force. It
+was read by flat timing of the routed top with its four slices, each
+level's netlist with its own extracted parasitics (``make
+flat-timing``, file ``clock.txt`` of each session). Clock gates are
+left out. The banks and trackers have typical-only timing views, so
+their rows are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -156,54 +153,40 @@ counted, take each register midway between its early and late arrival.
    * - Sinks
      - SS (ps)
      - FF (ps)
-   * - ``clk``, the top's registers (4,001)
-     - 425.8 to 481.7
-     - 277.2 to 310.5
-   * - ``clk``, tracker macros
-     - 436.8 to 451.9
-     - 285.1 to 297.5
-   * - ``clk``, slice clock pins
-     - 170.3 to 178.2
-     - 114.9 to 121.7
-   * - ``clk``, slice registers and banks from the slice pin
-     - 259.1 to 326.8
-     - 173.4 to 221.5
-   * - ``clk``, slice registers and banks from the top pin
-     - 429.4 to 505.0
-     - 288.3 to 343.2
-   * - ``clk``, mean over the top's registers (budget reference)
-     - 413.1
-     - 269.7
-   * - ``ring_clk``, registers (294)
-     - 133.8 to 143.2
-     - 80.6 to 85.9
-   * - ``ring_clk``, mean over its registers (budget reference)
-     - 125.6
-     - 76.3
+   * - ``clk``, the top's registers and trackers (4,003)
+     - 446.4 to 494.4
+     - 290.5 to 317.9
+   * - ``clk``, registers and banks of each slice (4,465)
+     - 455.2 to 499.7
+     - 300.1 to 332.3
+   * - ``clk``, all sinks (21,863)
+     - 446.4 to 499.7
+     - 290.5 to 332.3
 
-By this sum, ``clk`` at SS meets its limits as follows.
+The limits of ``clk`` are met as follows at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Sum at SS
+     - Flat timing at SS
    * - Insertion delay
      - 600 ps
-     - 505.0 ps
+     - 499.7 ps
    * - Spread of the sinks
      - 100 ps
-     - 79.2 ps (425.8 to 505.0 ps)
+     - 53.3 ps (446.4 to 499.7 ps)
 
 Port timing
 -----------
 
 Budgets are the external delay at each side. Each budget is counted
-from the mean clock arrival over the top's registers of its clock, which
-is the budget reference row of the table under Clocks. The constraints
-take as reference the register whose arrival lies nearest that mean at
-each corner. An input budget of 445 ps means that the data can reach
+from the mean clock arrival over the top's registers of its clock, and
+the constraints take as reference the register whose arrival lies
+nearest that mean at each corner. In flat timing of the routed block
+the reference registers were ``u_tag_allocator.retry[451]$_SDFFE_PP0P_`` at SS and ``u_tag_allocator.busy[243]$_SDFF_PN0_`` at FF in the functional mode.
+An input budget of 445 ps means that the data can reach
 the pin up to 445 ps after the clock edge at that reference register.
 An output budget of 445 ps leaves that much of the cycle to the logic
 beyond the pin. The hold budget is 0 ps on all ports.
@@ -246,11 +229,10 @@ beyond the pin. The hold budget is 0 ps on all ports.
 
 The L2 ports are captured and driven by registers inside the slices,
 behind a port buffer in the top. All other ports have their register
-in the top strip. The table gives the arrivals at these port registers
-from the clock pin. They were read by the same static timing as the
-clock table. The L2 rows add the arrival at the slice pins to the
-arrival inside the slice, which was read from the routed slice of flow
-d1bcf71 without a port driver, as its views are written.
+in the top strip. The table gives the latest rising arrival from the
+clock pin at the registers that capture each group's inputs through
+logic alone or launch its outputs, read in the same flat timing (file
+``ports.txt``). The ring groups count from ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -259,21 +241,24 @@ d1bcf71 without a port driver, as its views are written.
    * - Port registers
      - SS (ps)
      - FF (ps)
-   * - L2 write (``l2_wr_valid``, ``l2_wr_data``, ``l2_wr_ready``)
-     - 444.1 to 456.3
-     - 295.1 to 307.6
-   * - L2 flush (``l2_fl_valid``, ``l2_fl_data``, ``l2_fl_ready``)
-     - 431.4 to 467.3
-     - 290.5 to 313.9
-   * - Fabric acknowledgment
-     - 428.9 to 443.5
-     - 280.9 to 293.1
-   * - Fence handshake
-     - 447.5 to 453.5
-     - 293.3 to 295.8
-   * - Register ring
-     - 136.0 to 140.6
-     - 82.7 to 85.9
+   * - L2 write (``l2_wr_valid``, ``l2_wr_data``, ``l2_wr_ready``), 200 registers
+     - 468.4 to 475.0
+     - 308.0 to 317.1
+   * - L2 flush (``l2_fl_valid``, ``l2_fl_data``, ``l2_fl_ready``), 200 registers
+     - 456.5 to 485.1
+     - 304.9 to 322.3
+   * - Fabric acknowledgment, 18 registers
+     - 452.2 to 456.1
+     - 294.9 to 298.7
+   * - Fence handshake, 13 registers
+     - 453.5 to 459.1
+     - 295.6 to 299.6
+   * - Ring input (``ring_in_*``), 50 registers
+     - 125.3 to 127.7
+     - 80.8 to 83.2
+   * - Ring output (``ring_out_*``), 50 registers
+     - 127.2 to 136.9
+     - 82.3 to 87.0
 
 Resets
 ------
