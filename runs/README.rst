@@ -510,51 +510,24 @@ does not build them.
      - 0 (router and deck)
      - 4,545
 
-The rows of 6a10eb3 are one run of ``make signoff`` in this
-repository's build folder, which began empty. The slice took 67
-minutes from placement to fill, at 66973c5, whose flow files up to the
-fill are those of 6a10eb3; the repair stage on its routed database
-then crashed after 17 minutes, and the run was restarted at 6a10eb3,
-which finished the slice from the filled database in 2 minutes. The top
-took 41 minutes to GDS, ``signoff`` 15 minutes on the slice and 19 on
-the top, and the scripts 15. Earlier stopped attempts
-left synthesis and the slice floorplan, whose inputs had not changed.
-The slice rows of d1bcf71 route the clock tree database of 6a10eb3
-again with slew repair on the global routes (``make slice-gds
-slice-views``, 70 minutes), and ``signoff run --record`` on the result. It ended with
-``signoff: 11 passed, 4 failed``: the top's ``signoff`` (five pending
-rows under which nothing failed any more, its record, open on
-electrical and levels), ``make targets`` (clock trunk layers at both
-levels), ``make flat-timing`` (hold at shift FF, flat clock slew and
-the clock transition rule) and ``make timing-rules``. The slice's
-``signoff`` ended open on electrical only. The floorplan check, scan
-shift, reset and bad-input cases passed.
+The rows of 6a10eb3 are one run of ``make signoff`` that began with an
+empty build folder. Its repair stage on the routed slice crashed, and
+the run was restarted at 6a10eb3 from the filled database. The slice
+rows of d1bcf71 route the tree database of 6a10eb3 again with slew
+repair on the global routes. The run ended with 4 of 15 steps failed:
+the top's ``signoff`` (open on electrical and levels), ``make
+targets`` (trunk layers), ``make flat-timing`` (hold at shift FF, clock
+slew and the clock transition rule) and ``make timing-rules``.
 
-The top row of d1bcf71 is ``make top-gds`` on the slice of d1bcf71 and
-its views, from floorplan to GDS in 45 minutes, then ``signoff run
---record`` (build/signoff-top5, after the slice's own run into
-build/signoff-run/slice, which ended SIGNOFF PASS rse_slice with 29
-checks passed). Every check of the top passed. Electrical and levels
-failed only because their pending rows had nothing left under them,
-and the rows were then removed. The slew repair on the global routes
-left no slew miss at the top's global routes, and none at any corner
-after routing, where the top of 6a10eb3 had 20.
+The top row of d1bcf71 is ``make top-gds`` on the slice of d1bcf71, then
+``signoff run --record``. Every check of the top passed, and the slew
+repair on the global routes left no slew miss at any corner.
 
-The row of 2cb06d1 is ``make signoff`` in a clean checkout, started at
-2cb06d1. The slice's clock tree with the fanout split routed globally
-with no clock pin over 60 ps at SS (44.2 ps) and repaired on the
-global routes to setup +5.7 ps and hold +5.8 ps; detail-routed, it had
-setup +16.2 ps, hold +2.9 ps at FF and 2 pins over the data slew
-(104.3 ps). The repair stage on the routed database stopped with
-DRT-1231, and the run was restarted at 87e15b3 from that stage (every
-stage before it was up to date by content). The repair then cleared
-both slew pins, setup +15.3 ps and hold +5.9 ps, and the final stage
-read no clock pin over 60 ps at SS (44.6 ps) and a late arrival spread
-of 42.3 ps. The router left 602 violations in the repair's route
-(``runs/eco_routed.rst``), so the slice could not pass, and the run
-was stopped at the start of the top's layout. The slice took about 72
-minutes from RTL to its filled database, and the repair stage with its
-retry 85 minutes.
+The row of 2cb06d1 is ``make signoff`` in a clean checkout, restarted
+at 87e15b3 when the repair stage on the routed slice stopped with
+DRT-1231. The repair then cleared both slew pins but left 602 routing
+violations (``eco_routed.rst``), and the run was stopped at the start
+of the top's layout.
 
 The rows of 74e1de2 / bc6dbfe are the run that decides closure.
 ``make signoff`` ran in a clean checkout, started at 1c5929c, and was
@@ -582,22 +555,9 @@ OpenSTA does not apply). The floorplan check, scan shift, reset, the
 bad-input cases and ``make handoff`` (``HANDOFF CHECK PASS``) passed.
 ``clock_wires_bc6dbfe.txt`` holds the head of the clock wire report.
 
-The rows marked ``make signoff`` are one run of ``make signoff`` in a
-clean checkout, which rebuilt both levels from RTL to GDS and ran the
-command and the project's scripts in 3 h 31 min (slice layout 103 min,
-top layout 60 min, ``signoff`` 11 min on the slice and 20 min on the
-top, the scripts 17 min). It started at e76cff5 and was moved to
-b5a4ca1 while the slice's tree was built; the commit between changes
-only the top's files, and every stage checks its inputs' content, so
-each stage ran on the files of b5a4ca1. It ended with ``signoff: 8
-passed, 7 failed``: both levels' ``signoff`` (slice: slack fails only on
-its stale pending row, electrical open with 124 pins over the data slew
-at SS; top: crossings, ir, drc, slack, clocks, electrical, levels),
-``make targets`` (clock trunk layers at both levels, slice utilization
-49.4%), ``make targets-bad`` (its faulty slice no longer missed the
-SLVT limit), ``make flat-timing``, ``make timing-rules`` and ``make
-check-floorplan`` (the placed slice at 43.2%, under the 44% floor).
-The scan shift, reset and bad-input cases passed.
+The rows marked ``make signoff`` are a run from a clean checkout at
+b5a4ca1, 3 h 31 min in all, which ended with 7 of 15 steps failed,
+among them both levels' ``signoff``.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
 for each level's last recorded run, as the command generated them.
