@@ -9,9 +9,10 @@ the fence handshake coming in on the west edge. The die is
 each under its L2 ports, and the top's logic and its two tracker macros
 lie in a strip along the north edge.
 
-The figures below were read from the routed top of flow d1bcf71, which
-was built on the routed slice of the same flow (RTL 988f716). Each table
-names the database or report that it comes from. Figures that depend on
+The figures below were read from the databases and reports of ``make
+signoff`` at 77a2e7a, which built the slice and then the top from a clean
+checkout (RTL 988f716). Each table names the database or report that it
+comes from. Figures that depend on
 the SRAM macros are estimates, as explained under Estimates.
 
 Requirements on the chip
@@ -63,8 +64,8 @@ Pins
 
 Signal pins are on M4 and M5 at the die edge, and the supplies are M9
 straps over the whole die. The table was read from the DEF of the
-routed top of flow d1bcf71 (``6_final.def``). Positions are pin centres
-in um from the lower left corner of the die.
+routed top of ``make signoff`` at 77a2e7a (``6_final.def``). Positions
+are pin centres in um from the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +155,14 @@ their rows are estimates.
      - SS (ps)
      - FF (ps)
    * - ``clk``, the top's registers and trackers (4,003)
-     - 446.4 to 494.4
-     - 290.5 to 317.9
+     - 456.8 to 505.6
+     - 298.6 to 330.3
    * - ``clk``, registers and banks of each slice (4,465)
-     - 455.2 to 499.7
-     - 300.1 to 332.3
+     - 460.9 to 510.9
+     - 305.4 to 342.1
    * - ``clk``, all sinks (21,863)
-     - 446.4 to 499.7
-     - 290.5 to 332.3
+     - 456.8 to 510.9
+     - 298.6 to 342.1
 
 The limits of ``clk`` are met as follows at SS.
 
@@ -173,10 +174,10 @@ The limits of ``clk`` are met as follows at SS.
      - Flat timing at SS
    * - Insertion delay
      - 600 ps
-     - 499.7 ps
+     - 510.9 ps
    * - Spread of the sinks
      - 100 ps
-     - 53.3 ps (446.4 to 499.7 ps)
+     - 54.1 ps (456.8 to 510.9 ps)
 
 Port timing
 -----------
@@ -185,7 +186,9 @@ Budgets are the external delay at each side. Each budget is counted
 from the mean clock arrival over the top's registers of its clock, and
 the constraints take as reference the register whose arrival lies
 nearest that mean at each corner. In flat timing of the routed block
-the reference registers were ``u_tag_allocator.retry[451]$_SDFFE_PP0P_`` at SS and ``u_tag_allocator.busy[243]$_SDFF_PN0_`` at FF in the functional mode.
+the reference registers were
+``u_issue_arbiter.gen_queue[1].u_queue.entry[243]$_DFF_P_`` at SS and
+``u_reissue.refused[216]$_SDFF_PN0_`` at FF in the functional mode.
 An input budget of 445 ps means that the data can reach
 the pin up to 445 ps after the clock edge at that reference register.
 An output budget of 445 ps leaves that much of the cycle to the logic
@@ -242,23 +245,23 @@ logic alone or launch its outputs, read in the same flat timing (file
      - SS (ps)
      - FF (ps)
    * - L2 write (``l2_wr_valid``, ``l2_wr_data``, ``l2_wr_ready``), 200 registers
-     - 468.4 to 475.0
-     - 308.0 to 317.1
+     - 474.1 to 486.3
+     - 313.3 to 326.9
    * - L2 flush (``l2_fl_valid``, ``l2_fl_data``, ``l2_fl_ready``), 200 registers
-     - 456.5 to 485.1
-     - 304.9 to 322.3
+     - 462.1 to 496.4
+     - 310.2 to 332.1
    * - Fabric acknowledgment, 18 registers
-     - 452.2 to 456.1
-     - 294.9 to 298.7
+     - 464.1 to 472.2
+     - 306.0 to 310.1
    * - Fence handshake, 13 registers
-     - 453.5 to 459.1
-     - 295.6 to 299.6
+     - 469.4 to 472.2
+     - 307.3 to 309.6
    * - Ring input (``ring_in_*``), 50 registers
-     - 125.3 to 127.7
+     - 125.6 to 127.9
      - 80.8 to 83.2
    * - Ring output (``ring_out_*``), 50 registers
-     - 127.2 to 136.9
-     - 82.3 to 87.0
+     - 127.0 to 136.0
+     - 82.0 to 86.4
 
 Resets
 ------
@@ -295,9 +298,9 @@ Requirements on the chip. The clock gates take ``scan_en`` as their test
 enable, and all registers are clocked while you shift.
 
 The chains were traced from ``scan_out`` back to ``scan_in`` in the
-netlist of the routed top of flow d1bcf71 with the slice netlist of the
-same flow beneath it. All 22,135 scan flops are on a chain, and no chain
-mixes clocks or ends on a synchronizer's first stage.
+netlist of the routed top of ``make signoff`` at 77a2e7a with the slice
+netlist of the same run beneath it. All 22,135 scan flops are on a
+chain, and no chain mixes clocks or ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -399,19 +402,19 @@ each 256x64 bank and 3 mW for each 128x64 tracker.
      - Run
    * - Top
      - 2.0%
-     - 1.50% (10.5 mV, ``VSS``)
-     - sign-off record of the top of flow d1bcf71
+     - 1.88% (11.9 mV, ``VSS``)
+     - sign-off record of the top, ``make signoff`` at 77a2e7a
    * - Each slice
      - 0.5%
-     - 0.41% (2.9 mV)
-     - sign-off record of the slice of flow d1bcf71
+     - 0.45% (2.8 mV, ``VDD``)
+     - sign-off record of the slice, ``make signoff`` at 77a2e7a
 
-The percentages are of the reference voltage in *Shiel-RSE
-specification*, Power. In millivolts both drops are also within their
-shares at SS, and together they come to 13.4 mV, inside the limit.
+Both drops were computed at the power of the SS corner, and the
+percentages are of its supply (*Shiel-RSE specification*, Power).
+Together the drops come to 14.7 mV, inside the limit.
 
-The same sign-off record of the top gives 138.7 mW for the whole block
-at TT on the testbench workload, with each slice counted at the 29.2 mW
+The same sign-off record of the top gives 140.9 mW for the whole block
+at SS on the testbench workload, with each slice counted at the 29.8 mW
 of the slice run. This figure is an estimate.
 
 Estimates
@@ -477,7 +480,7 @@ final stage.
 ``make clock-wires`` writes the clock wire of both routed levels by
 layer into ``build/clock_wires/``. It fails on any trunk shape off the
 trunk layers, by the rules in *Shiel-RSE specification*, Clocks and
-resets. On the routed top of flow d1bcf71, 3,547.6 um of the 3,837.3 um
-of trunk wire lie on M6 and M7, and 154 trunk shapes lie off them
-beyond a pin stub (``reports/6_final/clock_wires.txt``). The report
-fails on them.
+resets. On the routed top of ``make signoff`` at 77a2e7a, 3,745.6 um
+of the 4,032.1 um of trunk wire lie on M6 and M7, and 182 trunk shapes
+lie off them beyond a pin stub (``reports/6_final/clock_wires.txt``).
+The report fails on them.

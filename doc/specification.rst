@@ -314,8 +314,9 @@ The outlines were first sized from estimates of about 24,000 cells in
 each slice and 14,000 in the top. The table sets them against the
 frozen RTL (988f716). Synthesis counts standard cells without the
 macros (``1_synth.cells.json`` of each level). The routed counts are
-those of the final databases of flow d1bcf71, with buffers, hold cells
-and the clock tree included and fill, taps and macros left out.
+those of the final databases of ``make signoff`` at 77a2e7a, with
+buffers, hold cells and the clock tree included and fill, taps and
+macros left out.
 
 .. list-table::
    :header-rows: 1
@@ -331,22 +332,22 @@ and the clock tree included and fill, taps and macros left out.
      - 22,767
      - 4,461
      - 191
-     - 33,165
+     - 33,183
    * - Top
      - 19,500 (first 14,000)
      - 19,482
      - 4,295
      - 37
-     - 32,210
+     - 33,826
    * - Block, four slices and the top
      - 115,500 (first 110,000)
      - 110,550
      - 22,139
      - 801
-     - 164,870
+     - 166,558
 
 The slice lies 5% under its estimate. Placement, clock tree and repair
-add about 10,400 cells to the slice and 12,700 to the top, most of them
+add about 10,400 cells to the slice and 14,300 to the top, most of them
 slew and wire buffers and hold cells.
 
 The top's estimate is raised to about 19,500 cells, the count of the
@@ -419,10 +420,10 @@ cell area of the slices behind this outline.
      - 114 x 124 um
      - 4,235 um2
      - 4,837 um2, 49.4% (``make targets``)
-   * - Flow 6a10eb3 (``make signoff``)
+   * - ``make signoff`` at 77a2e7a
      - 114 x 121 um
      - 4,287 um2 over 9,461 um2, 45.3% (``scripts/check_floorplan.py``)
-     - 4,866 um2, 51.4% (``make targets``)
+     - 4,905 um2, 51.8% (``make targets``)
 
 The outline is derived from the finished area of b5a4ca1:
 
@@ -537,14 +538,11 @@ The IR-drop limit of 2.5% is shared as 0.5% inside a slice and 2.0% in
 the top, counting 4 mW for each 256x64 bank and 3 mW for each 128x64
 tracker.
 
-Sign-off's ir check computes the static drop at the power of the
-typical corner and divides it by that corner's supply of 0.7 V. Every
-IR-drop percentage in these documents is of 0.7 V. The limit itself is
-set at the SS corner, where 2.5% of 0.63 V is 15.75 mV. In millivolts
-the shares are 3.15 mV in a slice and 12.6 mV in the top. The bars in
-the sign-off configuration (0.5% and 2.0% of 0.7 V, which are 3.5 mV
-and 14.0 mV) are looser than these, so you must also read a level's
-drop in millivolts against its share.
+The limit is set at the SS corner, where 2.5% of 0.63 V is 15.75 mV.
+In millivolts the shares are 3.15 mV in a slice and 12.6 mV in the top.
+The sign-off configuration of each level runs its power and ir checks at
+SS, and the ir check divides the static drop by the supply of that
+corner. The bars of 0.5% and 2.0% are therefore the shares themselves.
 
 Scan
 ----
