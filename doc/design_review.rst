@@ -272,9 +272,9 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - ``reports/4_cts/clock_slew_global.txt``,
        ``reports/6_final/clock_slew.txt``, ``make flat-timing``
        (run record *Clock slew at SS*).
-     - covered by measurement: in ``make signoff`` at 74e1de2 no clock
-       pin is over 60 ps at SS (slice 44.6 ps and top 43.4 ps in their
-       final stages, 44.6 ps in flat timing). The top needed a 50 um
+     - covered by measurement: in ``make signoff`` at 77a2e7a no clock
+       pin is over 60 ps at SS (slice 45.0 ps and top 49.2 ps in their
+       final stages, 49.2 ps in flat timing). The top needed a 50 um
        leaf split and a slice feed with shorter nets
    * - DR-24
      - OpenSTA 3.1.0 reads ``set_max_transition -clock_path 60`` but
@@ -302,7 +302,7 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
        (run record *Clock trunk layers*).
      - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
      - open: ``make clock-wires`` fails at both levels in ``make
-       signoff`` at 74e1de2 (slice 170 shapes, top 87)
+       signoff`` at 77a2e7a (slice 171 shapes, top 182)
    * - DR-26
      - Found in flat timing. ``write_timing_model`` sets the derates
        aside while it times the inputs, so the slice's views held its
@@ -313,15 +313,16 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - serious
      - Each setup and hold constraint of a view is measured again with
        the derates in force and written into it. Flat timing picks the
-       reference register with the slices' clocks stopped.
-     - ``make flat-timing`` against the run of the top (run record
-       *Flat timing against the slice's views*); sign-off of the top on
-       the new views.
-     - partly covered: the top rebuilt on the derated views ends
-       ``SIGNOFF PASS`` in ``make signoff`` at 74e1de2 (hold +0.02 ps),
-       and flat timing agrees in func mode (+0.1 ps). In shift mode at
-       FF flat timing reads -2.2 ps at ``l2_wr_data`` into
-       ``u_slice_2``, which stays open
+       reference register with the slices' clocks stopped. The top's
+       route stage repairs hold with a 25 ps margin, which covers its
+       loss from the global routes to extraction and to flat timing,
+       and a second round repairs the slew of its hold buffers.
+     - ``make flat-timing`` against the run of the top (run records
+       *Flat timing against the slice's views* and *Hold at the top's
+       L2 write ports*); sign-off of the top on the new views.
+     - covered: in ``make signoff`` at 77a2e7a the top ends ``SIGNOFF
+       PASS`` with hold +6.8 ps at FF, and flat timing reads +5.6 ps in
+       func mode and +5.2 ps in shift mode at FF
    * - DR-27
      - The clock arrival spread inside the slice was 66.9 ps against
        the 50 ps share per level, with flat skew at 83.5 ps.
@@ -330,8 +331,8 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
        tail out (41.6 ps on the global routes).
      - ``reports/6_final/clock_arrival.txt`` of the slice; ``make
        flat-timing``.
-     - covered: in ``make signoff`` at 74e1de2 the slice's spread is
-       42.1 ps at SS (sign-off skew 38.0 ps) and flat skew 52.8 ps,
+     - covered: in ``make signoff`` at 77a2e7a the slice's spread is
+       42.1 ps at SS (sign-off skew 38.0 ps) and flat skew 54.1 ps,
        inside the 50 ps share and the 100 ps target
    * - DR-28
      - The repair stage on the routed database crashed in incremental
@@ -342,7 +343,8 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
        With nothing to repair the stage copies its input.
      - ``make slice-eco`` and ``make top-eco`` in ``make signoff``
        (run record *Repair on the routed database*).
-     - covered: in ``make signoff`` at 74e1de2 the stage, routing with
-       the clock nets' spacing rule off, cleared the slice's two slew
-       pins with no routing violation. At bc6dbfe its hold repair of
-       the top was not routed clean and it kept its input, as designed
+     - covered: in ``make signoff`` at 77a2e7a the stage, routing with
+       the clock nets' spacing rule off, cleared two slew pins at each
+       level with no routing violation (slice hold +5.6 ps, top setup
+       +15.9 ps after it). At bc6dbfe its hold repair of the top was not
+       routed clean and it kept its input, as designed

@@ -509,6 +509,26 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,545
+   * - 77a2e7a
+     - 988f716
+     - slice, 114 x 121
+     - routed, repaired, ``signoff`` (make signoff, record, release)
+     - 16.1
+     - 0.0
+     - 5.6
+     - 0
+     - 0 (router and deck)
+     - 4,863 (51.8%)
+   * - 77a2e7a
+     - 988f716
+     - top
+     - routed, repaired, ``signoff`` (make signoff, record, release)
+     - 15.9
+     - 0.0
+     - 6.8
+     - 0
+     - 0 (router and deck)
+     - 4,682
 
 The rows of 6a10eb3 are one run of ``make signoff`` that began with an
 empty build folder. Its repair stage on the routed slice crashed, and
@@ -529,31 +549,30 @@ DRT-1231. The repair then cleared both slew pins but left 602 routing
 violations (``eco_routed.rst``), and the run was stopped at the start
 of the top's layout.
 
-The rows of 74e1de2 / bc6dbfe are the run that decides closure.
-``make signoff`` ran in a clean checkout, started at 1c5929c, and was
-restarted at 74e1de2 when the top's layout had begun. The commits
-between change only the top's tree settings and slice feed and
-documents, and every stage checks its inputs' content, so the slice's
-stages of 1c5929c are those of 74e1de2 and the top was built at
-74e1de2. It ended with ``signoff: 15 passed, 4 failed`` and ``SIGNOFF
-PASS`` at ``rse_slice`` (27 checks passed) and ``rse_top`` (28 passed).
-The slice took 59 minutes to its filled database and 72 to its GDS and views, its repair stage
-580 s (both slew pins cleared, no routing violation), the top 40
-minutes to GDS, ``signoff`` 10 minutes on the slice and 15 on the top,
-and the scripts with the hand-off 23 minutes. ``make signoff`` was then
-run again in the same checkout at bc6dbfe, whose repair stage counts
-slack under its margin as a miss. The slice's repair gave the same
-database, and the top's repair of its 1.1 ps hold at FF was not routed
-clean (63 violations after two retries around pins without access,
-``runs/eco_routed.rst``), so the stage kept its input and every figure
-stayed as at 74e1de2. Both runs failed the same four scripts:
-``make targets`` and ``make clock-wires`` (trunk shapes off their
-layers, 170 in the slice and 87 in the top), ``make flat-timing``
-(hold -2.2 ps at shift FF at ``l2_wr_data`` into ``u_slice_2``, and
-the clock transition rule) and ``make timing-rules`` (the rule that
-OpenSTA does not apply). The floorplan check, scan shift, reset, the
-bad-input cases and ``make handoff`` (``HANDOFF CHECK PASS``) passed.
-``clock_wires_bc6dbfe.txt`` holds the head of the clock wire report.
+The rows of 77a2e7a are the run that decides closure: ``make signoff``
+from a clean checkout at 77a2e7a on the machine's 15 cores. It ended
+with ``SIGNOFF PASS`` at ``rse_slice`` (27 checks passed) and
+``rse_top`` (28 passed), and ``signoff: 15 passed, 4 failed``. The slice took
+85 minutes to its GDS and views (its detailed route 60 minutes beside a
+scratch run of the top), the top 73 minutes to GDS, ``signoff`` 10
+minutes on the slice and 22 on the top. The repair stage on the routed
+database cleared two slew pins at each level and routed clean. The top
+is the first built with the 25 ps hold margin and the second repair
+round on its global routes (``top_hold_margin.rst``), and flat timing
+read hold +5.6 ps in func and +5.2 ps in shift mode at FF. Three
+scripts failed: ``make targets`` and ``make clock-wires`` (trunk shapes
+off their layers, 171 in the slice and 182 in the top), ``make
+timing-rules`` and ``make flat-timing`` (the clock transition rule that
+OpenSTA does not apply; every flat slack and clock figure passed). The
+floorplan check, scan shift, reset, the bad-input cases and ``make
+handoff`` (``HANDOFF CHECK PASS``) passed. ``clock_wires_77a2e7a.txt`` holds the
+head of the clock wire report. The release runs on the same databases
+(``signoff run --release``) are recorded in ``release_1.0.txt``.
+
+The rows of 74e1de2 / bc6dbfe are the previous deciding run, from a
+clean checkout restarted at 74e1de2 and repeated at bc6dbfe with the
+same databases. Both levels passed ``signoff``, and flat timing read
+hold -2.2 ps in shift mode at FF at ``l2_wr_data`` into ``u_slice_2``.
 
 The rows marked ``make signoff`` are a run from a clean checkout at
 b5a4ca1, 3 h 31 min in all, which ended with 7 of 15 steps failed,
@@ -596,10 +615,12 @@ Records of the runs that decided something:
   and detailed routes.
 - ``flow_settings.rst``: figures behind flow settings whose comments
   give only the action and its reason.
+- ``top_hold_margin.rst``: the top's hold at the L2 write ports, its
+  route hold margin and the second repair round.
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and
-``rse_top_routed.png`` the routed slice and top of make signoff at 74e1de2 (logic blue,
+``rse_top_routed.png`` the routed slice and top of make signoff at 77a2e7a (logic blue,
 flops green, macros grey, pins red, fill left out). They
 are made by ``make flow-images`` and ``make flow-images-routed`` with ``flow/scripts/image_boxes.py``
 and ``flow/scripts/image.py``.
