@@ -90,6 +90,14 @@ repair.
      - +5.7 and +5.1
 
 Flat timing read 2.7 ps less hold than the top's final stage on the
-views in func mode, and 3.3 ps less in shift mode, as at bc6dbfe. The
-slew limit on the top's clock pins in flat timing still fails on the
-clock transition rule (``timing_rules``).
+views in func mode, and 3.3 ps less in shift mode, as at bc6dbfe.
+
+In ``make signoff`` at 77a2e7a, on that run's own slice, the top's tree
+stage already left hold at +8.6 ps, and the route stage added 2 hold
+buffers in its first round and 3 in the second, ending at +25.0 ps on
+the global routes. Routed, the top read setup +16.5 ps, hold +7.2 ps at
+FF and two pins over the data slew limit (103.9 ps). The repair on the
+routed database cleared them and routed clean (setup +15.9 ps). Signoff
+of the top reads hold +6.8 ps, and flat timing +5.6 ps in func and
++5.2 ps in shift mode at FF. Each flat session still fails the clock
+transition rule (``timing_rules``).
