@@ -293,16 +293,20 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - Found in flat timing. Trunk segments of both levels lie below
        their layers, already in the global routes. The router lowers
        the layer range of a whole net when one edge finds no room on
-       the trunk layers, and the detailed router adds pin pieces of up
-       to 2.2 um.
+       the trunk layers. The detailed router moves runs in gcell rows
+       under a strap pair to M4, since the global router counts a track
+       left there, and adds pin pieces of up to 2.2 um.
      - moderate
      - The pin stub rule is stated (a wire inside a pin grown by 1 um).
        ``make clock-wires`` reports the clock wire by layer and fails
-       on any other trunk shape. Global-route fixes were measured
-       (run record *Clock trunk layers*).
+       on any other trunk shape. From 8b8bc5c the route stage gives
+       every trunk net a rule, and in the slice blocks the tracks
+       beside the M5 and M6 straps for the global router (run record
+       *Clock trunk layers*).
      - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
      - open: ``make clock-wires`` fails at both levels in ``make
-       signoff`` at 77a2e7a (slice 171 shapes, top 182)
+       signoff`` at 77a2e7a (slice 171 shapes, top 182), and ``make
+       signoff`` at 8b8bc5c has not completed
    * - DR-26
      - Found in flat timing. ``write_timing_model`` sets the derates
        aside while it times the inputs, so the slice's views held its

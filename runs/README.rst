@@ -529,6 +529,16 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,682
+   * - 8b8bc5c
+     - 988f716
+     - slice, 114 x 121
+     - routed (make signoff, not completed)
+     - 1.3
+     - 0.0
+     - 5.6
+     - 0
+     - 0 (router)
+     - not measured
 
 The rows of 6a10eb3 are one run of ``make signoff`` that began with an
 empty build folder. Its repair stage on the routed slice crashed, and
@@ -549,6 +559,13 @@ DRT-1231. The repair then cleared both slew pins but left 602 routing
 violations (``eco_routed.rst``), and the run was stopped at the start
 of the top's layout.
 
+The row of 8b8bc5c is the slice of a ``make signoff`` from a clean
+checkout at that commit, which keeps the clock trunks on their layers
+in the route stage (``trunk_layers.rst``). Its slack is the extracted
+routed slice before the repair stage. The detailed route took 3 h 29
+min, and the run reached neither the slice's sign-off nor the top
+within the session.
+
 The rows of 77a2e7a are the run that decides closure: ``make signoff``
 from a clean checkout at 77a2e7a on the machine's 15 cores. It ended
 with ``SIGNOFF PASS`` at ``rse_slice`` (27 checks passed) and
@@ -559,7 +576,7 @@ minutes on the slice and 22 on the top. The repair stage on the routed
 database cleared two slew pins at each level and routed clean. The top
 is the first built with the 25 ps hold margin and the second repair
 round on its global routes (``top_hold_margin.rst``), and flat timing
-read hold +5.6 ps in func and +5.2 ps in shift mode at FF. Three
+read hold +5.6 ps in func and +5.2 ps in shift mode at FF. Four
 scripts failed: ``make targets`` and ``make clock-wires`` (trunk shapes
 off their layers, 171 in the slice and 182 in the top), ``make
 timing-rules`` and ``make flat-timing`` (the clock transition rule that
