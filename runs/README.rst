@@ -532,13 +532,13 @@ does not build them.
    * - 8b8bc5c
      - 988f716
      - slice, 114 x 121
-     - routed (make signoff, not completed)
-     - 1.3
+     - routed, repaired, ``signoff`` (make signoff, not completed)
+     - 1.8
      - 0.0
-     - 5.6
+     - 6.0
      - 0
-     - 0 (router)
-     - not measured
+     - 0 (router and deck)
+     - 4,856
 
 The rows of 6a10eb3 are one run of ``make signoff`` that began with an
 empty build folder. Its repair stage on the routed slice crashed, and
@@ -561,10 +561,12 @@ of the top's layout.
 
 The row of 8b8bc5c is the slice of a ``make signoff`` from a clean
 checkout at that commit, which keeps the clock trunks on their layers
-in the route stage (``trunk_layers.rst``). Its slack is the extracted
-routed slice before the repair stage. The detailed route took 3 h 29
-min, and the run reached neither the slice's sign-off nor the top
-within the session.
+in the route stage (``trunk_layers.rst``). The detailed route took 3 h
+29 min, and the run did not reach the top within the session. ``signoff
+run signoff/rse_slice.toml -j 4``, started by hand on the final slice
+beside the top's layout and without ``--record``, ended ``SIGNOFF PASS
+rse_slice`` (28 checks passed) with setup +1.8 ps and hold +6.0 ps. The
+slice's utilization by the specification's measure was not measured.
 
 The rows of 77a2e7a are the run that decides closure: ``make signoff``
 from a clean checkout at 77a2e7a on the machine's 15 cores. It ended

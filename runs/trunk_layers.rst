@@ -173,16 +173,17 @@ Its detailed route took 3 h 29 min on 8 threads, against 55 minutes at
 77a2e7a, and ended with no violation. It began with 11,515 violations
 after the first iteration (9,272 at 77a2e7a), and its sixth iteration
 alone took 42 minutes. The first 40 minutes ran beside two scratch
-routes of 4 threads each. ``flow/scripts/clock_wires.py`` on the routed
-database (``5_route.odb``, before the repair stage) reads as follows
-(head of the report in ``clock_wires_8b8bc5c_slice.txt``):
+routes of 4 threads each. ``flow/scripts/clock_wires.py`` reads the
+same figures on the routed database and on the final one, after the
+repair stage and fill (head of the report in
+``clock_wires_8b8bc5c_slice.txt``):
 
 .. list-table::
    :header-rows: 1
 
    * - Slice
      - 77a2e7a, final
-     - 8b8bc5c, routed
+     - 8b8bc5c, final
    * - Trunk shapes off M5 and M6 beyond a pin stub
      - 171 in 91 nets
      - 145 in 86 nets
@@ -205,7 +206,13 @@ pieces at the pins on M3 and M4, 88 of them under 0.5 um and 35 from
 gates. The price is setup: the
 extracted slice read +1.3 ps at SS before the repair stage, against
 +16.3 ps at 77a2e7a, with hold +5.6 ps at FF and 5 pins over the slew
-limit (2 at 77a2e7a). The run did not reach the top within the session.
+limit (2 at 77a2e7a). The repair stage cleared the slew pins and
+ended at setup +1.8 ps at SS and hold +6.0 ps at FF, short of its own
+setup margin of 10 ps. The final stage read a clock slew of 42.6 ps
+and a spread of 36.2 ps in the late clock arrival at SS. ``signoff``
+on the final slice, run by hand beside the run, ended ``SIGNOFF PASS
+rse_slice`` (28 checks passed). The run did not reach the top within
+the session.
 
 The pending row ``clock_wire_layers`` keeps the figures of the last
 complete run, 77a2e7a. The next step is to finish ``make signoff`` at
