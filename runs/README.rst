@@ -562,7 +562,7 @@ of the top's layout.
 The row of 8b8bc5c is the slice of a ``make signoff`` from a clean
 checkout at that commit, which keeps the clock trunks on their layers
 in the route stage (``trunk_layers.rst``). The detailed route took 3 h
-29 min, and the run did not reach the top within the session. ``signoff
+29 min, and the run was stopped during the top's layout. ``signoff
 run signoff/rse_slice.toml -j 4``, started by hand on the final slice
 beside the top's layout and without ``--record``, ended ``SIGNOFF PASS
 rse_slice`` (28 checks passed) with setup +1.8 ps and hold +6.0 ps. The

@@ -166,7 +166,7 @@ the M5 to M8 power via stack at x = 255.3 um. Whether the stacks cause
 it was not traced further.
 
 Detailed route of 8b8bc5c
-------------------------
+-------------------------
 
 ``make signoff`` from a clean checkout at 8b8bc5c routed the slice.
 Its detailed route took 3 h 29 min on 8 threads, against 55 minutes at
@@ -201,18 +201,18 @@ repair stage and fill (head of the report in
      - 88
 
 The long M4 runs under the strap pairs are gone. What is left are
-pieces at the pins on M3 and M4, 88 of them under 0.5 um and 35 from
+pieces at the pins on M3 and M4, 88 of them under 0.5 um and 36 from
 1 to 3.5 um. Of the 86 nets, 59 lie in the trees behind the clock
-gates. The price is setup: the
-extracted slice read +1.3 ps at SS before the repair stage, against
+gates. Setup paid for it. The extracted slice read +1.3 ps at SS
+before the repair stage, against
 +16.3 ps at 77a2e7a, with hold +5.6 ps at FF and 5 pins over the slew
 limit (2 at 77a2e7a). The repair stage cleared the slew pins and
 ended at setup +1.8 ps at SS and hold +6.0 ps at FF, short of its own
 setup margin of 10 ps. The final stage read a clock slew of 42.6 ps
 and a spread of 36.2 ps in the late clock arrival at SS. ``signoff``
 on the final slice, run by hand beside the run, ended ``SIGNOFF PASS
-rse_slice`` (28 checks passed). The run did not reach the top within
-the session.
+rse_slice`` (28 checks passed). The run was stopped during the top's
+layout.
 
 The pending row ``clock_wire_layers`` keeps the figures of the last
 complete run, 77a2e7a. The next step is to finish ``make signoff`` at
