@@ -567,6 +567,9 @@ run signoff/rse_slice.toml -j 4``, started by hand on the final slice
 beside the top's layout and without ``--record``, ended ``SIGNOFF PASS
 rse_slice`` (28 checks passed) with setup +1.8 ps and hold +6.0 ps. The
 slice's utilization by the specification's measure was not measured.
+``rse_slice_routed_8b8bc5c.png`` is that final slice, drawn by the two
+scripts of ``make flow-images-routed`` (``image_boxes.py`` and
+``image.py``), which could not run whole without the top.
 
 The rows of 77a2e7a are the run that decides closure: ``make signoff``
 from a clean checkout at 77a2e7a on the machine's 15 cores. It ended
