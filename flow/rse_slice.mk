@@ -50,9 +50,6 @@ SLICE_PLACE := $(SLICE_COMMON) \
 # Tree buffers and clock gates are SLVT, because an LVT tree missed the
 # slice's insertion budget. Setup is repaired to 40 ps past zero, because
 # the global routes read about 60 ps worse than placement estimates.
-# M5 and M6 keep their whole capacity in global routing, because with
-# 20% taken off, the double spacing on every trunk net ran past 50
-# congestion iterations.
 SLICE_CTS := $(SLICE_PLACE) \
   CLOCK_LAYERS=M5-M6 \
   CTS_VT=SL \
@@ -65,7 +62,7 @@ SLICE_CTS := $(SLICE_PLACE) \
   CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_SL \
   CTS_DELAY_STEP=20 \
   CLOCK_SPLIT_FANOUT=6 \
-  ROUTE_ADJUSTMENTS='M2 0.5 M3 0.4 M4 0.2 M5 0 M6 0' \
+  ROUTE_ADJUSTMENTS='M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2' \
   SETUP_MARGIN=40 \
   HOLD_MARGIN=10
 
@@ -74,8 +71,6 @@ SLICE_CTS := $(SLICE_PLACE) \
 # break spacing to the wires around them.
 SLICE_ROUTE := $(SLICE_CTS) \
   CLOCK_TREE_BUILT=1 \
-  TRUNK_RULE=CTS_NDR_0 \
-  STRAP_BLOCKAGE_LAYERS='M5 M6' \
   ROUTE_ITERATIONS=64 \
   ROUTE_HOLD_MARGIN=5 \
   FLOW_THREADS=8 \

@@ -94,7 +94,6 @@ TOP_CTS := $(TOP_PLACE) \
 # repair without losing setup.
 TOP_ROUTE := $(TOP_CTS) \
   CLOCK_TREE_BUILT=1 \
-  TRUNK_RULE=clock_trunk \
   ROUTE_ITERATIONS=64 \
   ROUTE_HOLD_MARGIN=25 \
   ROUTE_SECOND_ROUND=flow/scripts/route_after_hold.tcl \

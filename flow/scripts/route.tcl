@@ -12,84 +12,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
-# Give every trunk net the level's trunk rule. The router assigns layers
-# to nets with a rule first, and it lowered a trunk net without one whole
-# to M3 or M4 when one of its edges found no room on the clock layers. A
-# trunk net drives only buffers, inverters, clock gates and partitions.
-# The top's rule keeps the default width and spacing, because its clock
-# nets route without the tree's double spacing (clock_rules.py).
-proc is_trunk {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set master [[$iterm getInst] getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-      if {$name in $::env(MACROS)} {
-        return 0
-      }
-    } elseif {[string match ICG* $name]} {
-      if {[[$iterm getMTerm] getName] ne "CLK"} {
-        return 0
-      }
-    } elseif {![regexp {^(BUF|HB[0-9]|INV|CKINV)} $name]} {
-      return 0
-    }
-  }
-  return [expr {$loads > 0}]
-}
-set block [ord::get_db_block]
-set trunk_rule [$block findNonDefaultRule $::env(TRUNK_RULE)]
-if {$trunk_rule eq "NULL"} {
-  create_ndr -name $::env(TRUNK_RULE) -spacing {*1} -width {*1}
-  set trunk_rule [$block findNonDefaultRule $::env(TRUNK_RULE)]
-}
-set trunk_nets 0
-set given 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![is_trunk $net]} {
-    continue
-  }
-  incr trunk_nets
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $trunk_rule
-    incr given
-  }
-}
-puts "flow: $given of $trunk_nets trunk nets given $::env(TRUNK_RULE)"
-
-# Block the tracks beside the level's straps on its clock layers for the
-# global router only. It counted a gcell row under a strap pair as having
-# a track left, put trunk segments there, and the detailed router then
-# moved them to M4 off their guides.
-set strap_blocks {}
-if {[info exists ::env(STRAP_BLOCKAGE_LAYERS)]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ni $::env(STRAP_BLOCKAGE_LAYERS)} {
-          continue
-        }
-        set layer [$box getTechLayer]
-        set halo [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-          set area [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [expr {[$box yMax] + $halo}]]
-        } else {
-          set area [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
-        }
-        lappend strap_blocks [odb::dbObstruction_create $block $layer {*}$area]
-      }
-    }
-  }
-  puts "flow: [llength $strap_blocks] strap blockages for the global router"
-}
-
 # route globally
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 write_db $::env(STAGE_DIR)/5_1_global.odb
@@ -106,6 +28,7 @@ puts "flow: global route before repair [exec cat $reports/global_wns_before_repa
 # Repair slew and capacitance on the global routes with 20% margins, then
 # setup with a 10 ps margin. The router detours short nets to two or three
 # times their span, which the placement repair cannot see.
+set block [ord::get_db_block]
 set before [cell_states $block]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -133,11 +56,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_increm
 # run the level's second round, if it has one
 if {[info exists ::env(ROUTE_SECOND_ROUND)]} {
   source $::env(ROUTE_SECOND_ROUND)
-}
-
-# hand the straps' tracks back to the detailed router
-foreach obstruction $strap_blocks {
-  odb::dbObstruction_destroy $obstruction
 }
 write_db $::env(STAGE_DIR)/5_1_repaired.odb
 
