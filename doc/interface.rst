@@ -87,7 +87,10 @@ register that it controls.
    * - ``fence_req_ready``
      - out
      - ``clk``
-     - The fence port register is free.
+     - The fence port register can take a request. It is high in
+       alternate cycles while the register is free. After a request is
+       taken it is low for two cycles, so requests are taken at most
+       once in three cycles.
    * - ``fence_req_region[3:0]``
      - in
      - ``clk``
@@ -174,7 +177,8 @@ the slice's dirty-line bitmap. A record that hits no entry is dropped
 and counted in the slice's no-hit counter.
 
 ``l2_wr_ready[s]`` is a flop. It is low while the slice is in reset,
-for two cycles around each configuration write to the slice, and when
+for two cycles around each write to a region-table entry (words 0 to
+4) of the slice, and when
 the set pipeline stalls. The set pipeline stalls on a bank conflict
 (two records whose rows differ but fall in one bank within three
 cycles), and on a row that the walker has read and not yet written back
@@ -253,7 +257,8 @@ request starts a walk of ``r`` in all four slices on the next cycle and
 the register is free again. If region ``r`` has a fence pending, the
 request waits in the register, with ``fence_req_ready`` low, until the
 earlier ``fence_done`` for ``r`` has been taken. Each accepted request
-gets exactly one ``fence_done``.
+gets exactly one ``fence_done``. Take ``fence_done`` without waiting for
+``fence_req_ready``.
 
 Region ``r`` is released when all four slices have finished its walk
 and its outstanding count (tags granted for ``r`` and not yet freed) is
@@ -304,7 +309,8 @@ Registers
 Addresses are word addresses inside the window. Core registers are at
 ``0x1000 + offset``. Slice registers are at
 ``0x1400 + slice*0x100 + entry*8 + word``. Counters are 16 bits wide, stop at
-``0xFFFF`` and clear on any write. Fields not shown read as zero and
+``0xFFFF`` and clear on any write. An event in the cycle of the
+clearing write is not counted. Fields not shown read as zero and
 ignore writes. A write to a read-only register has no effect and gets a
 done response with the data written.
 
@@ -416,7 +422,7 @@ Entry 31 of each slice holds its status.
    * - 0
      - ``NOHIT_COUNT``
      - RW
-     -
+     - 0
      - ``[15:0]`` records that hit no entry
    * - 1
      - ``WALK_STATUS``
@@ -428,8 +434,11 @@ All other words of the slice space decode to no register.
 
 The fields of an entry other than its enable are undefined until
 written. Program base, limit and ``ENTRY`` with the enable clear, and
-then set the enable. Bitmap windows of enabled entries must not overlap,
-and a window must lie within the 65,536 lines of the bitmap.
+then set the enable. Disable or change an enabled entry only when its
+window holds no set line, that is after a fence of its region has been
+released and no record for it has been accepted since the request.
+Bitmap windows of enabled entries must not overlap, and a window must
+lie within the 65,536 lines of the bitmap.
 
 Where requests meet
 -------------------
@@ -469,7 +478,7 @@ Where requests meet
      - Only one leaves. Re-issues go first.
    * - Fence request for a pending region
      - Waits in the port register until the earlier release is taken.
-   * - Configuration write during traffic
+   * - Region-table write during traffic
      - The slice stops taking records, lets W1 and W2 empty, applies
        the write, and resumes. Records accepted before the write use the
        old entry, records after it the new one. A write to an entry whose
