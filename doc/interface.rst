@@ -241,6 +241,12 @@ The fabric answers each flush command with exactly one acknowledgment.
 
 While a refused tag of slice ``s`` waits for its re-issue, no new tag
 is granted to slice ``s``. Grants to the other slices go on.
+With ``RATE`` at 0, a free re-issue slot in slice ``s``,
+``l2_fl_ready[s]`` high and no other refused tag waiting, the re-issued
+command is on ``l2_fl_data[s]`` at most 14 cycles after the cycle in
+which the refusing acknowledgment was taken, whatever other
+acknowledgments arrive. Each other refused tag that waits meanwhile can
+add up to six cycles.
 Re-issues take a token of the rate limit like grants. ``fab_ack_ready``
 does not depend on re-issue, and acknowledgments therefore always drain.
 

@@ -169,9 +169,17 @@ slice.
 
 The 256 tags have a busy bit and a two-bit retry count each, in flops.
 A free tag is searched ahead of time so that grants can leave in
-consecutive cycles. The tracker is two 128x64 1R1W macros, selected by
-``tag[7]``. It is written only at grant and read by the acknowledgment
-pipe and by re-issue.
+consecutive cycles. The tracker is two 128x64 1R1W macros, addressed
+by ``tag[6:0]``. Macro ``tag[7]`` holds the line of the tag (bits 0 to
+39). Each row of both macros also holds ``{slice, region}`` of the two
+tags that share it, in bits 40 to 45 for ``tag[7]`` = 0 and bits 46 to
+51 for ``tag[7]`` = 1. A grant writes its row in both macros under a
+write mask, which takes the line and the tag's field into macro
+``tag[7]`` and only the field into the other macro. The rest of the row
+keeps its value. Re-issue reads the line and slice from macro ``tag[7]``
+of its tag, and the acknowledgment pipe reads the slice and region from
+the macro that re-issue does not address, so both can read in every
+cycle.
 
 Acknowledgment pipe
 ~~~~~~~~~~~~~~~~~~~
@@ -198,9 +206,9 @@ Acknowledgment pipe
 
 No count is read in one stage and written in a later one. A refused tag
 is marked in a 256-bit vector. While any mark is set, the re-issue unit
-reads the line of a marked tag from the tracker in a cycle when the
-acknowledgment pipe does not need the read port, and sends it to the
-owning slice if that slice has a free re-issue slot. The search resumes
+reads the line of a marked tag from the tracker, whatever the
+acknowledgment pipe reads, and sends it to the owning slice if that
+slice has a free re-issue slot. The search resumes
 after the last tag tried, which keeps one stalled slice from holding
 back the others. While a marked tag of a slice waits, new grants to that
 slice wait too, and grants to the other slices go on.

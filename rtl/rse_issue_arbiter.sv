@@ -96,8 +96,8 @@ module rse_issue_arbiter
     choice = last_slice;
     any_head = 1'b0;
     for (int step = SLICES; step >= 1; step--) begin
-      if (eligible[SLICE_W'(int'(last_slice) + step)]) begin
-        choice = SLICE_W'(int'(last_slice) + step);
+      if (eligible[last_slice + SLICE_W'(step)]) begin
+        choice = last_slice + SLICE_W'(step);
         any_head = 1'b1;
       end
     end

@@ -15,10 +15,9 @@ module rse_reissue
   input  logic               mark_valid,
   input  logic               release_valid,
 
-  // tracker read in cycles the acknowledgment pipe leaves free
+  // tracker read, data in the next cycle
   output logic               read_request,
   output logic [TAG_W-1:0]   read_tag,
-  input  logic               read_grant,
   input  logic [LINE_W-1:0]  read_line,
   input  logic [SLICE_W-1:0] read_slice,
 
@@ -162,7 +161,7 @@ module rse_reissue
   assign last_group_above = |(refused[last_group * GROUP_SIZE +: GROUP_SIZE] & above_last);
 
   always_comb begin
-    rotated_groups = (group_refused >> (last_group + 1'b1)) | (group_refused << (GROUPS - int'(last_group) - 1));
+    rotated_groups = (group_refused >> (last_group + 1'b1)) | (group_refused << (GROUP_W'(GROUPS - 1) - last_group));
     rotated_pick = '0;
     group_found = 1'b0;
     for (int group = GROUPS - 1; group >= 0; group--) begin
@@ -235,9 +234,7 @@ module rse_reissue
           end
         end
         READ_ENTRY: begin
-          if (read_grant) begin
-            state <= TAKE_ENTRY;
-          end
+          state <= TAKE_ENTRY;
         end
         TAKE_ENTRY: begin
           state <= SEND;

@@ -109,13 +109,12 @@ module rse_top
 
   logic                              ack_read_enable;
   logic [TAG_W-1:0]                  ack_read_tag;
+  logic [RW-1:0]                     ack_read_region;
+  logic [SLICE_W-1:0]                ack_read_slice;
   logic                              reissue_read_request;
   logic [TAG_W-1:0]                  reissue_read_tag;
-  logic                              tracker_read_enable;
-  logic [TAG_W-1:0]                  tracker_read_tag;
-  logic [LINE_W-1:0]                 tracker_read_line;
-  logic [RW-1:0]                     tracker_read_region;
-  logic [SLICE_W-1:0]                tracker_read_slice;
+  logic [LINE_W-1:0]                 reissue_read_line;
+  logic [SLICE_W-1:0]                reissue_read_slice;
 
   logic                              check_valid;
   logic [TAG_W-1:0]                  check_tag;
@@ -246,22 +245,22 @@ module rse_top
     .busy_count    (busy_count)
   );
 
-  // tracker, read by the acknowledgment pipe first
-  assign tracker_read_enable = ack_read_enable | reissue_read_request;
-  assign tracker_read_tag = ack_read_enable ? ack_read_tag : reissue_read_tag;
-
+  // tracker, read by the acknowledgment pipe and by re-issue in any cycle
   rse_tracker_ram u_tracker (
-    .clk          (clk),
-    .write_enable (record_valid),
-    .write_tag    (record_tag),
-    .write_line   (record_line),
-    .write_region (record_region),
-    .write_slice  (record_slice),
-    .read_enable  (tracker_read_enable),
-    .read_tag     (tracker_read_tag),
-    .read_line    (tracker_read_line),
-    .read_region  (tracker_read_region),
-    .read_slice   (tracker_read_slice)
+    .clk                 (clk),
+    .write_enable        (record_valid),
+    .write_tag           (record_tag),
+    .write_line          (record_line),
+    .write_region        (record_region),
+    .write_slice         (record_slice),
+    .reissue_read_enable (reissue_read_request),
+    .reissue_read_tag    (reissue_read_tag),
+    .reissue_read_line   (reissue_read_line),
+    .reissue_read_slice  (reissue_read_slice),
+    .ack_read_enable     (ack_read_enable),
+    .ack_read_tag        (ack_read_tag),
+    .ack_read_region     (ack_read_region),
+    .ack_read_slice      (ack_read_slice)
   );
 
   // acknowledgments
@@ -273,8 +272,8 @@ module rse_top
     .fab_ack_data  (fab_ack_data),
     .read_enable   (ack_read_enable),
     .read_tag      (ack_read_tag),
-    .read_region   (tracker_read_region),
-    .read_slice    (tracker_read_slice),
+    .read_region   (ack_read_region),
+    .read_slice    (ack_read_slice),
     .lookup_tag    (lookup_tag),
     .lookup_busy   (lookup_busy),
     .lookup_retry  (lookup_retry),
@@ -323,9 +322,8 @@ module rse_top
     .release_valid (release_valid),
     .read_request  (reissue_read_request),
     .read_tag      (reissue_read_tag),
-    .read_grant    (~ack_read_enable),
-    .read_line     (tracker_read_line),
-    .read_slice    (tracker_read_slice),
+    .read_line     (reissue_read_line),
+    .read_slice    (reissue_read_slice),
     .refused_wait  (refused_wait),
     .send_request  (reissue_request),
     .send_fire     (reissue_fire),

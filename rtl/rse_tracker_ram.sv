@@ -14,61 +14,105 @@ module rse_tracker_ram
   input  logic [RW-1:0]      write_region,
   input  logic [SLICE_W-1:0] write_slice,
 
-  // read, data in the next cycle
-  input  logic               read_enable,
-  input  logic [TAG_W-1:0]   read_tag,
-  output logic [LINE_W-1:0]  read_line,
-  output logic [RW-1:0]      read_region,
-  output logic [SLICE_W-1:0] read_slice
+  // re-issue read, data in the next cycle
+  input  logic               reissue_read_enable,
+  input  logic [TAG_W-1:0]   reissue_read_tag,
+  output logic [LINE_W-1:0]  reissue_read_line,
+  output logic [SLICE_W-1:0] reissue_read_slice,
+
+  // acknowledgment read, data in the next cycle
+  input  logic               ack_read_enable,
+  input  logic [TAG_W-1:0]   ack_read_tag,
+  output logic [RW-1:0]      ack_read_region,
+  output logic [SLICE_W-1:0] ack_read_slice
 );
 
   localparam int WIDTH = 64;
-  localparam int USED = LINE_W + RW + SLICE_W;
+  localparam int ADDR_W = TAG_W - 1;
+  localparam int FIELD_W = SLICE_W + RW;
+  localparam int USED = LINE_W + 2 * FIELD_W;
 
-  logic [WIDTH-1:0] write_word;
-  logic [WIDTH-1:0] low_word;
-  logic [WIDTH-1:0] high_word;
-  logic [WIDTH-1:0] read_word;
-  logic             read_high;
+  logic [FIELD_W-1:0]          write_field;
+  logic [WIDTH-1:0]            write_word;
+  logic [1:0][WIDTH-1:0]       write_mask;
+  logic [1:0]                  read_enable;
+  logic [1:0][ADDR_W-1:0]      read_row;
+  logic [1:0][WIDTH-1:0]       read_word;
 
-  // entry layout
-  assign write_word = {{(WIDTH - USED){1'b0}}, write_slice, write_region, write_line};
+  logic                        reissue_half;
+  logic                        ack_half;
+  logic                        ack_slot;
+  logic [1:0][FIELD_W-1:0]     reissue_fields;
+  logic [1:0][FIELD_W-1:0]     ack_fields;
 
-  // tag[7] picks the macro, tag[6:0] the entry
+  // Row tag[6:0] of macro tag[7] holds the line of the tag. Every row of
+  // both macros also holds {slice, region} of tags {0, row} and {1, row},
+  // so the acknowledgment can read the macro that re-issue leaves free.
+  assign write_field = {write_slice, write_region};
+  assign write_word = {{(WIDTH - USED){1'b0}}, write_field, write_field, write_line};
+
+  // mask the line into its own macro and the field into both
+  for (genvar half = 0; half < 2; half++) begin : gen_mask
+    assign write_mask[half][LINE_W-1:0] = {LINE_W{write_tag[TAG_W-1] == 1'(half)}};
+    assign write_mask[half][LINE_W +: FIELD_W] = {FIELD_W{~write_tag[TAG_W-1]}};
+    assign write_mask[half][LINE_W + FIELD_W +: FIELD_W] = {FIELD_W{write_tag[TAG_W-1]}};
+    assign write_mask[half][WIDTH-1:USED] = '0;
+  end
+
+  // Re-issue reads macro R[7] and the acknowledgment the other one. The
+  // choice hangs on the re-issue tag alone, a flop, so the acknowledgment
+  // address in A1 sees one mux.
+  for (genvar half = 0; half < 2; half++) begin : gen_read
+    assign read_enable[half] = reissue_read_tag[TAG_W-1] == 1'(half) ? reissue_read_enable : ack_read_enable;
+    assign read_row[half] = reissue_read_tag[TAG_W-1] == 1'(half) ? reissue_read_tag[ADDR_W-1:0] : ack_read_tag[ADDR_W-1:0];
+  end
+
   fakeregfile_128x64 u_tracker_low (
-    .rdata_out (low_word),
-    .raddr_in  (read_tag[TAG_W-2:0]),
-    .ren_in    (read_enable & ~read_tag[TAG_W-1]),
+    .rdata_out (read_word[0]),
+    .raddr_in  (read_row[0]),
+    .ren_in    (read_enable[0]),
     .rclk      (clk),
-    .waddr_in  (write_tag[TAG_W-2:0]),
-    .wen_in    (write_enable & ~write_tag[TAG_W-1]),
+    .waddr_in  (write_tag[ADDR_W-1:0]),
+    .wen_in    (write_enable),
     .wclk      (clk),
     .wdata_in  (write_word),
-    .wmask_in  ({WIDTH{1'b1}})
+    .wmask_in  (write_mask[0])
   );
 
   fakeregfile_128x64 u_tracker_high (
-    .rdata_out (high_word),
-    .raddr_in  (read_tag[TAG_W-2:0]),
-    .ren_in    (read_enable & read_tag[TAG_W-1]),
+    .rdata_out (read_word[1]),
+    .raddr_in  (read_row[1]),
+    .ren_in    (read_enable[1]),
     .rclk      (clk),
-    .waddr_in  (write_tag[TAG_W-2:0]),
-    .wen_in    (write_enable & write_tag[TAG_W-1]),
+    .waddr_in  (write_tag[ADDR_W-1:0]),
+    .wen_in    (write_enable),
     .wclk      (clk),
     .wdata_in  (write_word),
-    .wmask_in  ({WIDTH{1'b1}})
+    .wmask_in  (write_mask[1])
   );
 
-  // remember which macro was read, so the output holds between reads
+  // remember the macro and slot of each read
   always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_high <= read_tag[TAG_W-1];
+    if (reissue_read_enable) begin
+      reissue_half <= reissue_read_tag[TAG_W-1];
     end
   end
 
-  assign read_word = read_high ? high_word : low_word;
-  assign read_line = read_word[LINE_W-1:0];
-  assign read_region = read_word[LINE_W +: RW];
-  assign read_slice = read_word[LINE_W + RW +: SLICE_W];
+  always_ff @(posedge clk) begin
+    if (ack_read_enable) begin
+      ack_half <= ~reissue_read_tag[TAG_W-1];
+      ack_slot <= ack_read_tag[TAG_W-1];
+    end
+  end
+
+  // re-issue output
+  assign reissue_read_line = read_word[reissue_half][LINE_W-1:0];
+  assign reissue_fields = read_word[reissue_half][LINE_W +: 2 * FIELD_W];
+  assign reissue_read_slice = reissue_fields[reissue_half][RW +: SLICE_W];
+
+  // acknowledgment output
+  assign ack_fields = read_word[ack_half][LINE_W +: 2 * FIELD_W];
+  assign ack_read_region = ack_fields[ack_slot][RW-1:0];
+  assign ack_read_slice = ack_fields[ack_slot][RW +: SLICE_W];
 
 endmodule
