@@ -191,17 +191,6 @@ if {[info exists ::core] && [llength $::core] == 4} {
 set_timing_derate -late -cell_delay 1.21 [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram_256x64]
 
-# In shift, hold the scan flops' enables rather than the port. With SE
-# held at 1, the kit's clock gate has only a falling CLK to GCLK arc in
-# OpenSTA, so no rising edge would reach the gated registers and they
-# would go untimed. The gates then pass the clock on their normal arc.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  set_case_analysis 1 $scan_enables
-  puts "flat: [elapsed] shift: scan_en held at [llength $scan_enables] scan flop pins instead of the port"
-}
-
 # slack and total negative slack
 puts "flat: [elapsed] timing the block"
 set setup_ends [find_timing_paths -path_delay max -group_path_count 1]

@@ -9,9 +9,6 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_max_transition -clock_path 60 [get_clocks clk]
 
-# Shift holds scan_en high, which selects every scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # The reset is held inactive while the chains shift.
 set_case_analysis 1 [get_ports rst_n]
 
@@ -44,6 +41,14 @@ set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan enable
+# scan_en is timed as a data input, with the share of the scan inputs,
+# from the port to every scan flop and clock gate. Nothing is held by
+# case analysis, because the timer does not time a held pin. Each scan
+# flop's functional input is therefore timed in shift as well.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # functional ports
 # They carry nothing during shift but stay timed at the same share.

@@ -110,7 +110,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # such as the synchronous clear, stay timed as usual.
 set core_syncs [get_pins {u_config.u_request_sync.stage1*/D}]
 set ring_syncs [get_pins {u_ring_station.u_acknowledge_sync.stage1*/D u_ring_station.u_core_up_sync.stage1*/D}]
-set held_request [get_pins {u_config.access_write*/D u_config.access_address*/D u_config.access_data*/D}]
+set held_request [get_pins {u_config.access_write*/D u_config.access_address*/D u_config.access_data*/D u_config.access_slice_space*/D u_config.access_core_space*/D}]
 set held_response [get_pins {u_ring_station.response_data*/D u_ring_station.response_error*/D}]
 
 # request into the core: bound the synchronizer input and the held words

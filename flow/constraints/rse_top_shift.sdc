@@ -12,9 +12,6 @@ set_clock_uncertainty -setup 33 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_max_transition -clock_path 60 [get_clocks {clk ring_clk}]
 
-# Shift holds scan_en high, which selects every scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # Both resets are held inactive while the chains shift.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
@@ -53,6 +50,17 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
 
+# scan enable
+# scan_en is timed as a data input on both clocks, with the share of the
+# scan inputs, from the port to every scan flop, clock gate and slice.
+# Nothing is held by case analysis, because the timer does not time a
+# held pin. Each scan flop's functional input is therefore timed in
+# shift as well.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+
 # functional ports
 # They carry nothing during shift but stay timed at the same share.
 set core_inputs [get_ports {l2_wr_valid[*] l2_wr_data[*] l2_fl_ready[*] fab_ack_valid fab_ack_data[*] fence_req_valid fence_req_region[*] fence_done_ready}]
@@ -77,7 +85,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # such as the synchronous clear, stay timed as usual.
 set core_syncs [get_pins {u_config.u_request_sync.stage1*/D}]
 set ring_syncs [get_pins {u_ring_station.u_acknowledge_sync.stage1*/D u_ring_station.u_core_up_sync.stage1*/D}]
-set held_request [get_pins {u_config.access_write*/D u_config.access_address*/D u_config.access_data*/D}]
+set held_request [get_pins {u_config.access_write*/D u_config.access_address*/D u_config.access_data*/D u_config.access_slice_space*/D u_config.access_core_space*/D}]
 set held_response [get_pins {u_ring_station.response_data*/D u_ring_station.response_error*/D}]
 
 # request into the core: bound the synchronizer input and the held words
