@@ -42,8 +42,9 @@ module rse_tracker_ram
   logic                        reissue_half;
   logic                        ack_half;
   logic                        ack_slot;
-  logic [1:0][FIELD_W-1:0]     reissue_fields;
-  logic [1:0][FIELD_W-1:0]     ack_fields;
+  logic [USED-1:0]             reissue_word;
+  logic [2*FIELD_W-1:0]        ack_fields;
+  logic [FIELD_W-1:0]          ack_field;
 
   // Row tag[6:0] of macro tag[7] holds the line of the tag. Every row of
   // both macros also holds {slice, region} of tags {0, row} and {1, row},
@@ -106,13 +107,14 @@ module rse_tracker_ram
   end
 
   // re-issue output
-  assign reissue_read_line = read_word[reissue_half][LINE_W-1:0];
-  assign reissue_fields = read_word[reissue_half][LINE_W +: 2 * FIELD_W];
-  assign reissue_read_slice = reissue_fields[reissue_half][RW +: SLICE_W];
+  assign reissue_word = reissue_half ? read_word[1][USED-1:0] : read_word[0][USED-1:0];
+  assign reissue_read_line = reissue_word[LINE_W-1:0];
+  assign reissue_read_slice = reissue_half ? reissue_word[LINE_W + FIELD_W + RW +: SLICE_W] : reissue_word[LINE_W + RW +: SLICE_W];
 
   // acknowledgment output
-  assign ack_fields = read_word[ack_half][LINE_W +: 2 * FIELD_W];
-  assign ack_read_region = ack_fields[ack_slot][RW-1:0];
-  assign ack_read_slice = ack_fields[ack_slot][RW +: SLICE_W];
+  assign ack_fields = ack_half ? read_word[1][LINE_W +: 2 * FIELD_W] : read_word[0][LINE_W +: 2 * FIELD_W];
+  assign ack_field = ack_slot ? ack_fields[FIELD_W +: FIELD_W] : ack_fields[FIELD_W-1:0];
+  assign ack_read_region = ack_field[RW-1:0];
+  assign ack_read_slice = ack_field[RW +: SLICE_W];
 
 endmodule
