@@ -47,6 +47,10 @@ DATA = {
 }
 
 SAMPLE = re.compile(r"^sample (clk|ring_clk) (\d+) ([01xz]) (\d+) ((?:\w+=[01xz]+ ?)+)$")
+WALK_SLICE = re.compile(r"^walk slice (\d) commands (\d+) of (\d+) wrong (\d+)$")
+WALK_UNKNOWN = re.compile(r"^walk unknown commands (\d+)$")
+WALK_DONE = re.compile(r"^walk fence_done (?:after (\d+)|none within (\d+)) cycles limit (\d+)$")
+WALK_STOPPED = re.compile(r"^walk stopped, (.*)$")
 
 
 def log(message):
@@ -70,6 +74,98 @@ def run_tool(name, command, log_path, seconds):
         return False
     log(f"{name} done in {time.monotonic() - started:.1f} s")
     return True
+
+
+# Returns what one simulation printed, or None if it did not finish.
+def simulate(binary, plusargs, sim_log, seconds):
+    result = {"samples": {"clk": [], "ring_clk": []}, "slices": {}, "walk": {}}
+    unparsed = []
+    done = False
+    process = subprocess.Popen(["vvp", "-n", str(binary)] + plusargs, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    timed_out = threading.Event()
+
+    def stop():
+        timed_out.set()
+        process.kill()
+
+    watchdog = threading.Timer(seconds, stop)
+    watchdog.start()
+    with open(sim_log, "w") as record:
+        for line in process.stdout:
+            record.write(line)
+            line = line.rstrip("\n")
+            sample = SAMPLE.match(line)
+            walk_slice = WALK_SLICE.match(line)
+            walk_unknown = WALK_UNKNOWN.match(line)
+            walk_done = WALK_DONE.match(line)
+            walk_stopped = WALK_STOPPED.match(line)
+            if sample:
+                clock, cycle, pin, released, fields = sample.groups()
+                values = dict(field.split("=") for field in fields.split())
+                result["samples"][clock].append((int(cycle), pin, int(released), values))
+            elif walk_slice:
+                index, sent, lines, wrong = map(int, walk_slice.groups())
+                result["slices"][index] = (sent, lines, wrong)
+            elif walk_unknown:
+                result["walk"]["unknown"] = int(walk_unknown.group(1))
+            elif walk_done:
+                after, waited, limit = walk_done.groups()
+                result["walk"]["done"] = (int(after) if after else None, int(waited or 0), int(limit))
+            elif walk_stopped:
+                result["walk"]["stopped"] = walk_stopped.group(1)
+                log(line)
+            elif line.startswith("note "):
+                log(line[5:])
+            elif line.startswith("done "):
+                log(line)
+                done = True
+            elif line:
+                unparsed.append(line)
+    status = process.wait()
+    watchdog.cancel()
+    if timed_out.is_set():
+        log(f"vvp timed out after {seconds} s")
+        return None
+    if status != 0 or not done:
+        log(f"vvp ended without its last line (exit {status}), see {sim_log}")
+        return None
+    if unparsed:
+        log(f"{len(unparsed)} lines not understood, first: {unparsed[0]}")
+        return None
+    return result
+
+
+# Prints the fence walk's table and returns its faults and release time.
+def judge_walk(slices, walk):
+    if "stopped" in walk:
+        return [f"walk stopped, {walk['stopped']}"], None
+    faults = []
+    print(f"{'walk':<20} {'commands':<9} {'lines':<10} result", flush=True)
+    for index, (sent, lines, wrong) in sorted(slices.items()):
+        problems = []
+        if sent != lines:
+            problems.append(f"sent {sent} commands for {lines} lines")
+        if wrong:
+            problems.append(f"{wrong} commands for lines never written")
+        if problems and sent:
+            faults.append(f"walk: slice {index} " + ", ".join(problems))
+        result = "FAIL " + ", ".join(problems) if problems else "ok"
+        print(f"{'slice ' + str(index):<20} {sent:<9} {lines:<10} {result}", flush=True)
+    silent = [str(index) for index, (sent, _, _) in sorted(slices.items()) if sent == 0]
+    if silent:
+        faults.append(f"walk: slice{'s' if len(silent) > 1 else ''} {' '.join(silent)} sent no flush command")
+    if walk["unknown"]:
+        faults.append(f"walk: {walk['unknown']} flush commands with X in tag or line")
+    after, waited, limit = walk["done"]
+    if after is None:
+        faults.append(f"walk: no fence_done within {waited} cycles of the fence request (limit {limit})")
+        print(f"fence_done           none within {waited} cycles, limit {limit}", flush=True)
+    else:
+        if after > limit:
+            faults.append(f"walk: fence_done {after} cycles after the fence request, limit {limit}")
+        print(f"fence_done           {after} cycles after the request, limit {limit}", flush=True)
+    return faults, after
 
 
 def bit_name(port, width, index):
@@ -138,48 +234,11 @@ def main():
     if not run_tool("iverilog", compile_command, out / "iverilog.log", args.seconds):
         return CANNOT_RUN
 
-    log("simulating")
-    samples = {"clk": [], "ring_clk": []}
-    unparsed = []
-    done = False
-    sim_log = out / "vvp.log"
-    process = subprocess.Popen(["vvp", "-n", str(binary)], stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
-    timed_out = threading.Event()
-
-    def stop():
-        timed_out.set()
-        process.kill()
-
-    watchdog = threading.Timer(args.seconds, stop)
-    watchdog.start()
-    with open(sim_log, "w") as record:
-        for line in process.stdout:
-            record.write(line)
-            line = line.rstrip("\n")
-            match = SAMPLE.match(line)
-            if match:
-                clock, cycle, pin, released, fields = match.groups()
-                values = dict(field.split("=") for field in fields.split())
-                samples[clock].append((int(cycle), pin, int(released), values))
-            elif line.startswith("note "):
-                log(line[5:])
-            elif line.startswith("done "):
-                log(line)
-                done = True
-            elif line:
-                unparsed.append(line)
-    status = process.wait()
-    watchdog.cancel()
-    if timed_out.is_set():
-        log(f"vvp timed out after {args.seconds} s")
+    log("simulating the netlist")
+    run = simulate(binary, [], out / "vvp.log", args.seconds)
+    if run is None:
         return CANNOT_RUN
-    if status != 0 or not done:
-        log(f"vvp ended without its last line (exit {status}), see {sim_log}")
-        return CANNOT_RUN
-    if unparsed:
-        log(f"{len(unparsed)} lines not understood, first: {unparsed[0]}")
-        return CANNOT_RUN
+    samples = run["samples"]
     for clock, rows in samples.items():
         if not rows or rows[-1][0] <= SETTLE[clock]:
             log(f"no samples of {clock} after its reset settled")
@@ -233,13 +292,46 @@ def main():
             print(f"{name:<20} {clock:<9} {len(qualified):<10} {result}", flush=True)
     print("scan_out             not checked, a test output that the flow stitches", flush=True)
 
+    # Run the fence walk on the RTL, not on the netlist. Yosys reads a
+    # signed bit-select index that lies outside the range as an index in
+    # range, while IEEE 1800-2017 (11.5.1) reads the bit as X, and Icarus
+    # follows the standard.
+    # A walk that cannot run fails the check. It is listed with the faults
+    # above when there are any, so that the run still names them.
+    rtl_binary = out / "walk.vvp"
+    log("compiling the RTL with Icarus for the fence walk")
+    compile_command = ["iverilog", "-g2012", "-o", str(rtl_binary), "-s", "reset_x_tb"]
+    compile_command += [str(path) for path in files] + [str(BENCH)]
+    walk_log = out / "walk_iverilog.log"
+    run = None
+    if not run_tool("iverilog", compile_command, walk_log, args.seconds):
+        missed = f"walk not run, Icarus did not compile the RTL (see {walk_log})"
+    else:
+        log("simulating the RTL with a fence walk in every slice")
+        run = simulate(rtl_binary, ["+walk"], out / "walk_vvp.log", args.seconds)
+        missed = "walk not run to its end" if run is None else None
+    if run is not None:
+        walk = run["walk"]
+        if "stopped" not in walk and (sorted(run["slices"]) != [0, 1, 2, 3] or "done" not in walk
+                                      or "unknown" not in walk):
+            missed = "the fence walk printed no result"
+    if missed:
+        if not faults:
+            log(missed)
+            return CANNOT_RUN
+        faults.append(missed)
+    else:
+        walk_faults, released = judge_walk(run["slices"], walk)
+        faults += walk_faults
+
     seconds = time.monotonic() - started
     if faults:
         print(f"RESET-X FAIL: {'; '.join(faults)} ({seconds:.0f} s)", flush=True)
         return FAIL
     count = sum(width for _, _, width in CONTROL.values())
     print(f"RESET-X PASS: {count} control outputs known from clk cycle {SETTLE['clk']} and ring_clk cycle "
-          f"{SETTLE['ring_clk']}, and low while their logic is in reset ({seconds:.0f} s)", flush=True)
+          f"{SETTLE['ring_clk']}, and low while their logic is in reset; a fence walk in every slice released "
+          f"{released} cycles after its request (limit {walk['done'][2]}) ({seconds:.0f} s)", flush=True)
     return PASS
 
 

@@ -11,6 +11,10 @@ module rse_tb;
   localparam int READY_WITHIN = 16;
   localparam int RELEASE_LATENCY = 5;
   localparam int MAX_REISSUES = 3;
+
+  // longest wait from a refusal to its re-issue (Interface, Flush path)
+  localparam int REISSUE_WITHIN = 14;
+
   localparam logic [13:0] A_CTRL = 14'h1000;
   localparam logic [13:0] A_RATE = 14'h1001;
   localparam logic [13:0] A_STATUS = 14'h1002;
@@ -272,6 +276,7 @@ module rse_tb;
   int tag_region [TAGS];
   int tag_attempt [TAGS];
   longint tag_refused_cycle [TAGS];
+  int tag_waiting_ahead [TAGS];
   bit tag_retired [TAGS];
   longint tag_retired_cycle [TAGS];
 
@@ -311,6 +316,11 @@ module rse_tb;
   longint stall_cycles [SLICES];
   longint commands_seen [SLICES];
   longint reissues_seen = 0;
+
+  // re-issue waits, timed only where a case asks for it
+  bit time_reissues = 1'b0;
+  int reissues_timed = 0;
+  longint reissue_longest = 0;
   longint acks_sent = 0;
   int tags_out = 0;
 
@@ -608,6 +618,20 @@ module rse_tb;
         if (tag_slice[tag] != s || tag_line[tag] != line)
           fail($sformatf("re-issue of tag %0d went to slice %0d line %h, expected slice %0d line %h",
                          tag, s, line, tag_slice[tag], tag_line[tag]));
+        // The interface gives the figure for a refused tag that waits
+        // alone. Tags that wait together leave one after another, so a
+        // refusal that finds k tags waiting is allowed k + 1 times it.
+        if (time_reissues) begin
+          reissues_timed++;
+          if (cycle - tag_refused_cycle[tag] > reissue_longest)
+            reissue_longest = cycle - tag_refused_cycle[tag];
+          note($sformatf("re-issue of tag %0d on slice %0d left %0d cycles after its refusal, %0d refused tags waiting ahead (limit %0d)",
+                         tag, s, cycle - tag_refused_cycle[tag], tag_waiting_ahead[tag],
+                         (tag_waiting_ahead[tag] + 1) * REISSUE_WITHIN));
+          if (cycle - tag_refused_cycle[tag] > (tag_waiting_ahead[tag] + 1) * REISSUE_WITHIN)
+            fail($sformatf("re-issue of tag %0d on slice %0d left %0d cycles after its refusal, limit %0d",
+                           tag, s, cycle - tag_refused_cycle[tag], (tag_waiting_ahead[tag] + 1) * REISSUE_WITHIN));
+        end
         tag_state[tag] = TAG_OUT;
         tag_attempt[tag]++;
         reissues_seen++;
@@ -707,6 +731,11 @@ module rse_tb;
     expect_refuse++;
     expect_last_code = code;
     tag_refused_cycle[tag] = cycle;
+    tag_waiting_ahead[tag] = 0;
+    if (time_reissues)
+      for (int t = 0; t < tag_count; t++)
+        if (tag_state[t] == TAG_REFUSED && t != tag)
+          tag_waiting_ahead[tag]++;
     refusal_cycles[tag_slice[tag]].push_back(cycle);
     if (tag_attempt[tag] == MAX_REISSUES) begin
       expect_abandon++;
@@ -2269,7 +2298,7 @@ module rse_tb;
     release_held();
     cycles(300);
 
-    // Re-issues share the tracker's read port with the acknowledgment pipe, so judge them once the burst has passed.
+    // judge the waits once the burst has passed
     while (fabric_queue.size() > 0 || ack_presented)
       @(posedge clk);
     cycles(150);
@@ -2398,6 +2427,92 @@ module rse_tb;
     wait_writes();
     fence(13);
     wait_quiet();
+    check_counters();
+
+    reissue_beside_answers();
+  endtask
+
+  // Entry 6 overlaps the first 128 lines of entry 7, so each is enabled
+  // only in the slice that uses it.
+  task automatic reissue_beside_answers();
+    ack_t refusal;
+    longint limit;
+    longint count_before;
+
+    program_entries(7, 7, 4'b0010);
+    program_entries(6, 6, 4'b0100);
+    reg_write(A_RATE, 32'd0);
+    refusal_mode = 0;
+    refusal_code = 8'h05;
+
+    // case A: a refusal followed by an answer in every cycle, no grants
+    note("re-issue case A: slice 2's command refused, then 240 held answers of slice 1, one per cycle");
+    write_lines(1, 7, 0, 240);
+    write_lines(2, 6, 0, 1);
+    wait_writes();
+    fabric_hold = 1'b1;
+    fence(7);
+    limit = cycle + 5000;
+    while (fabric_held.size() < 240 && cycle < limit)
+      @(posedge clk);
+    fence(6);
+    while (fabric_held.size() < 241 && cycle < limit)
+      @(posedge clk);
+    cycles(20);
+    if (fabric_held.size() != 241 || tag_slice[int'(fabric_held[240].data[7:0])] != 2) begin
+      fail($sformatf("%0d commands sent for case A, expected 240 of slice 1 and then 1 of slice 2",
+                     fabric_held.size()));
+      fabric_hold = 1'b0;
+      release_held();
+      wait_quiet();
+      return;
+    end
+    refusal = fabric_held.pop_back();
+    refusal.data[15:8] = refusal_code;
+    refusal.due = cycle;
+    reissues_timed = 0;
+    reissue_longest = 0;
+    time_reissues = 1'b1;
+    fabric_hold = 1'b0;
+    fabric_queue.push_back(refusal);
+    release_held();
+    wait_quiet();
+    time_reissues = 1'b0;
+    $display("FIGURE reissue_wait_answers %0d", reissue_longest);
+    if (reissues_timed != 1)
+      fail($sformatf("case A: %0d re-issues of the one refused command", reissues_timed));
+    check_counters();
+
+    // case B: one slice walks densely while refused commands of another wait
+    note("re-issue case B: slice 1 walks 2000 dense lines answered 2 cycles after each command, slice 2's three lines refused once");
+    table_cfg[1][7].limit = table_cfg[1][7].base + 40'd2047;
+    program_entries(7, 7, 4'b0010);
+    fabric_latency_low = 2;
+    fabric_latency_high = 2;
+    refusal_mode = 3;
+    refusal_slice = 2;
+    refusal_first = line_at(2, 6, 16);
+    refusal_last = line_at(2, 6, 18);
+    write_lines(1, 7, 0, 2000);
+    write_lines(2, 6, 16, 3);
+    wait_writes();
+    reissues_timed = 0;
+    reissue_longest = 0;
+    time_reissues = 1'b1;
+    count_before = commands_seen[1];
+    fence(7);
+    limit = cycle + 5000;
+    while (commands_seen[1] < count_before + 200 && cycle < limit)
+      @(posedge clk);
+    fence(6);
+    wait_quiet();
+    time_reissues = 1'b0;
+    $display("FIGURE reissue_wait_traffic %0d", reissue_longest);
+    if (reissues_timed != 3)
+      fail($sformatf("case B: %0d re-issues of the three refused commands", reissues_timed));
+    refusal_mode = 0;
+    fabric_latency_low = 12;
+    fabric_latency_high = 12;
     check_counters();
   endtask
 
