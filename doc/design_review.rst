@@ -152,7 +152,9 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - The top's mesh drop exceeds its share of the 2.5% limit.
      - serious (estimate)
      - 0.5% in a slice and 2.0% in the top, with the chip's feed points
-       at most 40 um apart per rail.
+       at most 40 um apart per rail. The feed is now every M9 strap in
+       rows at most 30.5 um apart, because rows 40 um apart give about
+       2.1% in the top (``runs/top_ir_feed.rst``).
      - ``signoff`` ir at both levels.
      - covered: ``signoff`` ir in ``make signoff`` on flow 6a10eb3 reads
        0.41% (2.9 mV) in the slice against 0.5%, and 1.49% on VDD and

@@ -52,9 +52,11 @@ Requirements on the chip
        ``BUFx2_ASAP7_75t_R`` and load each output with at most 4 fF.
        The port budgets were met with this driver and load.
    * - Power feed
-     - Land the chip's grid on the block's M9 mesh at feed points at
-       most 40 um apart on each rail, spread across each landing. The
-       IR-drop shares of the block are given under Power.
+     - Land the chip's grid on every M9 strap of the block's mesh, in
+       rows at most 30.5 um apart along the straps and at most 15.2 um
+       from their ends, spread across each landing. The top's IR drop
+       was analysed with exactly this feed, and a sparser one is not
+       covered. The IR-drop shares of the block are given under Power.
    * - Scan
      - Hold ``rst_n`` and ``ring_rst_n`` high and ``scan_en`` high while
        shifting. Both clocks run at 10 ns in shift.

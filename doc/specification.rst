@@ -541,7 +541,13 @@ slices, in the same net order, and the M5 straps of the strip reach the
 mesh by stacked vias. The top has no M6 straps in the strip, because the router
 of the power grid could not fill the M6 channels beside the slices.
 
-The chip feeds the M9 mesh at points at most 40 um apart on each rail.
+The chip's grid lands on every M9 strap (21.6 um apart on each rail) in
+rows at most 30.5 um apart along the straps and at most 15.2 um from
+their ends, and the top's static analysis uses exactly these points.
+With rows 40 um apart the top's drop rises to about 2.1%, above its
+share, and to 3.9% if the rows leave the north end of the straps unfed
+(an estimate with OpenROAD's solver on a placed top,
+``runs/top_ir_feed.rst``).
 The IR-drop limit of 2.5% is shared as 0.5% inside a slice and 2.0% in
 the top, counting 4 mW for each 256x64 bank and 3 mW for each 128x64
 tracker.

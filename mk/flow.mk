@@ -187,10 +187,10 @@ flow-early: check-floorplan-slice check-floorplan-top
 	signoff run signoff/rse_slice.toml --early $(SLICE_BUILD)/3_place.odb --out $(BUILD)/flow/early-slice
 	signoff run signoff/rse_top.toml --early $(TOP_BUILD)/3_place.odb --out $(BUILD)/flow/early-top
 
-# Feed points of the chip's grid on the top's M9 mesh, 36 um apart along
-# each strap, for the [power] sources of signoff/rse_top.toml.
+# Feed points of the chip's grid on the top's M9 mesh, at most 30.5 um
+# apart along each strap, for the [power] sources of signoff/rse_top.toml.
 top-feed-points: top-place
-	$(OPENROAD_PY) flow/scripts/feed_points.py $(TOP_BUILD)/3_place.odb 36 | grep -E '^(# made|sources\.)' \
+	$(OPENROAD_PY) flow/scripts/feed_points.py $(TOP_BUILD)/3_place.odb 30.5 | grep -E '^(# made|sources\.)' \
 	  > $(TOP_BUILD)/feed_points.toml
 
 # pictures of the placed levels for runs/

@@ -101,12 +101,13 @@ sdc = ["flow/constraints/rse_top_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/rse_top_shift.sdc"]
 
-# The top is fed where the chip's grid lands on its M9 mesh, on every
-# strap and at most 36 um apart along it, inside the chip's 40 um pitch.
+# The top is fed where the chip's grid lands on its M9 mesh: on every
+# strap, in six rows 30.5 um apart along it and 15.2 um from its ends,
+# which is the feed that the integration notes require of the chip.
 [power]
 mode = "func"
 # power and drop at the slow corner, where the 2.5% target is set
 corner = "SS"
-# made by flow/scripts/feed_points.py from the placed top, 36 um along each strap
+# made by flow/scripts/feed_points.py from the placed top, at most 30.5 um apart along each strap
 sources.VDD = [["M9", 8.280, 16.305], ["M9", 8.280, 46.773], ["M9", 8.280, 77.241], ["M9", 8.280, 107.709], ["M9", 8.280, 138.177], ["M9", 8.280, 168.645], ["M9", 29.880, 16.305], ["M9", 29.880, 46.773], ["M9", 29.880, 77.241], ["M9", 29.880, 107.709], ["M9", 29.880, 138.177], ["M9", 29.880, 168.645], ["M9", 51.480, 16.305], ["M9", 51.480, 46.773], ["M9", 51.480, 77.241], ["M9", 51.480, 107.709], ["M9", 51.480, 138.177], ["M9", 51.480, 168.645], ["M9", 73.080, 16.305], ["M9", 73.080, 46.773], ["M9", 73.080, 77.241], ["M9", 73.080, 107.709], ["M9", 73.080, 138.177], ["M9", 73.080, 168.645], ["M9", 94.680, 16.305], ["M9", 94.680, 46.773], ["M9", 94.680, 77.241], ["M9", 94.680, 107.709], ["M9", 94.680, 138.177], ["M9", 94.680, 168.645], ["M9", 116.280, 16.305], ["M9", 116.280, 46.773], ["M9", 116.280, 77.241], ["M9", 116.280, 107.709], ["M9", 116.280, 138.177], ["M9", 116.280, 168.645], ["M9", 137.880, 16.305], ["M9", 137.880, 46.773], ["M9", 137.880, 77.241], ["M9", 137.880, 107.709], ["M9", 137.880, 138.177], ["M9", 137.880, 168.645], ["M9", 159.480, 16.305], ["M9", 159.480, 46.773], ["M9", 159.480, 77.241], ["M9", 159.480, 107.709], ["M9", 159.480, 138.177], ["M9", 159.480, 168.645], ["M9", 181.080, 16.305], ["M9", 181.080, 46.773], ["M9", 181.080, 77.241], ["M9", 181.080, 107.709], ["M9", 181.080, 138.177], ["M9", 181.080, 168.645], ["M9", 202.680, 16.305], ["M9", 202.680, 46.773], ["M9", 202.680, 77.241], ["M9", 202.680, 107.709], ["M9", 202.680, 138.177], ["M9", 202.680, 168.645], ["M9", 224.280, 16.305], ["M9", 224.280, 46.773], ["M9", 224.280, 77.241], ["M9", 224.280, 107.709], ["M9", 224.280, 138.177], ["M9", 224.280, 168.645], ["M9", 245.880, 16.305], ["M9", 245.880, 46.773], ["M9", 245.880, 77.241], ["M9", 245.880, 107.709], ["M9", 245.880, 138.177], ["M9", 245.880, 168.645], ["M9", 267.480, 16.305], ["M9", 267.480, 46.773], ["M9", 267.480, 77.241], ["M9", 267.480, 107.709], ["M9", 267.480, 138.177], ["M9", 267.480, 168.645], ["M9", 289.080, 16.305], ["M9", 289.080, 46.773], ["M9", 289.080, 77.241], ["M9", 289.080, 107.709], ["M9", 289.080, 138.177], ["M9", 289.080, 168.645], ["M9", 310.680, 16.305], ["M9", 310.680, 46.773], ["M9", 310.680, 77.241], ["M9", 310.680, 107.709], ["M9", 310.680, 138.177], ["M9", 310.680, 168.645], ["M9", 332.280, 16.305], ["M9", 332.280, 46.773], ["M9", 332.280, 77.241], ["M9", 332.280, 107.709], ["M9", 332.280, 138.177], ["M9", 332.280, 168.645], ["M9", 353.880, 16.305], ["M9", 353.880, 46.773], ["M9", 353.880, 77.241], ["M9", 353.880, 107.709], ["M9", 353.880, 138.177], ["M9", 353.880, 168.645], ["M9", 375.480, 16.305], ["M9", 375.480, 46.773], ["M9", 375.480, 77.241], ["M9", 375.480, 107.709], ["M9", 375.480, 138.177], ["M9", 375.480, 168.645], ["M9", 397.080, 16.305], ["M9", 397.080, 46.773], ["M9", 397.080, 77.241], ["M9", 397.080, 107.709], ["M9", 397.080, 138.177], ["M9", 397.080, 168.645], ["M9", 418.680, 16.305], ["M9", 418.680, 46.773], ["M9", 418.680, 77.241], ["M9", 418.680, 107.709], ["M9", 418.680, 138.177], ["M9", 418.680, 168.645], ["M9", 440.280, 16.305], ["M9", 440.280, 46.773], ["M9", 440.280, 77.241], ["M9", 440.280, 107.709], ["M9", 440.280, 138.177], ["M9", 440.280, 168.645], ["M9", 461.880, 16.305], ["M9", 461.880, 46.773], ["M9", 461.880, 77.241], ["M9", 461.880, 107.709], ["M9", 461.880, 138.177], ["M9", 461.880, 168.645], ["M9", 483.480, 16.305], ["M9", 483.480, 46.773], ["M9", 483.480, 77.241], ["M9", 483.480, 107.709], ["M9", 483.480, 138.177], ["M9", 483.480, 168.645]]
 sources.VSS = [["M9", 5.080, 16.305], ["M9", 5.080, 46.773], ["M9", 5.080, 77.241], ["M9", 5.080, 107.709], ["M9", 5.080, 138.177], ["M9", 5.080, 168.645], ["M9", 26.680, 16.305], ["M9", 26.680, 46.773], ["M9", 26.680, 77.241], ["M9", 26.680, 107.709], ["M9", 26.680, 138.177], ["M9", 26.680, 168.645], ["M9", 48.280, 16.305], ["M9", 48.280, 46.773], ["M9", 48.280, 77.241], ["M9", 48.280, 107.709], ["M9", 48.280, 138.177], ["M9", 48.280, 168.645], ["M9", 69.880, 16.305], ["M9", 69.880, 46.773], ["M9", 69.880, 77.241], ["M9", 69.880, 107.709], ["M9", 69.880, 138.177], ["M9", 69.880, 168.645], ["M9", 91.480, 16.305], ["M9", 91.480, 46.773], ["M9", 91.480, 77.241], ["M9", 91.480, 107.709], ["M9", 91.480, 138.177], ["M9", 91.480, 168.645], ["M9", 113.080, 16.305], ["M9", 113.080, 46.773], ["M9", 113.080, 77.241], ["M9", 113.080, 107.709], ["M9", 113.080, 138.177], ["M9", 113.080, 168.645], ["M9", 134.680, 16.305], ["M9", 134.680, 46.773], ["M9", 134.680, 77.241], ["M9", 134.680, 107.709], ["M9", 134.680, 138.177], ["M9", 134.680, 168.645], ["M9", 156.280, 16.305], ["M9", 156.280, 46.773], ["M9", 156.280, 77.241], ["M9", 156.280, 107.709], ["M9", 156.280, 138.177], ["M9", 156.280, 168.645], ["M9", 177.880, 16.305], ["M9", 177.880, 46.773], ["M9", 177.880, 77.241], ["M9", 177.880, 107.709], ["M9", 177.880, 138.177], ["M9", 177.880, 168.645], ["M9", 199.480, 16.305], ["M9", 199.480, 46.773], ["M9", 199.480, 77.241], ["M9", 199.480, 107.709], ["M9", 199.480, 138.177], ["M9", 199.480, 168.645], ["M9", 221.080, 16.305], ["M9", 221.080, 46.773], ["M9", 221.080, 77.241], ["M9", 221.080, 107.709], ["M9", 221.080, 138.177], ["M9", 221.080, 168.645], ["M9", 242.680, 16.305], ["M9", 242.680, 46.773], ["M9", 242.680, 77.241], ["M9", 242.680, 107.709], ["M9", 242.680, 138.177], ["M9", 242.680, 168.645], ["M9", 264.280, 16.305], ["M9", 264.280, 46.773], ["M9", 264.280, 77.241], ["M9", 264.280, 107.709], ["M9", 264.280, 138.177], ["M9", 264.280, 168.645], ["M9", 285.880, 16.305], ["M9", 285.880, 46.773], ["M9", 285.880, 77.241], ["M9", 285.880, 107.709], ["M9", 285.880, 138.177], ["M9", 285.880, 168.645], ["M9", 307.480, 16.305], ["M9", 307.480, 46.773], ["M9", 307.480, 77.241], ["M9", 307.480, 107.709], ["M9", 307.480, 138.177], ["M9", 307.480, 168.645], ["M9", 329.080, 16.305], ["M9", 329.080, 46.773], ["M9", 329.080, 77.241], ["M9", 329.080, 107.709], ["M9", 329.080, 138.177], ["M9", 329.080, 168.645], ["M9", 350.680, 16.305], ["M9", 350.680, 46.773], ["M9", 350.680, 77.241], ["M9", 350.680, 107.709], ["M9", 350.680, 138.177], ["M9", 350.680, 168.645], ["M9", 372.280, 16.305], ["M9", 372.280, 46.773], ["M9", 372.280, 77.241], ["M9", 372.280, 107.709], ["M9", 372.280, 138.177], ["M9", 372.280, 168.645], ["M9", 393.880, 16.305], ["M9", 393.880, 46.773], ["M9", 393.880, 77.241], ["M9", 393.880, 107.709], ["M9", 393.880, 138.177], ["M9", 393.880, 168.645], ["M9", 415.480, 16.305], ["M9", 415.480, 46.773], ["M9", 415.480, 77.241], ["M9", 415.480, 107.709], ["M9", 415.480, 138.177], ["M9", 415.480, 168.645], ["M9", 437.080, 16.305], ["M9", 437.080, 46.773], ["M9", 437.080, 77.241], ["M9", 437.080, 107.709], ["M9", 437.080, 138.177], ["M9", 437.080, 168.645], ["M9", 458.680, 16.305], ["M9", 458.680, 46.773], ["M9", 458.680, 77.241], ["M9", 458.680, 107.709], ["M9", 458.680, 138.177], ["M9", 458.680, 168.645], ["M9", 480.280, 16.305], ["M9", 480.280, 46.773], ["M9", 480.280, 77.241], ["M9", 480.280, 107.709], ["M9", 480.280, 138.177], ["M9", 480.280, 168.645]]

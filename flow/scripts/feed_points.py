@@ -1,5 +1,6 @@
 # Supply feed points on the top's M9 mesh
 
+import math
 import sys
 
 from openroad import Design, Tech
@@ -11,9 +12,9 @@ design.readDb(source)
 block = design.getBlock()
 um = block.getDbUnitsPerMicron()
 
-# The chip's grid lands on every M9 strap at most one pitch apart along it,
-# so each rail gets a point where a strap meets each row of landings.
-print(f"# made by flow/scripts/feed_points.py from the placed top, {pitch:g} um along each strap")
+# The chip's grid lands on every M9 strap in evenly spaced rows at most one
+# pitch apart, with half a spacing from the last row to each end of the strap.
+print(f"# made by flow/scripts/feed_points.py from the placed top, at most {pitch:g} um apart along each strap")
 for net in ("VDD", "VSS"):
     points = []
     for wire in block.findNet(net).getSWires():
@@ -22,7 +23,7 @@ for net in ("VDD", "VSS"):
                 continue
             x = (box.xMin() + box.xMax()) / 2 / um
             bottom, top = box.yMin() / um, box.yMax() / um
-            rows = max(1, int((top - bottom) // pitch) + 1)
+            rows = max(1, math.ceil((top - bottom) / pitch))
             step = (top - bottom) / rows
             points += [(x, bottom + step * (row + 0.5)) for row in range(rows)]
     points.sort()
