@@ -12,8 +12,9 @@ module rse_tb;
   localparam int RELEASE_LATENCY = 5;
   localparam int MAX_REISSUES = 3;
 
-  // longest wait from a refusal to its re-issue (Interface, Flush path)
-  localparam int REISSUE_WITHIN = 14;
+  // re-issue wait: a refused tag alone, and each other that waits beside it (Interface, Flush path)
+  localparam int REISSUE_ALONE = 14;
+  localparam int REISSUE_EACH_OTHER = 6;
 
   localparam logic [13:0] A_CTRL = 14'h1000;
   localparam logic [13:0] A_RATE = 14'h1001;
@@ -276,7 +277,7 @@ module rse_tb;
   int tag_region [TAGS];
   int tag_attempt [TAGS];
   longint tag_refused_cycle [TAGS];
-  int tag_waiting_ahead [TAGS];
+  logic [TAGS-1:0] tag_beside [TAGS];
   bit tag_retired [TAGS];
   longint tag_retired_cycle [TAGS];
 
@@ -575,6 +576,36 @@ module rse_tb;
     end
   endfunction
 
+  // A tag counts against another's re-issue when it waits, refused and
+  // not yet re-issued or freed, at any time in the other's wait, whatever
+  // its slice. Two waits overlap when one begins inside the other, so
+  // each refusal marks the pair with every tag that waits at that moment.
+  function automatic void mark_waits_beside(int tag);
+    tag_beside[tag] = '0;
+    for (int t = 0; t < tag_count; t++)
+      if (t != tag && tag_state[t] == TAG_REFUSED) begin
+        tag_beside[tag][t] = 1'b1;
+        tag_beside[t][tag] = 1'b1;
+      end
+  endfunction
+
+  function automatic void time_reissue(int tag, int s);
+    longint wait_cycles;
+    int others;
+    int limit;
+    wait_cycles = cycle - tag_refused_cycle[tag];
+    others = $countones(tag_beside[tag]);
+    limit = REISSUE_ALONE + REISSUE_EACH_OTHER * others;
+    reissues_timed++;
+    if (wait_cycles > reissue_longest)
+      reissue_longest = wait_cycles;
+    note($sformatf("re-issue of tag %0d on slice %0d left %0d cycles after its refusal, %0d other refused tags waited meanwhile (limit %0d)",
+                   tag, s, wait_cycles, others, limit));
+    if (wait_cycles > limit)
+      fail($sformatf("re-issue of tag %0d on slice %0d left %0d cycles after its refusal, limit %0d with %0d other refused tags waiting",
+                     tag, s, wait_cycles, limit, others));
+  endfunction
+
   function automatic void command_seen(int s, logic [47:0] data);
     int tag;
     logic [39:0] line;
@@ -618,20 +649,8 @@ module rse_tb;
         if (tag_slice[tag] != s || tag_line[tag] != line)
           fail($sformatf("re-issue of tag %0d went to slice %0d line %h, expected slice %0d line %h",
                          tag, s, line, tag_slice[tag], tag_line[tag]));
-        // The interface gives the figure for a refused tag that waits
-        // alone. Tags that wait together leave one after another, so a
-        // refusal that finds k tags waiting is allowed k + 1 times it.
-        if (time_reissues) begin
-          reissues_timed++;
-          if (cycle - tag_refused_cycle[tag] > reissue_longest)
-            reissue_longest = cycle - tag_refused_cycle[tag];
-          note($sformatf("re-issue of tag %0d on slice %0d left %0d cycles after its refusal, %0d refused tags waiting ahead (limit %0d)",
-                         tag, s, cycle - tag_refused_cycle[tag], tag_waiting_ahead[tag],
-                         (tag_waiting_ahead[tag] + 1) * REISSUE_WITHIN));
-          if (cycle - tag_refused_cycle[tag] > (tag_waiting_ahead[tag] + 1) * REISSUE_WITHIN)
-            fail($sformatf("re-issue of tag %0d on slice %0d left %0d cycles after its refusal, limit %0d",
-                           tag, s, cycle - tag_refused_cycle[tag], (tag_waiting_ahead[tag] + 1) * REISSUE_WITHIN));
-        end
+        if (time_reissues)
+          time_reissue(tag, s);
         tag_state[tag] = TAG_OUT;
         tag_attempt[tag]++;
         reissues_seen++;
@@ -731,17 +750,14 @@ module rse_tb;
     expect_refuse++;
     expect_last_code = code;
     tag_refused_cycle[tag] = cycle;
-    tag_waiting_ahead[tag] = 0;
-    if (time_reissues)
-      for (int t = 0; t < tag_count; t++)
-        if (tag_state[t] == TAG_REFUSED && t != tag)
-          tag_waiting_ahead[tag]++;
     refusal_cycles[tag_slice[tag]].push_back(cycle);
     if (tag_attempt[tag] == MAX_REISSUES) begin
       expect_abandon++;
       free_tag(tag);
-    end else
+    end else begin
+      mark_waits_beside(tag);
       tag_state[tag] = TAG_REFUSED;
+    end
   endfunction
 
   // core-side monitors and drivers
