@@ -217,7 +217,11 @@ Runs
        refused tag of slice 2, 1 to 12 cycles after the refusal, frees
        the tag whether or not its re-issue has left (a re-issue that
        has left is answered as stale). Slice 2 must go on being granted
-       after each one.
+       after each one. Two cases time every re-issue: a refusal of
+       slice 2 answered while 240 held answers of slice 1 come back one
+       per cycle with no grants, and three refusals of slice 2 beside a
+       dense walk of 2,000 lines in slice 1 whose answers follow each
+       command by 2 cycles.
      - DR-6, DR-8, DR-15; acknowledgment table
      - 0.7
    * - ``acks``
@@ -337,6 +341,11 @@ Bounds that the bench derives itself:
   and the row under the walker as causes of a stall.
 * While the flush port of one slice is stalled, the other slices finish
   their lines within 3000 cycles and leave no refused tag waiting.
+* A re-issue leaves at most 14 cycles after its refusal, plus 6 for
+  each other refused tag that waits at any time during its wait
+  (*Interface*, Flush path). The bench prints each wait and the
+  longest of each case (``FIGURE reissue_wait_answers`` and
+  ``FIGURE reissue_wait_traffic``).
 
 Results
 -------
@@ -385,7 +394,7 @@ reported the word as dropped when the reset pin rose. The monitor now
 treats no handshake as pending across a ring reset, and the second run
 passed all 22 gate-level runs of the slice.
 
-None of the surviving mutants changes what a port shows. The first three
+None of the surviving mutants changes what a port shows. The first four
 in the table are from the draw of the top and the last two from the draw
 of the slice.
 
@@ -409,6 +418,14 @@ of the slice.
        ``backlog <= 1``. The added case, a backlog of zero, already
        raises ``ready_next`` through the first term, and the function is
        unchanged.
+   * - Ring station ``input_ready_seen`` not cleared by the ring reset
+     - The station's reset lasts at least two ``ring_clk`` edges,
+       because its synchronizer releases on the second edge and two
+       flops follow. The mutant differs only at the first edge, where it
+       copies ``ring_in_ready``. At the second edge it reads 0 again and
+       the slot valid bits and ``ring_in_ready`` are cleared. The only
+       trace is a write of a slot word, which the next accepted word
+       overwrites before anything reads it.
    * - Re-issue search group loaded in every state
      - The search group, its one-hot form and its above flag are used
        only in ``FIND_TAG``, which is entered only from ``FIND_GROUP``.
@@ -610,6 +627,19 @@ the slices and 4 cycles for the top and the ring station. The data
 outputs ``l2_fl_data``, ``fence_done_region`` and ``ring_out_data`` may
 stay unknown while their valid is low, and are checked only while it is
 high, which an idle run never reaches.
+
+The script then compiles the RTL itself in Icarus and runs a fence
+walk in every slice (``+walk``). It programs one region in each slice
+over the ring, ends the quarantine, writes three lines into each slice,
+sends a fence for the region and answers every command with code 0
+after 8 cycles. Each slice must send its three commands, and
+``fence_done`` must follow the request within 55 cycles (1 to take the
+request, 21 for the walker's longest read wait, 8 for the issue credit
+loop, 12 grants, 8 for the answer and 5 for the release). This run is
+on the RTL because Icarus follows IEEE 1800-2017 where a signed index
+falls outside its range, while Verilator and the Yosys netlist read it
+as unsigned. The signed round-robin index failed it, with slices 2
+and 3 sending nothing and no ``fence_done``.
 
 ``make reset-x-bad`` runs the same check on a copy of the RTL whose
 ring station has no reset on ``ring_in_ready``

@@ -130,3 +130,37 @@ timing-rules-case:
 	grep '^clock slew case' $(TIMING_BUILD)/rules/clock_slew_case.log; \
 	grep -q '^clock slew case: PASS' $(TIMING_BUILD)/rules/clock_slew_case.log || status=1; \
 	echo "rules: clock slew case log $(TIMING_BUILD)/rules/clock_slew_case.log"; exit $$status
+
+# Paths of the ring request's held words in the top's functional mode and
+# of scan_en in shift at both levels, on the routed finals. The bad run
+# drops the two address-space flags from the held words and must fail.
+EXCEPTION_OUT := $(TIMING_BUILD)/exception_paths
+EXCEPTION_SLICE = env $(SLICE_FINAL) STAGE_INPUT=$(SLICE_BUILD)/6_final.odb EXCEPTION_SPEF=$(SLICE_BUILD)/6_final.spef
+EXCEPTION_TOP = env $(TOP_FINAL) STAGE_INPUT=$(TOP_BUILD)/6_final.odb EXCEPTION_SPEF=$(TOP_BUILD)/6_final.spef
+
+.PHONY: exception-paths exception-paths-slice exception-paths-top exception-paths-bad
+exception-paths: exception-paths-slice exception-paths-top
+
+exception-paths-slice:
+	mkdir -p $(EXCEPTION_OUT)
+	$(EXCEPTION_SLICE) SDC_FILE=flow/constraints/rse_slice_shift.sdc EXCEPTION_MODE=shift \
+	  EXCEPTION_OUT=$(EXCEPTION_OUT)/rse_slice_shift.txt $(OPENROAD) scripts/exception_paths.tcl
+
+exception-paths-top:
+	mkdir -p $(EXCEPTION_OUT)
+	$(EXCEPTION_TOP) SIGNOFF_MODE=1 EXCEPTION_MODE=func \
+	  EXCEPTION_OUT=$(EXCEPTION_OUT)/rse_top_func.txt $(OPENROAD) scripts/exception_paths.tcl
+	$(EXCEPTION_TOP) SDC_FILE=flow/constraints/rse_top_shift.sdc EXCEPTION_MODE=shift \
+	  EXCEPTION_OUT=$(EXCEPTION_OUT)/rse_top_shift.txt $(OPENROAD) scripts/exception_paths.tcl
+
+exception-paths-bad:
+	mkdir -p $(EXCEPTION_OUT)/bad
+	sed 's# u_config.access_slice_space\*/D u_config.access_core_space\*/D##' flow/constraints/rse_top_func.sdc \
+	  > $(EXCEPTION_OUT)/bad/rse_top_func.sdc
+	@if $(EXCEPTION_TOP) SDC_FILE=$(EXCEPTION_OUT)/bad/rse_top_func.sdc SIGNOFF_MODE=1 EXCEPTION_MODE=func \
+	  EXCEPTION_OUT=$(EXCEPTION_OUT)/bad/rse_top_func.txt $(OPENROAD) scripts/exception_paths.tcl \
+	  | tee $(EXCEPTION_OUT)/bad/run.log | grep -q 'exception: FAIL .*has a hold check'; then \
+	  echo "exception-paths-bad: PASS, the report fails without the flags in the held words"; \
+	else \
+	  echo "exception-paths-bad: FAIL, the report did not find the hold check of a flag"; exit 1; \
+	fi

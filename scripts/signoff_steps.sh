@@ -31,7 +31,8 @@ step top-signoff signoff run signoff/rse_top.toml --out "$out/top" --record
 
 # the project's own scripts
 for target in check-floorplan targets targets-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    flat-timing flat-timing-bad timing-rules timing-rules-bad timing-rules-case clock-wires clock-wires-bad handoff; do
+    flat-timing flat-timing-bad exception-paths exception-paths-bad timing-rules timing-rules-bad timing-rules-case \
+    clock-wires clock-wires-bad handoff; do
   step "$target" make "$target"
 done
 
