@@ -351,8 +351,8 @@ Results
 -------
 
 These are the results of ``signoff run ... --only
-lock,design,bench,coverage,mutants`` at both levels, on the RTL as
-committed with the per-slice grant stop. Gate-level runs and power are
+lock,design,bench,coverage,mutants`` at both levels in the CI run of a
+clean clone at a075d5a. Gate-level runs and power are
 not part of these runs. They are part of the full run of each level
 (see the run table, *Runs*).
 
@@ -362,23 +362,27 @@ not part of these runs. They are part of the full run of each level
    * - Check
      - Result
    * - bench
-     - all 11 runs pass, 112 s with the build on a loaded machine
+     - all 11 runs pass, 120 s with the build on a loaded machine
    * - ``bench_write_permille``
      - 1000 (limit 950)
    * - ``bench_flush_permille``
      - 1000 (limit 900)
+   * - ``bench_reissue_wait_answers``
+     - 14 cycles (limit 14)
+   * - ``bench_reissue_wait_traffic``
+     - 22 cycles (limit 26)
    * - mutants of the top, all modules
      - 28 of 30 caught (bar 26)
    * - mutants of the top, control logic
-     - 19 of 20 caught (bar 14)
+     - 18 of 20 caught (bar 14)
    * - mutants of the slice, all modules
      - 29 of 30 caught (bar 26)
    * - mutants of the slice, control logic
      - 19 of 20 caught (bar 14)
    * - line coverage, top
-     - 99.6% (1067 of 1071)
+     - 99.6% (1074 of 1078)
    * - branch coverage, top
-     - 99.5% (389 of 391)
+     - 99.5% (397 of 399)
    * - line and branch coverage, slice
      - 100% (393 lines, 123 branches)
 
