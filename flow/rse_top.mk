@@ -100,10 +100,12 @@ TOP_ROUTE := $(TOP_CTS) \
   FLOW_THREADS=6 \
   FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL'
 
-# repair on the routed database, with the slice's setup margin and the
-# route stage's six threads
+# Repair on the routed database, with the slice's setup margin and the
+# route stage's six threads. The slew margin is 5%, because at 20% the
+# repair buffered 49 nets in the dense strip and their route left 20
+# shorts on M2.
 TOP_ECO := $(TOP_ROUTE) \
-  ECO_SLEW_MARGIN=20 \
+  ECO_SLEW_MARGIN=5 \
   ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=5
 
