@@ -51,15 +51,16 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
 
 # scan enable
-# scan_en is timed as a data input on both clocks, with the share of the
-# scan inputs, from the port to every scan flop, clock gate and slice.
-# Nothing is held by case analysis, because the timer does not time a
-# held pin. Each scan flop's functional input is therefore timed in
-# shift as well.
+# scan_en is timed as a data input, with the share of the scan inputs,
+# from the port to every scan flop, clock gate and slice. Nothing is held
+# by case analysis, because the timer does not time a held pin. Each
+# scan flop's functional input is therefore timed in shift as well. The
+# delay counts from clk only. Counted from ring_clk as well, whose tree
+# is 220 ps shorter, it failed hold at the core registers by 106 ps at
+# FF, while the ring chain's enables meet both checks from clk, since
+# the two clocks shift together.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # functional ports
 # They carry nothing during shift but stay timed at the same share.
