@@ -301,14 +301,15 @@ Every bench run passes on the frozen RTL in sign-off's bench check of
      - moderate
      - The pin stub rule is stated (a wire inside a pin grown by 1 um).
        ``make clock-wires`` reports the clock wire by layer and fails
-       on any other trunk shape. From 8b8bc5c the route stage gives
-       every trunk net a rule, and in the slice blocks the tracks
-       beside the M5 and M6 straps for the global router (run record
-       *Clock trunk layers*).
+       on any other trunk shape. The route stage of 8b8bc5c, which
+       gave every trunk net a rule and blocked the tracks beside the
+       slice's M5 and M6 straps for the global router, cut the slice's
+       off-layer wire from 198.3 to 71.3 um but took four hours in the
+       slice alone. It was set aside at cad7a92 (run record *Clock
+       trunk layers*).
      - ``make clock-wires`` and its bad case ``make clock-wires-bad``.
      - open: ``make clock-wires`` fails at both levels in ``make
-       signoff`` at 77a2e7a (slice 171 shapes, top 182), and ``make
-       signoff`` at 8b8bc5c has not completed
+       signoff`` at 5aa215c (see ``signoff/pending``)
    * - DR-26
      - Found in flat timing. ``write_timing_model`` sets the derates
        aside while it times the inputs, so the slice's views held its

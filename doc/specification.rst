@@ -320,9 +320,9 @@ Cell counts
 
 The outlines were first sized from estimates of about 24,000 cells in
 each slice and 14,000 in the top. The table sets them against the
-frozen RTL (988f716). Synthesis counts standard cells without the
+frozen RTL (6c6a675). Synthesis counts standard cells without the
 macros (``1_synth.cells.json`` of each level). The routed counts are
-those of the final databases of ``make signoff`` at 77a2e7a, with
+those of the final databases of ``make signoff`` at 5aa215c, with
 buffers, hold cells and the clock tree included and fill, taps and
 macros left out.
 
@@ -343,24 +343,24 @@ macros left out.
      - 33,183
    * - Top
      - 19,500 (first 14,000)
-     - 19,482
-     - 4,295
+     - 19,444
+     - 4,297
      - 37
-     - 33,826
+     - 33,605
    * - Block, four slices and the top
      - 115,500 (first 110,000)
-     - 110,550
-     - 22,139
+     - 110,512
+     - 22,141
      - 801
-     - 166,558
+     - 166,337
 
 The slice lies 5% under its estimate. Placement, clock tree and repair
-add about 10,400 cells to the slice and 14,300 to the top, most of them
+add about 10,400 cells to the slice and 14,200 to the top, most of them
 slew and wire buffers and hold cells.
 
 The top's estimate is raised to about 19,500 cells, the count of the
 frozen RTL. The estimate assumed about 3,000 flops, and the RTL holds
-4,295. Most of the difference is state kept in flops for each of the
+4,297. Most of the difference is state kept in flops for each of the
 256 tags: the busy bit and two-bit retry count of the tag allocator, a
 reserved bit that holds a tag from the free-tag search until its grant
 is recorded, and the refused mark that waits for the re-issue. Each of
@@ -384,9 +384,9 @@ allocator and the re-issue unit take about 7,500 cells.
      - 284
    * - Search, port, pipeline, ring station, configuration and counter
        registers
-     - 1,323
+     - 1,325
    * - Total
-     - 4,295
+     - 4,297
 
 ``REGIONS`` cannot bring the top back to 14,000 cells, because it
 changes the top only in the fence control (about 18 flops for each

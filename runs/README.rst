@@ -539,6 +539,26 @@ does not build them.
      - 0
      - 0 (router and deck)
      - 4,856
+   * - 5aa215c
+     - 6c6a675
+     - slice, 114 x 121
+     - routed, repaired, ``signoff`` (make signoff, record)
+     - 16.0
+     - 0.0
+     - 5.7
+     - 0
+     - 0 (router and deck)
+     - 4,863 (51.8%)
+   * - 5aa215c
+     - 6c6a675
+     - top
+     - routed, repaired, ``signoff`` (make signoff, record)
+     - 23.9
+     - 0.0
+     - 14.8
+     - 0
+     - 0 (router and deck)
+     - 4,695
 
 The rows of 6a10eb3 are one run of ``make signoff`` that began with an
 empty build folder. Its repair stage on the routed slice crashed, and
@@ -571,7 +591,31 @@ slice's utilization by the specification's measure was not measured.
 scripts of ``make flow-images-routed`` (``image_boxes.py`` and
 ``image.py``), which could not run whole without the top.
 
-The rows of 77a2e7a are the run that decides closure: ``make signoff``
+The rows of 5aa215c are the run that decides closure:
+``make signoff`` from a clean checkout at 5aa215c on the machine's 15
+cores, with the RTL repairs of the round-robin index and the re-issue
+read, the crossing and ``scan_en`` constraints and the required supply
+feed (``repairs_5aa215c.rst``). Its layout stages were built from clean
+clones at cad7a92 (the slice, 83 minutes, detailed route 60 minutes),
+a075d5a (the top to its fill) and ccf020b (the top's repair on the
+routed database at a 5% slew margin, 20 minutes), and the run found
+them up to date by content. It ended with ``SIGNOFF PASS`` at
+``rse_slice`` (27 checks passed, 9 minutes) and ``rse_top`` (28 passed,
+16 minutes). Four scripts failed: ``make targets`` and ``make
+clock-wires`` (trunk shapes off their layers, 170 in the slice and 115
+in the top), ``make timing-rules`` and ``make flat-timing`` (the clock
+transition rule that OpenSTA does not apply; every flat slack and
+clock figure passed). The floorplan check, scan shift, reset, the new
+``make exception-paths`` and the bad-input cases passed.
+``clock_wires_5aa215c.txt`` holds the head of the clock wire report,
+and ``exception_paths_5aa215c.txt`` the held words' and ``scan_en``'s
+paths. Two earlier starts of ``make signoff`` at a075d5a and ccf020b
+were stopped during the slice's ``signoff``, the first when the top's
+repair stage had kept its routed input with 12 slew misses, the
+second when ``make exception-paths``, run by hand, found the top's
+``scan_en`` failing hold in shift.
+
+The rows of 77a2e7a are the run that decided closure for release 1.0: ``make signoff``
 from a clean checkout at 77a2e7a on the machine's 15 cores. It ended
 with ``SIGNOFF PASS`` at ``rse_slice`` (27 checks passed) and
 ``rse_top`` (28 passed), and ``signoff: 15 passed, 4 failed``. The slice took
@@ -639,6 +683,11 @@ Records of the runs that decided something:
   give only the action and its reason.
 - ``top_hold_margin.rst``: the top's hold at the L2 write ports, its
   route hold margin and the second repair round.
+- ``top_ir_feed.rst``: the top's IR drop with sparser supply feeds, and
+  the feed required of the chip.
+- ``repairs_5aa215c.rst``: the round-robin index, the re-issue read,
+  the crossing and ``scan_en`` constraints, the top's repair margin, and
+  the run that signed them off.
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and

@@ -214,7 +214,11 @@ on the final slice, run by hand beside the run, ended ``SIGNOFF PASS
 rse_slice`` (28 checks passed). The run was stopped during the top's
 layout.
 
-The pending row ``clock_wire_layers`` keeps the figures of the last
-complete run, 77a2e7a. The next step is to finish ``make signoff`` at
-8b8bc5c, whose slice stages are kept by content, and to measure the
-top's detailed routes.
+The route stage returned to that of 77a2e7a at cad7a92, because the
+layout run for the repairs of the arbiter index, the re-issue read, the
+crossing constraints and the IR feed had to finish in one working day,
+and the slice alone had taken about four hours at 8b8bc5c with setup
+short of the repair margin. The scripts of this section run at
+8b8bc5c. The trunk wire off its layers is therefore that of the route
+stage of 77a2e7a again, and the pending row ``clock_wire_layers`` gives
+the figures of the last complete run.
