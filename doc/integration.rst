@@ -10,8 +10,8 @@ each under its L2 ports, and the top's logic and its two tracker macros
 lie in a strip along the north edge.
 
 The figures below were read from the databases and reports of ``make
-signoff`` at 77a2e7a, which built the slice and then the top from a clean
-checkout (RTL 988f716). Each table names the database or report that it
+signoff`` at 5aa215c, which built the slice and then the top from a clean
+checkout (RTL 6c6a675). Each table names the database or report that it
 comes from. Figures that depend on
 the SRAM macros are estimates, as explained under Estimates.
 
@@ -66,7 +66,7 @@ Pins
 
 Signal pins are on M4 and M5 at the die edge, and the supplies are M9
 straps over the whole die. The table was read from the DEF of the
-routed top of ``make signoff`` at 77a2e7a (``6_final.def``). Positions
+routed top of ``make signoff`` at 5aa215c (``6_final.def``). Positions
 are pin centres in um from the lower left corner of the die.
 
 .. list-table::
@@ -156,15 +156,15 @@ their rows are estimates.
    * - Sinks
      - SS (ps)
      - FF (ps)
-   * - ``clk``, the top's registers and trackers (4,003)
-     - 456.8 to 505.6
-     - 298.6 to 330.3
+   * - ``clk``, the top's registers and trackers (4,005)
+     - 440.6 to 497.1
+     - 284.3 to 323.0
    * - ``clk``, registers and banks of each slice (4,465)
-     - 460.9 to 510.9
-     - 305.4 to 342.1
-   * - ``clk``, all sinks (21,863)
-     - 456.8 to 510.9
-     - 298.6 to 342.1
+     - 455.4 to 509.3
+     - 300.2 to 341.0
+   * - ``clk``, all sinks (21,865)
+     - 440.6 to 509.3
+     - 284.3 to 341.0
 
 The limits of ``clk`` are met as follows at SS.
 
@@ -176,10 +176,10 @@ The limits of ``clk`` are met as follows at SS.
      - Flat timing at SS
    * - Insertion delay
      - 600 ps
-     - 510.9 ps
+     - 509.3 ps
    * - Spread of the sinks
      - 100 ps
-     - 54.1 ps (456.8 to 510.9 ps)
+     - 68.7 ps (440.6 to 509.3 ps)
 
 Port timing
 -----------
@@ -189,8 +189,9 @@ from the mean clock arrival over the top's registers of its clock, and
 the constraints take as reference the register whose arrival lies
 nearest that mean at each corner. In flat timing of the routed block
 the reference registers were
-``u_issue_arbiter.gen_queue[1].u_queue.entry[243]$_DFF_P_`` at SS and
-``u_reissue.refused[216]$_SDFF_PN0_`` at FF in the functional mode.
+``u_tag_allocator.reserved[95]$_SDFF_PN0_`` at SS and
+``u_issue_arbiter.gen_queue[3].u_queue.entry[88]$_DFF_P_`` at FF in the
+functional mode.
 An input budget of 445 ps means that the data can reach
 the pin up to 445 ps after the clock edge at that reference register.
 An output budget of 445 ps leaves that much of the cycle to the logic
@@ -247,23 +248,23 @@ logic alone or launch its outputs, read in the same flat timing (file
      - SS (ps)
      - FF (ps)
    * - L2 write (``l2_wr_valid``, ``l2_wr_data``, ``l2_wr_ready``), 200 registers
-     - 474.1 to 486.3
-     - 313.3 to 326.9
+     - 468.6 to 484.6
+     - 308.1 to 325.8
    * - L2 flush (``l2_fl_valid``, ``l2_fl_data``, ``l2_fl_ready``), 200 registers
-     - 462.1 to 496.4
-     - 310.2 to 332.1
+     - 456.7 to 494.7
+     - 305.1 to 331.0
    * - Fabric acknowledgment, 18 registers
-     - 464.1 to 472.2
-     - 306.0 to 310.1
+     - 443.7 to 452.1
+     - 288.2 to 293.2
    * - Fence handshake, 13 registers
-     - 469.4 to 472.2
-     - 307.3 to 309.6
+     - 444.4 to 456.1
+     - 288.6 to 296.4
    * - Ring input (``ring_in_*``), 50 registers
-     - 125.6 to 127.9
-     - 80.8 to 83.2
+     - 126.1 to 128.3
+     - 81.5 to 83.6
    * - Ring output (``ring_out_*``), 50 registers
-     - 127.0 to 136.0
-     - 82.0 to 86.4
+     - 126.0 to 137.0
+     - 81.6 to 87.0
 
 Resets
 ------
@@ -300,8 +301,8 @@ Requirements on the chip. The clock gates take ``scan_en`` as their test
 enable, and all registers are clocked while you shift.
 
 The chains were traced from ``scan_out`` back to ``scan_in`` in the
-netlist of the routed top of ``make signoff`` at 77a2e7a with the slice
-netlist of the same run beneath it. All 22,135 scan flops are on a
+netlist of the routed top of ``make signoff`` at 5aa215c with the slice
+netlist of the same run beneath it. All 22,137 scan flops are on a
 chain, and no chain mixes clocks or ends on a synchronizer's first stage.
 
 .. list-table::
@@ -328,15 +329,15 @@ chain, and no chain mixes clocks or ends on a synchronizer's first stage.
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 1,333
-     - top
-     - inverted
-   * - 9
-     - ``scan_in[9]``, ``scan_out[9]``
-     - ``clk``
      - 1,334
      - top
      - as shifted in
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - 1,335
+     - top
+     - inverted
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``clk``
@@ -352,7 +353,7 @@ chain, and no chain mixes clocks or ends on a synchronizer's first stage.
 
 The ASAP7 scan flop (``SDFH``) has only an inverted output. A chain with
 an odd number of flops therefore delivers the complement of what was
-shifted in. In the block this is true of chain 8 only. When a slice is
+shifted in. In the block this is true of chain 9 only. When a slice is
 tested alone, its chain 7 (555 flops) inverts as well.
 
 After its synchronizer, each reset passes two ordinary flops in the top,
@@ -404,18 +405,18 @@ each 256x64 bank and 3 mW for each 128x64 tracker.
      - Run
    * - Top
      - 2.0%
-     - 1.88% (11.9 mV, ``VSS``)
-     - sign-off record of the top, ``make signoff`` at 77a2e7a
+     - 1.89% (11.9 mV, ``VSS``)
+     - sign-off record of the top, ``make signoff`` at 5aa215c
    * - Each slice
      - 0.5%
      - 0.45% (2.8 mV, ``VDD``)
-     - sign-off record of the slice, ``make signoff`` at 77a2e7a
+     - sign-off record of the slice, ``make signoff`` at 5aa215c
 
 Both drops were computed at the power of the SS corner, and the
 percentages are of its supply (*Shiel-RSE specification*, Power).
 Together the drops come to 14.7 mV, inside the limit.
 
-The same sign-off record of the top gives 140.9 mW for the whole block
+The same sign-off record of the top gives 141.2 mW for the whole block
 at SS on the testbench workload, with each slice counted at the 29.8 mW
 of the slice run. This figure is an estimate.
 
@@ -482,7 +483,7 @@ final stage.
 ``make clock-wires`` writes the clock wire of both routed levels by
 layer into ``build/clock_wires/``. It fails on any trunk shape off the
 trunk layers, by the rules in *Shiel-RSE specification*, Clocks and
-resets. On the routed top of ``make signoff`` at 77a2e7a, 3,745.6 um
-of the 4,032.1 um of trunk wire lie on M6 and M7, and 182 trunk shapes
+resets. On the routed top of ``make signoff`` at 5aa215c, 4,405.5 um
+of the 4,547.6 um of trunk wire lie on M6 and M7, and 115 trunk shapes
 lie off them beyond a pin stub (``reports/6_final/clock_wires.txt``).
 The report fails on them.

@@ -601,12 +601,13 @@ a075d5a (the top to its fill) and ccf020b (the top's repair on the
 routed database at a 5% slew margin, 20 minutes), and the run found
 them up to date by content. It ended with ``SIGNOFF PASS`` at
 ``rse_slice`` (27 checks passed, 9 minutes) and ``rse_top`` (28 passed,
-16 minutes). Four scripts failed: ``make targets`` and ``make
-clock-wires`` (trunk shapes off their layers, 170 in the slice and 115
-in the top), ``make timing-rules`` and ``make flat-timing`` (the clock
-transition rule that OpenSTA does not apply; every flat slack and
-clock figure passed). The floorplan check, scan shift, reset, the new
-``make exception-paths`` and the bad-input cases passed.
+16 minutes), and ``signoff: 17 passed, 4 failed``. The four failures
+are ``make targets`` and ``make clock-wires`` (trunk shapes off their
+layers, 170 in the slice and 115 in the top), ``make timing-rules`` and
+``make flat-timing`` (the clock transition rule that OpenSTA does not
+apply; every flat slack and clock figure passed). The floorplan check,
+scan shift, reset, the new ``make exception-paths``, the bad-input
+cases and ``make handoff`` (``HANDOFF CHECK PASS``) passed.
 ``clock_wires_5aa215c.txt`` holds the head of the clock wire report,
 and ``exception_paths_5aa215c.txt`` the held words' and ``scan_en``'s
 paths. Two earlier starts of ``make signoff`` at a075d5a and ccf020b
@@ -691,7 +692,8 @@ Records of the runs that decided something:
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and
-``rse_top_routed.png`` the routed slice and top of make signoff at 77a2e7a (logic blue,
+``rse_top_routed.png`` the routed slice (the same database at 77a2e7a and 5aa215c) and
+the routed top of make signoff at 5aa215c (logic blue,
 flops green, macros grey, pins red, fill left out). They
 are made by ``make flow-images`` and ``make flow-images-routed`` with ``flow/scripts/image_boxes.py``
 and ``flow/scripts/image.py``.
