@@ -692,7 +692,7 @@ Records of the runs that decided something:
 
 ``rse_slice_placed.png`` and ``rse_top_placed.png`` show flow 22b7343's
 placed databases (RTL 988f716), and ``rse_slice_routed.png`` and
-``rse_top_routed.png`` the routed slice (the same database at 77a2e7a and 5aa215c) and
+``rse_top_routed.png`` the routed slice (drawn the same at 77a2e7a and 5aa215c) and
 the routed top of make signoff at 5aa215c (logic blue,
 flops green, macros grey, pins red, fill left out). They
 are made by ``make flow-images`` and ``make flow-images-routed`` with ``flow/scripts/image_boxes.py``
