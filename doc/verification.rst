@@ -544,9 +544,9 @@ partitions:
   (target 100 ps),
 * the worst transition on the clock paths (target 60 ps).
 
-In shift mode the enables of the scan flops are held at 1 instead of the
-port. A clock gate whose SE is held at 1 passes no rising edge in
-OpenSTA, and its registers would otherwise go untimed.
+In shift mode nothing is held by case analysis. ``scan_en`` is timed
+as an input to every scan flop and clock gate, and the functional
+inputs of the scan flops are timed as well.
 
 Flat timing picks the reference register for the port budgets with the
 slices' clocks stopped. It then counts from the top's registers, as the
