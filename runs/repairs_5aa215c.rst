@@ -47,8 +47,8 @@ refused tag that waits meanwhile):
      - 14, 15 and 22 cycles
      - 26 each
 
-Top synthesis went from 19,488 to 19,450 cells, with two more flops
-for the registered macro and slot selects.
+Top synthesis gives 19,444 standard cells against 19,482 at 988f716,
+with two more flops for the registered macro and slot selects (4,297).
 
 Constraints
 -----------
